@@ -14,30 +14,9 @@ eco_begin
 estimate_parasitics -placement
 repair_design -slew_margin 30 -cap_margin 20 -verbose
 
-# port buffers, where a port meets logic directly
-set index 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
-    continue
-  }
-  set buffered 0
-  foreach iterm [$net getITerms] {
-    if {[string match BUFx* [[[$iterm getInst] getMaster] getName]]} {
-      set buffered 1
-    }
-  }
-  if {$buffered || [llength [$net getITerms]] == 0} {
-    continue
-  }
-  set box [[lindex [$bterm getBPins] 0] getBBox]
-  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-  set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$net getName] -location [list $x $y] \
-    -buffer_name eco_port_buffer_$index -net_name eco_port_net_$index
-  utl::info FLW 930 "port buffer on [$bterm getName]"
-  incr index
-}
+# port buffers, where a port meets logic directly (none on a top whose placement hook buffered the scan ports)
+source $::env(TOP_FLOW)/port_buffers.tcl
+buffer_bare_ports BUFx4_ASAP7_75t_R eco_port
 
 detailed_placement
 check_placement

@@ -35,8 +35,8 @@ proc eco_reroute {stem} {
   global_route -end_incremental
 
   # the router can stop on a pin of an untouched net that the moved cells left without an access point (DRT-1231):
-  # those nets lose their wires too, and routing starts again
-  for {set attempt 1} {1} {incr attempt} {
+  # those nets lose their wires too, and routing starts again. With no net changed, the routing stands as it was.
+  for {set attempt 1} {[dict size $changed] > 0} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -or_seed $::env(OR_SEED) \
       -verbose 1} message]
