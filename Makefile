@@ -43,7 +43,8 @@ project-checks:
 	echo "project checks passed"
 
 # both levels from a clean checkout to GDS and hand-off views, then the sign-off command at each level and the
-# project's own checks. every step runs, and the target fails if any did.
+# project's own checks. every step runs, and the target fails if any did. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv from this run's figures.
 signoff:
 	$(MAKE) --no-print-directory tile-place tile-final tile-views
 	$(MAKE) --no-print-directory top-place top-cts top-grt top-route top-eco top-eco-slews top-eco-hold top-final top-views

@@ -95,7 +95,7 @@ tile-views:
 	done
 
 tile-signoff:
-	signoff run signoff/tse_tile.toml
+	signoff run signoff/tse_tile.toml $(SIGNOFF_ARGS)
 
 tile-clean:
 	rm -rf $(tile_work)

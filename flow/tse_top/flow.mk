@@ -81,7 +81,7 @@ top-route-image:
 	convert $(top_build)/reports/tse_top_route_full.png -resize 900x900 -colors 64 PNG8:runs/tse_top_route.png
 
 top-signoff:
-	signoff run signoff/tse_top.toml
+	signoff run signoff/tse_top.toml $(SIGNOFF_ARGS)
 
 top-report:
 	SIGNOFF_MODE=func $(TOP_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/tse_top/report.tcl RUN_LOG_NAME_STEM=3_report
