@@ -19,7 +19,7 @@ TOP_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONF
 	TILE_VIEWS=$(abspath $(TILE_VIEWS)) TILE_GDS=$(TILE_GDS) NUM_CORES=$(TOP_CORES) DONT_USE_CELLS="$(TOP_DONT_USE)" TMPDIR=/tmp
 
 .PHONY: top-synth top-floorplan top-place top-power-sources top-report top-image top-early top-tile-views
-.PHONY: top-cts top-grt top-route top-eco top-eco-slews top-eco-hold top-final top-final-report top-route-image top-signoff top-views top-queue-path
+.PHONY: top-cts top-grt top-route top-eco top-eco-slews top-eco-hold top-final top-final-report top-route-image top-signoff top-views top-queue-path top-size
 
 # the tile's abstract as the top's router reads it
 top_tile_lef = $(top_build)/tile/tse_tile.lef
@@ -134,6 +134,15 @@ top-views:
 	done
 
 # wire and worst slack at SS of the output queue's read data, which crosses the spine to the west
+# cells of the top's own logic per unit, at synthesis and routed, and over all levels with the routed tile
+top-size:
+	for db in $(top_build)/results/1_synth.odb $(top_build)/results/6_final.odb $(tile_results)/6_final.odb; do \
+		UNIT_CELLS_DB=$$db UNIT_CELLS_OUT=$(top_build)/reports/cells_$$(basename $$(dirname $$(dirname $$db)))_$$(basename $$db .odb).tsv \
+			openroad -exit -no_init scripts/unit_cells.tcl > /dev/null || exit 1; \
+	done
+	python3 scripts/unit_cells.py $(top_build)/reports/cells_tse_top_1_synth.tsv $(top_build)/reports/cells_tse_top_6_final.tsv \
+		$(top_build)/reports/cells_tse_tile_6_final.tsv | tee $(top_build)/reports/unit_cells.rst
+
 top-queue-path:
 	$(TOP_MAKE) QUEUE_NETS=$(top_build)/reports/queue_nets.txt RUN_SCRIPT=$(CURDIR)/scripts/queue_path.tcl \
 		RUN_LOG_NAME_STEM=6_queue_path run
