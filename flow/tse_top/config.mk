@@ -59,6 +59,7 @@ export CAP_MARGIN = 32
 # placement
 export PLACE_DENSITY = 0.68
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place.tcl
+export PRE_RESIZE_TCL = $(TOP_FLOW)/resize.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/detail_place.tcl
 
 # clock tree
