@@ -23,8 +23,8 @@ UNITS = [
 ]
 FLOW = [
     ("clock tree", r"(clkbuf|clkload|delaybuf|cts_|.*_clk_tap_)"),
-    ("hold buffers", r"(hold|eco_hold_)"),
-    ("repair and port buffers", r"(place|rebuffer|wire|load_slew|split|input|output|eco_port_|scan_port_|eco_split_)\d"),
+    ("hold buffers", r"(hold\d|eco_hold_)"),
+    ("repair and port buffers", r"((place|rebuffer|wire|load_slew|split|input|output)\d|eco_port_|scan_port_|eco_split_)"),
 ]
 OTHER = ("others: tile reset register, glue, scan output gates", "top level")
 KEPT = {"CORE", "CORE_TIEHIGH", "CORE_TIELOW", "CORE_ANTENNACELL"}
@@ -78,7 +78,7 @@ def main():
         figures = [synth.get(label, 0), synth_flops.get(label, 0), final.get(label, 0)]
         total = [a + b for a, b in zip(total, figures)]
         shown = ["" if where == "flow" and i < 2 else f"{value:,}" for i, value in enumerate(figures)]
-        print(f"   * - {label}\n     - {where}\n" + "\n".join(f"     - {value}" for value in shown))
+        print(f"   * - {label}\n     - {where}\n" + "\n".join(f"     - {value}".rstrip() for value in shown))
     print("   * - top's own cells\n     -\n" + "\n".join(f"     - {value:,}" for value in total))
     print(f"\nall levels, routed: {total[2]:,} + 4 x {tile:,} = {total[2] + 4 * tile:,} cells")
 
