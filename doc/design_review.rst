@@ -277,8 +277,10 @@ The first placements changed the floorplan, and the change was reviewed in the s
      - moderate
      - The ECO stages share one rerouting procedure, which takes the pins from the router's messages, routes their
        nets again and runs the router once more, up to three times (flow/tse_top/eco_reroute.tcl).
-     - Not yet shown: in run 16 the rerun found both pins, routed their nets again and restarted the router, which
-       was stopped before its end. No cell near either pin had moved.
+     - Not shown, and not enough alone: in run 16 the rerun found both pins, routed their nets again and restarted
+       the router, which was stopped before its end. On run 17's routed top the same stage stopped on the same two
+       pins in the router's third pass, and the rerun then took 64 passes and ended with 291 markers (38 minutes at
+       eight threads), so R33 takes the port buffers out of the ECO stage.
    * - R32
      - Hold was repaired on estimated wires with a 10 ps margin, and run 15's routed clock put 37 ps of skew between
        two output FIFO entries, whose scan connection then missed hold at FF by 0.6 ps.
@@ -287,3 +289,12 @@ The first placements changed the floorplan, and the change was reviewed in the s
        wires and buffers those with room for setup.
      - Run 16: 7,267 hold buffers at the clock tree (2,799 in run 15); on the routed, extracted top before the ECO
        stages the worst hold was +8.7 ps at the flow's corners. The sign-off has not yet measured it.
+   * - R33
+     - The flow buffers the ports before global placement, and the scan chains reach their ports only after it, so
+       all 16 scan ports met a flip-flop, a tile pin or an output gate directly; repair later buffered six of them,
+       and the electrical check failed the other ten until the ECO stage, whose rerouting stopped (R31).
+     - moderate
+     - Placement repair opens with a buffer at each port that meets logic directly (flow/tse_top/resize.tcl), in a
+       session that reads the stitched database; the ECO stage keeps the same procedure and leaves the routing alone
+       when no net changed.
+     - On run 17's global placement: 16 port buffers, none on a second call. Run 18 builds the top with it.

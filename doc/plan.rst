@@ -720,73 +720,64 @@ Budgets
 Cells of the top
 ~~~~~~~~~~~~~~~~
 
-The first estimate gave the top's own logic 14,000 cells as one figure. The table gives each unit's count in run 12,
-at synthesis (``results/1_synth.odb``) and routed (``results/6_final.odb``), with every instance assigned by the
-hierarchy prefix of its name. Cells that the flow adds carry names of the flow's own and are counted in the last rows
-wherever they sit in the hierarchy: the clock tree (``clkbuf``, ``clkload``, ``delaybuf`` and the SRAM and tile clock
-taps), hold buffers (``hold``) and repair buffers (``place``, ``rebuffer``, ``wire``, ``load_slew``, the port buffers
-``input`` and ``output`` and the ECO stage's port buffers). The flow removes the 3,101 buffers of the synthesized
-netlist at global placement, so most units are smaller once routed. Fill, decap and tap cells, the tiles and the SRAMs
-are left out, as in the sign-off count.
+The first estimate gave the top's own logic 14,000 cells as one figure. The table gives each unit's count in run 18,
+at synthesis (``results/1_synth.odb``) and routed (``results/6_final.odb``), as ``make top-size`` writes it
+(scripts/unit_cells.py), with every instance assigned by the hierarchy prefix of its name. Cells that the flow adds
+carry names of the flow's own and are counted in the last rows wherever they sit in the hierarchy: the clock tree
+(``clkbuf``, ``clkload``, ``delaybuf`` and the SRAM and tile clock taps), hold buffers (``hold`` and the hold ECO's)
+and repair buffers (``place``, ``rebuffer``, ``wire``, ``load_slew``, ``split``, the port buffers ``input`` and
+``output``, the scan port buffers and the ECO stages' buffers). The flow removes the 3,073 buffers of the synthesized
+netlist at global placement, so most units are smaller once routed. Fill, decap and tap cells, the tiles and the
+SRAMs are left out, as in the sign-off count.
 
-.. list-table::
-   :header-rows: 1
-
-   * - unit
-     - instance
-     - synthesized
-     - flip-flops
-     - routed
-   * - requantizer
-     - ``u_requant``
-     - 9,604
+     - 9,560
      - 867
-     - 9,012
+     - 9,331
    * - sequencer
      - ``u_sequencer``
-     - 8,843
-     - 1,414
-     - 7,958
+     - 8,652
+     - 1,402
+     - 7,952
    * - packet decoder
      - ``u_pkt_decode``
-     - 1,648
+     - 1,657
      - 363
-     - 1,491
+     - 1,518
    * - stream input and its FIFO
      - ``u_axis_rx``
      - 4,146
      - 1,354
-     - 3,905
+     - 3,993
    * - stream output and its FIFO
      - ``u_axis_tx``
      - 3,986
      - 1,216
-     - 3,606
-   * - weight bank logic and SRAM wrappers
-     - ``u_weight_bank``
-     - 2,304
-     - 142
-     - 1,888
+     - 3,644
    * - weight broadcast register
      - ``u_weight_bank/wgt_data_north``
      - 256
      - 256
      - 256
+   * - weight bank logic and SRAM wrappers
+     - ``u_weight_bank``
+     - 2,304
+     - 142
+     - 2,088
    * - output bank logic and SRAM wrappers
      - ``u_out_bank``
-     - 1,896
-     - 343
-     - 1,765
+     - 1,898
+     - 341
+     - 1,874
    * - TAP
      - ``u_tap``
      - 417
      - 84
-     - 382
+     - 387
    * - BIST
      - ``u_mbist``
-     - 913
+     - 900
      - 123
-     - 726
+     - 741
    * - reset synchronizers
      - five ``tse_reset_sync``
      - 35
@@ -796,35 +787,37 @@ are left out, as in the sign-off count.
      - top level
      - 12
      - 1
-     - 11
+     - 18
    * - clock tree
      - flow
      -
      -
-     - 1,275
+     - 1,180
    * - hold buffers
      - flow
      -
      -
-     - 3,488
-   * - repair buffers
+     - 7,400
+   * - repair and port buffers
      - flow
      -
      -
-     - 1,808
+     - 1,516
    * - top's own cells
      -
-     - 34,060
-     - 6,178
-     - 37,606
+     - 33,823
+     - 6,164
+     - 41,933
 
-Counted over all levels, with each tile's 27,864 routed cells of run 10, the design holds 37,606 + 4 x 27,864 =
-149,062 cells against the estimate of 122,000, 22% more (``all_levels_cells``). At synthesis it is 34,060 + 4 x
-23,131 = 126,584. The tiles are 3% over their estimate, so 23,606 of the 27,062 cells of excess are the top's, whose
-own logic is 2.7 times its estimate once routed. Its synthesized count is 1.22 times the top's limit setting of
-28,000, inside the sign-off's bound of 1.5 times. No unit is reduced to reach the estimate.
+The sign-off counts each level's logic cells, buffers, ties and the flow's cells aside: 30,744 at the top and 22,678
+in each tile, 121,456 over all levels against the estimate of 122,000 (``all_levels_cells``, run 18). Counted as
+placed, with each tile's 27,173 routed cells (run 18's tile, counted as in the table), the design holds 41,933 + 4 x
+27,173 = 150,625 cells, 23% more than the estimate; the tiles are within 1% of their estimate of 27,000, so 27,933
+of the 28,625 placed cells over it are the top's, whose own logic is 3.0 times its first estimate once routed. Its
+synthesized count, 33,823, is 1.21 times the top's limit setting of 28,000, inside the sign-off's bound of 1.5 times
+(the size check's 30,744 logic cells against at most 42,000). No unit is reduced to reach the estimate.
 
-The requantizer, the sequencer and the two stream FIFOs hold 26,579 of the 34,060 synthesized cells, and the RTL
+The requantizer, the sequencer and the two stream FIFOs hold 26,344 of the 33,823 synthesized cells, and the RTL
 shows why:
 
 - The requantizer does two 32 x 16 multiplies a cycle as sixteen 8 x 8 byte products, then adds of 41 and 49 bits and
@@ -835,15 +828,16 @@ shows why:
   a four-way read multiplexer, and copies the named descriptor into the legality check registers and again into the
   running strip. It also holds five address registers for each of the three sources (activation buffer, history
   banks P and N), three 32-bit counters for the status beat and the 64-bit write data register. Each of these
-  register arrays maps to flip-flops with its decoders and multiplexers, 1,414 flip-flops and 8,843 cells in all.
+  register arrays maps to flip-flops with its decoders and multiplexers, 1,402 flip-flops and 8,652 cells in all.
 - Each stream FIFO stores its eight 131-bit entries in 1,048 flip-flops, with its edge registers and an eight-way
   read multiplexer of 131 bits, about 4,000 cells a side.
 
 The weight bank holds one broadcast register of 256 flip-flops for all four tiles, because synthesis merges the
-south and north copies of the RTL, which load the same word at the same edge. Routing adds 6,571 cells of the
-flow's own. Of the 3,488 hold buffers, 3,133 come at the clock tree and 355 at global routing, and 2,803 of them lie
-on a chain connection into a scan input. The flow repairs hold with ``scan_en`` left free, so shift paths are
-repaired too, and a hop from one scan flip-flop to the next has no logic to delay it.
+south and north copies of the RTL, which load the same word at the same edge. Routing adds 10,096 cells of the
+flow's own. The clock tree step inserted 7,287 hold buffers and global routing 265 (run 18); 7,400 remain in the
+routed top. The top repairs hold with a 20 ps margin (design review R32) and with ``scan_en`` left free, so shift
+paths are repaired too, and a hop from one scan flip-flop to the next has no logic to delay it; run 12 found 2,803 of
+its 3,488 hold buffers on a chain connection into a scan input, and run 18's were not sorted so.
 
 Verification and sign-off
 -------------------------
