@@ -288,7 +288,8 @@ The first placements changed the floorplan, and the change was reviewed in the s
      - The top repairs hold with a 20 ps margin, and a hold ECO stage finds the endpoints under 5 ps on the extracted
        wires and buffers those with room for setup.
      - Run 16: 7,267 hold buffers at the clock tree (2,799 in run 15); on the routed, extracted top before the ECO
-       stages the worst hold was +8.7 ps at the flow's corners. The sign-off has not yet measured it.
+       stages the worst hold was +8.7 ps at the flow's corners. Run 18: the sign-off's hold at FF is +9.3 ps in both
+       modes (7,287 and 265 hold buffers), and the hold ECO found no endpoint under 5 ps.
    * - R33
      - The flow buffers the ports before global placement, and the scan chains reach their ports only after it, so
        all 16 scan ports met a flip-flop, a tile pin or an output gate directly; repair later buffered six of them,
@@ -297,4 +298,5 @@ The first placements changed the floorplan, and the change was reviewed in the s
      - Placement repair opens with a buffer at each port that meets logic directly (flow/tse_top/resize.tcl), in a
        session that reads the stitched database; the ECO stage keeps the same procedure and leaves the routing alone
        when no net changed.
-     - On run 17's global placement: 16 port buffers, none on a second call. Run 18 builds the top with it.
+     - On run 17's global placement: 16 port buffers, none on a second call. Run 18: 16 port buffers at placement
+       repair, none left for the ECO stage, which routed nothing again; the sign-off's electrical check passes.

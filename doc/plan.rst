@@ -380,6 +380,12 @@ The four pins arrive within 0.2 ps of each other. The H has more wire and fewer 
 is relatively slower at FF. The trim's search, one buffer at a time, found nothing in its lists that brings the two
 corners closer together than these 12.7 ps.
 
+In run 18, the signed-off top, the trim ended at -7.9 ps (SS) and +9.7 ps (FF) after the clock tree, with the same
+changes. Once routed, against the mean of the 438 top registers that talk to each tile, the pins read -8.4 to -5.2 ps
+at SS and +12.5 to +14.5 ps at FF (the final report's ``macro_tap`` lines): inside the 10 ps band at SS and up to
+4.5 ps outside it at FF. The two corners differ by about 20 ps, so a common delay cannot meet both; the H needs a
+corner scaling nearer the register tree's (more of its delay in cells, less in wire), which is not done.
+
 
 .. list-table::
    :header-rows: 1
@@ -621,11 +627,13 @@ high weight macro and global routing overflowed (run 06); with this arrangement 
 The output queue's place at the east end means that every output word crosses the spine to the stream output at the
 west edge. In run 15 its 128 read data nets carry 18,098 um of wire, 141 um on average and 184 um at most, and the
 worst path through them, from the odd macro's ``rd_out[23]`` over 196 um of wire to the output bank's
-``tx_data[87]`` register, has 421 ps of setup slack at SS (``make top-queue-path``). The crossing therefore costs wire
-but no timing, and a queue at the west end would put it beside the low weight macro, under the stream buses, where
-run 06 overflowed. The queue stays at the east end. Its two macros stand 0.96 um apart, because the upper one's
-``rd_out[0]`` lies 48 nm above its lower edge and had no clean access over the lower one's obstruction when they
-abutted (runs 11 and 12).
+``tx_data[87]`` register, has 421 ps of setup slack at SS (``make top-queue-path``). In run 18, the signed-off top,
+the 128 nets carry 20,417 um, 159.5 um on average and 183.2 um at most, and the worst path through them, from the odd
+macro's ``rd_out[63]`` over 191 um of wire to a BIST compare register, has 401.8 ps of slack. The crossing
+therefore costs wire but no timing, and a queue at the west end would put it beside the low weight macro, under the
+stream buses, where run 06 overflowed. The queue stays at the east end. Its two macros stand 0.96 um apart,
+because the upper one's ``rd_out[0]`` lies 48 nm above its lower edge and had no clean access over the lower one's
+obstruction when they abutted (runs 11 and 12).
 
 Power grid
 ----------

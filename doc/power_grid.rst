@@ -293,6 +293,18 @@ and 0.37 A at 1.25 times that power.
      - 1.00%
      - 1.19%
      - 17
+   * - top as signed off
+     - 208.4 mW, the same parts
+     - 1.8%
+     - 1.0024%
+     - 1.1921%
+     - 18
+   * - tile as signed off
+     - 40.5 mW
+     - 0.6%
+     - 0.395%
+     - 0.425%
+     - 18
 
 The tile's worst spots are the clock tap buffers beside the SRAMs' pin channels, and its drop is within its share
 with the feed points of the M7 pairs (0.473% and 0.502% at run 14's). The top's drop in run 15, six times its share,
@@ -303,8 +315,9 @@ abstract therefore has pin shapes only under the M7 straps of each net, where th
 own analysis with OpenROAD's PSM on CI's placed top (the sign-off's resistances, the tiles at 40.5 mW, the spine's
 cells charged by area) read 1.96% and 1.81% at the tiles with whole straps and 0.63% and 0.80% worst with the pins
 under the straps. The sign-off then measured run 17's routed top with that abstract at 1.00% and 1.19%, the tiles'
-load points at 0.26% and 0.34%, and the worst points at the output bank's SRAMs at the east end. Runs 16 and 17
-charged 208.4 mW, the workload's power on their own final netlists. At 1.25 times that power the top's drop is 1.49%
+load points at 0.26% and 0.34%, and the worst points at the output bank's SRAMs at the east end; run 18, the
+signed-off top, reads the same (1.0024% and 1.1921% at the same SRAMs). Runs 16 to 18 charged 208.4 mW, the
+workload's power on their own final netlists. At 1.25 times that power the top's drop is 1.49%
 on VSS against 3% less the tile's 0.53%.
 
 IR maps
@@ -313,13 +326,13 @@ IR maps
 Each map shows the static drop at the workload's power as the worst pin in each square, red at the level's share.
 ``make ir-maps`` draws them from the sign-off's results.
 
-The tile's maps are from run 16, in 0.54 um squares, VDD first.
+The tile's maps are from runs 16 and 18 (the same database and drop), in 0.54 um squares, VDD first.
 
 .. image:: ../runs/tse_tile_ir_vdd.png
 
 .. image:: ../runs/tse_tile_ir_vss.png
 
-The top's maps are from run 17, drawn in 1.08 um squares, VDD first.
+The top's maps are from run 18, drawn in 1.08 um squares, VDD first.
 
 .. image:: ../runs/tse_top_ir_vdd.png
 

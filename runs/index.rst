@@ -220,3 +220,37 @@ figure does not exist at that stage.
      - 59,594 die; 5,648 cells
      - 41,865 (own)
      - `17 <17_top_abstract.rst>`_
+   * - 18
+     - tse_tile
+     - ``make signoff`` from a clean checkout: GDS and views, equal to run 14; SIGNOFF PASS (28 passed), recorded
+     - +34.7
+     - 0
+     - +9.3 (FF)
+     - 0
+     - 0
+     - 9,217 die; 3,393 cells
+     - 28,697
+     - `18 <18_signoff.rst>`_
+   * - 18
+     - tse_top
+     - the same ``make signoff``, resumed once after a placement fix: scan ports buffered at placement, ECO stages
+       with nothing to do, views; SIGNOFF PASS (29 passed) once the stale pending row was removed, recorded
+     - +9.1
+     - 0
+     - +9.3 (FF)
+     - 0
+     - 0
+     - 59,594 die; 5,663 cells
+     - 41,933 (own)
+     - `18 <18_signoff.rst>`_
+   * - 18
+     - both
+     - ``signoff run --release`` at each level on commit 1943585 (release 1.0): SIGNOFF PASS at both
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `18 <18_signoff.rst>`_

@@ -8,17 +8,16 @@ banks, the requantizer, two 256x64 output banks, memory BIST and an IEEE 1149.1 
 
 ![routed top](runs/tse_top_route.png)
 
-The routed top of run 17, 241.49 x 246.78 um: the four tiles, the spine with the low weight macro at its west end,
+The routed top of run 18, 241.49 x 246.78 um: the four tiles, the spine with the low weight macro at its west end,
 the high weight macro and the output queue at its east end, and the test ports' channel at the south.
 
-The design is not signed off. The tile passes the full sign-off (SIGNOFF PASS, runs 14 and 16, recorded). The top's
-last full sign-off is run 15's (SIGNOFF FAIL, 21 checks passing). Run 16 rebuilt both levels from a clean checkout
-with a new supply mesh, the output bank's synthesis hook and a 20 ps hold margin; its top routed with no marker, and
-its ECO stage stopped in detailed routing on two pins without an access point. Run 17 rebuilt the top on a tile
-abstract with supply pins under the M7 straps only and took it to GDS without the ECO stage. On runs 16 and 17 the
-sign-off's IR drop (run 17), rtl, slack and slew checks pass, and the port buffer item fails on the 10 scan ports
-that only the ECO stage buffers. DRC, LVS and the other checks were not run on them. The open items are in
-signoff/pending and below. Figures come from the runs named in the table.
+Both levels are signed off: run 18, a `make signoff` from a clean checkout, gave SIGNOFF PASS at `tse_tile` (28
+checks) and at `tse_top` (29 checks), with the figures recorded in runs/signoff.csv, and `signoff run --release`
+passed at both levels (release 1.0, below). The run was resumed once in its checkout after a fix to the top's
+placement, and the top's sign-off ran a second time on the same databases once a pending row with nothing left
+under it was removed (runs/18_signoff.rst). The figures in this file come from run 18 (commits aab7e1d for the
+build and 1943585 for the sign-off records) unless a row names another run. signoff/pending is empty. What stays
+open against the plan is listed below.
 
 ## Targets
 
@@ -27,42 +26,48 @@ timing model, so every timing and power figure is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 27 ps setup uncertainty | 1,100 MHz, WNS >= 0 | tile +34.7 ps (signed off); top +28.9 ps (sign-off and flat, without the ECO stage) | 16, 17 |
-| hold at FF, 8 ps uncertainty | WNS >= 0 | tile +9.3 ps; top +8.4 ps (sign-off, without the ECO stage), +7.4 ps flat | 14, 16, 17 |
-| tile clock pins at the top | within 10 ps of their target at SS and FF | after the clock tree -7.2 to -7.0 ps (SS), +10.1 to +10.4 ps (FF); routed -19.7 to -13.0 ps (SS), +2.4 to +9.3 ps (FF) (open) | 16 |
-| stream ports at 800 MHz | input 550 ps, output 500 ps | constrained; the top's slack check passes them | 15 |
-| test ports | 40% of their period | constrained; slack passes at both levels, shift mode included | 14, 15 |
-| tile utilization (cells over core less macros) | 56% routed | 57.2%; 70.8% with macros counted | 14 |
-| outline | tile 9,220 um2, top 59,600 um2 | 9,217 and 59,594 um2 | 14, 15 |
-| channel between tiles | at most 10 um | 6.024 um | 15 |
-| static IR drop at workload power | tile 0.6%, top 1.8% (3% at 1.25 x peak) | tile 0.395% VDD, 0.425% VSS; top 1.00% VDD, 1.19% VSS (routed, without the ECO stage) | 16, 17 |
-| slew | at most 0.32 ns | tile met; top met at every corner, worst 0.288 ns at SS (without the ECO stage) | 14, 17 |
-| SLVT share | at most 25% a level | tile 18.8%, top 20.3% | 14, 15 |
-| signal layers | M1 to M6 tile, M1 to M7 top | set in the flow; both routed levels checked | 14, 15 |
-| throughput, 3x3 layer of 64 by 64 channels | at most 302 cycles a pixel at 8 rows | 288 | 15 |
-| cells | tile about 27,000; all levels about 122,000 | tile 28,697; top's own 37,129; all levels 151,917, routed | 14, 15 |
-| bench coverage | 90% of lines and branches | top 99.5% / 99.5%, tile 100% / 100% | 14, 15 |
-| mutants | 85% of all, 70% of control | tile 96.7% / 95.0%, top 93.3% / 95.0% | 14, 15 |
-| workload power | none | tile 40.5 mW; the top with its tiles 208.3 mW | 14, 15 |
+| core clock at SS, 5% OCV, 27 ps setup uncertainty | 1,100 MHz, WNS >= 0 | tile +34.7 ps; top +9.1 ps (sign-off and flat) | 18 |
+| hold at FF, 8 ps uncertainty | WNS >= 0 | tile +9.3 ps; top +9.3 ps (sign-off), +7.5 ps flat | 18 |
+| tile clock pins at the top | within 10 ps of their target at SS and FF | routed -8.4 to -5.2 ps (SS), +12.5 to +14.5 ps (FF) (open at FF) | 18 |
+| stream ports at 800 MHz | input 550 ps, output 500 ps | constrained; the top's slack check passes them (output setup +540 ps at SS) | 18 |
+| test ports | 40% of their period | constrained; slack passes at both levels, shift mode included | 18 |
+| tile utilization (cells over core less macros) | 56% routed | 57.2%; 70.8% with macros counted | 18 |
+| outline | tile 9,220 um2, top 59,600 um2 | 9,217 and 59,594 um2 | 18 |
+| channel between tiles | at most 10 um | 6.024 um | 18 |
+| static IR drop at workload power | tile 0.6%, top 1.8% (3% at 1.25 x peak) | tile 0.395% VDD, 0.425% VSS; top 1.00% VDD, 1.19% VSS | 18 |
+| slew | at most 0.32 ns | met at both levels at every corner; top worst 0.295 ns (FF) | 18 |
+| SLVT share | at most 25% a level | tile 18.8%, top 17.5% | 18 |
+| signal layers | M1 to M6 tile, M1 to M7 top | set in the flow; both routed levels checked | 18 |
+| throughput, 3x3 layer of 64 by 64 channels | at most 302 cycles a pixel at 8 rows | 288 | 18 |
+| cells | tile about 27,000; all levels about 122,000 | logic cells (sign-off): tile 22,678, top 30,744, all levels 121,456; placed: tile 27,173, top's own 41,933, all levels 150,625 | 18 |
+| bench coverage | 90% of lines and branches | top 99.5% / 99.4%, tile 100% / 100% | 18 |
+| mutants | 85% of all, 70% of control | tile 96.7% / 95.0%, top 93.3% / 95.0% | 18 |
+| workload power | none | tile 40.5 mW; the top with its tiles 208.4 mW | 18 |
 
 RTL freeze: commit 648bfd6. After it, one change came from a design review: the shared March C- engine and the one
 assertion-arming block, proved equal to the frozen RTL for the tile and the top's own logic.
 
 ## What is open
 
-- The top's ECO stage stops in detailed routing (DRT-1231) on two pins of untouched nets (``u_axis_rx/input_beat[11]``
-  D and a requantizer scan enable, run 16), although no cell near them moved. The stage now routes such nets again
-  and restarts the router, which then routes the whole top again; that pass was stopped before its end, so the fix
-  is not shown. Until it is, the top has no routed database with port buffers and its last slew repair, and no full
-  sign-off after run 15.
-- Hold, slews, the IR drop and the rtl check pass on runs 16 and 17 without the ECO stage; the full sign-off has not
-  yet run on a top that has been through it.
-- The tile clock pins lie outside the 10 ps band: run 16 routed -19.7 to -13.0 ps at SS and +2.4 to +9.3 ps at FF
-  (after the clock tree -7.2 to -7.0 ps and +10.1 to +10.4 ps).
-- No release has been made.
+- The tile clock pins arrive 12.5 to 14.5 ps after their target at FF (inside the band at SS, -8.4 to -5.2 ps). The
+  error differs by about 20 ps between the corners, so no delay common to both meets the 10 ps band; the H's
+  corner scaling must come nearer the register tree's (run 18 record).
+- The sign-off passes with little setup margin at the top: +9.1 ps at SS on a requantizer path (runs 16 and 17 had
+  +28.9 ps).
 - Surviving mutants: at the top 11 (the reset value of ``m_axis_tuser``), 30 (one tile's March address bit
   inverted, which reads and writes alike) and 108 (one tile's engine done early, which the top's own engine masks);
   in the tile 7 and 103 (run 14). The bench's BIST fault test took the other BIST survivors.
+- The rtl check is not a full proof at the top: 8 of 22,007 compare points (the output FIFO's bit 129) rest on
+  20,000 random cycles.
+- Timing and power rest on the SRAMs' typical-only Liberty and, at the top, on the tile's timing model (flat timing
+  passes as a cross-check), so every timing and power figure is an estimate.
+
+## Release 1.0
+
+Release 1.0 is commit 1943585 (tag `v1.0`): the design and flow of run 18, with its sign-off figures recorded.
+`signoff run signoff/tse_tile.toml --release` and `signoff run signoff/tse_top.toml --release` both passed on it
+(run 18 record). Signed off: both levels, every check of the sign-off command. Not signed off, because the command
+does not judge them: the items under What is open above. Later commits change only the records and documents.
 
 ## Layout of the repository
 
