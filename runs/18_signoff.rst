@@ -81,7 +81,7 @@ The top
      - 41,865
      - 41,933; 30,744 (at most 42,000); all levels 121,456
    * - routed wire (sign-off), vias
-     - 
+     -
      - 338,204 um, 387,213
    * - DRC, LVS, routing
      - not run

@@ -246,11 +246,11 @@ figure does not exist at that stage.
    * - 18
      - both
      - ``signoff run --release`` at each level on commit 1943585 (release 1.0): SIGNOFF PASS at both
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
+     -
+     -
      - `18 <18_signoff.rst>`_
