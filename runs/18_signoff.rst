@@ -4,8 +4,8 @@ Both levels signed off
 Run 18 is ``make signoff TILE_CORES=4 TOP_CORES=8 SIGNOFF_ARGS=--record`` from a clean checkout with an empty build
 folder. It ran in three steps, all in that checkout and build folder:
 
-1. Commit a2db18a: the tile went to GDS and its views (52 minutes). The top stopped in global placement, where the
-   new scan port buffering ran inside the stitching session and met inconsistent placement parasitics:
+1. Commit a2db18a: the tile went to GDS and its views (about 54 minutes). The top stopped in global placement,
+   where the new scan port buffering ran inside the stitching session and met inconsistent placement parasitics:
 
    .. code-block:: text
 
@@ -14,7 +14,7 @@ folder. It ran in three steps, all in that checkout and build folder:
 
 2. Commit aab7e1d moved the buffering to the start of placement repair (design review R33), and ``make signoff`` ran
    again in the same checkout. The tile's stages were up to date, its views were written again, and the top was
-   built from synthesis (about 80 minutes to its views). The tile signed off. The top's sign-off failed on one item
+   built from synthesis (about 87 minutes to its views). The tile signed off. The top's sign-off failed on one item
    only: the pending row for the port buffers, under which nothing failed any more.
 
    .. code-block:: text
