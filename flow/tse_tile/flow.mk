@@ -21,7 +21,7 @@ TILE_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	'DONT_USE_CELLS=$(TILE_DONT_USE)'
 
 .PHONY: tile-synth tile-floorplan tile-place tile-report tile-check tile-image tile-early tile-clean
-.PHONY: tile-cts tile-route tile-final tile-final-report tile-route-image tile-views tile-signoff
+.PHONY: tile-cts tile-route tile-final tile-final-report tile-route-image tile-views tile-signoff tile-hold-classes
 
 tile-synth:
 	$(TILE_ORFS) synth
@@ -99,3 +99,19 @@ tile-signoff:
 
 tile-clean:
 	rm -rf $(tile_work)
+
+# the routed tile's hold buffers by the path that each repairs, and the hold slack of its endpoints at FF in each
+# mode, on the extracted wires and on the placement estimates that the flow repairs on: four sessions side by side
+tile-hold-classes:
+	mkdir -p $(tile_work)/reports/hold
+	for mode in func shift; do \
+		for wires in extracted estimated; do \
+			SIGNOFF_MODE=$$mode TILE_MODE=$$mode $(TILE_ORFS) CORNERS=fast HOLD_DB=$(tile_results)/6_final.odb \
+				HOLD_SDC=$(CURDIR)/constraints/tse_tile.sdc \
+				HOLD_SPEF=$$([ $$wires = extracted ] && echo $(tile_results)/6_final.spef) HOLD_SLACK_LIMIT=80 \
+				HOLD_OUT=$(tile_work)/reports/hold/$${mode}_$$wires.tsv RUN_SCRIPT=$(CURDIR)/scripts/hold_classes.tcl \
+				RUN_LOG_NAME_STEM=6_hold_$${mode}_$$wires run > /dev/null & \
+		done; \
+	done; \
+	wait
+	python3 scripts/hold_classes.py $(tile_work)/reports/hold | tee $(tile_work)/reports/hold_classes.rst

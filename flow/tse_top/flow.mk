@@ -19,7 +19,7 @@ TOP_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONF
 	TILE_VIEWS=$(abspath $(TILE_VIEWS)) TILE_GDS=$(TILE_GDS) NUM_CORES=$(TOP_CORES) DONT_USE_CELLS="$(TOP_DONT_USE)" TMPDIR=/tmp
 
 .PHONY: top-synth top-floorplan top-place top-power-sources top-report top-image top-early top-tile-views
-.PHONY: top-cts top-grt top-route top-eco top-eco-slews top-eco-hold top-final top-final-report top-route-image top-signoff top-views top-queue-path top-size
+.PHONY: top-cts top-grt top-route top-eco top-eco-slews top-eco-hold top-final top-final-report top-route-image top-signoff top-views top-queue-path top-size top-hold-classes
 
 # the tile's abstract as the top's router reads it
 top_tile_lef = $(top_build)/tile/tse_tile.lef
@@ -168,3 +168,27 @@ top-eco-slews:
 			RUN_LOG_NAME_STEM=5_5_eco_split run && \
 		cp $(top_build)/results/5_5_split.odb $(top_build)/results/5_route.odb; \
 	fi
+
+# the routed top's hold buffers by the path that each repairs, and the hold slack of its endpoints at FF in each
+# mode, on the extracted wires and on the placement estimates that the flow repairs on, and in func on the global
+# route's estimate of the globally routed top: five sessions side by side
+HOLD_DB ?= $(top_build)/results/6_final.odb
+HOLD_SPEF ?= $(top_build)/results/6_final.spef
+HOLD_SLACK_LIMIT ?= 80
+
+top-hold-classes:
+	mkdir -p $(top_build)/reports/hold
+	for mode in func shift; do \
+		for wires in extracted estimated; do \
+			SIGNOFF_MODE=$$mode $(TOP_MAKE) CORNERS=fast HOLD_DB=$(HOLD_DB) HOLD_SDC=$(CURDIR)/constraints/tse_top.sdc \
+				HOLD_SPEF=$$([ $$wires = extracted ] && echo $(HOLD_SPEF)) HOLD_SLACK_LIMIT=$(HOLD_SLACK_LIMIT) \
+				HOLD_OUT=$(top_build)/reports/hold/$${mode}_$$wires.tsv RUN_SCRIPT=$(CURDIR)/scripts/hold_classes.tcl \
+				RUN_LOG_NAME_STEM=6_hold_$${mode}_$$wires run > /dev/null & \
+		done; \
+	done; \
+	SIGNOFF_MODE=func $(TOP_MAKE) CORNERS=fast HOLD_DB=$(top_build)/results/5_1_grt.odb \
+		HOLD_SDC=$(CURDIR)/constraints/tse_top.sdc HOLD_SPEF= HOLD_GUIDES=$(top_build)/results/route.guide \
+		HOLD_SLACK_LIMIT=$(HOLD_SLACK_LIMIT) HOLD_OUT=$(top_build)/reports/hold/func_global_route.tsv \
+		RUN_SCRIPT=$(CURDIR)/scripts/hold_classes.tcl RUN_LOG_NAME_STEM=6_hold_func_global_route run > /dev/null & \
+	wait
+	python3 scripts/hold_classes.py --global-route $(top_build)/reports/hold | tee $(top_build)/reports/hold_classes.rst
