@@ -324,7 +324,11 @@ IR maps
 -------
 
 Each map shows the static drop at the workload's power as the worst pin in each square, red at the level's share.
-``make ir-maps`` draws them from the sign-off's results.
+Its title gives the level, the net, the worst drop in mV and in percent of the 0.7 V supply, and the run, and the
+colour scale below it is marked in both units. The tiles and SRAMs are outlined from the level's routed database. The
+top's maps also outline the net's bump landing pads, and both levels' maps mark the feed points of the sign-off's
+``[power]`` table as dots, which for the tile are the crossings of the top's M7 straps with the tile's M6 straps.
+``make ir-maps IR_RUN='run 18'`` draws them from the sign-off's results.
 
 The tile's maps are from runs 16 and 18 (the same database and drop), in 0.54 um squares, VDD first.
 

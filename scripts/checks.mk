@@ -59,15 +59,26 @@ check-cases: $(CHECKS_OUT)/cases/top_tiles.odb $(CHECKS_OUT)/cases/top_tiles_wid
 	! openroad -python -exit scripts/check_top_floorplan.py -- --top $(CHECKS_OUT)/cases/top_tiles_wide_channel.odb
 	! openroad -python -exit scripts/check_top_floorplan.py -- --top $(CHECKS_OUT)/cases/top_tiles_rotated_sram.odb
 
-# pictures of each level's static IR drop from its last sign-off run, red at the level's share of the limit
+# pictures of each level's static IR drop from its last sign-off run, red at the level's share of the limit, with
+# its tiles, SRAMs, bump pads and feed points drawn in and the run named by IR_RUN in the title
 IR_MAPS ?= runs
+IR_RUN ?=
+IR_TILE ?= build/signoff/tse_tile/ir
+IR_TOP ?= build/signoff/tse_top/ir
+ir_outlines = $(CHECKS_OUT)/ir_outlines
 .PHONY: ir-maps
 ir-maps:
-	python3 scripts/ir_map.py --voltages build/signoff/tse_tile/ir/VDD.voltage.csv --scale 0.6 --pixel 0.54 \
-		--png $(IR_MAPS)/tse_tile_ir_vdd.png
-	python3 scripts/ir_map.py --voltages build/signoff/tse_tile/ir/VSS.voltage.csv --ground --scale 0.6 --pixel 0.54 \
-		--png $(IR_MAPS)/tse_tile_ir_vss.png
-	python3 scripts/ir_map.py --voltages build/signoff/tse_top/ir/VDD.voltage.csv --scale 1.8 --pixel 1.08 --zoom 2 \
-		--png $(IR_MAPS)/tse_top_ir_vdd.png
-	python3 scripts/ir_map.py --voltages build/signoff/tse_top/ir/VSS.voltage.csv --ground --scale 1.8 --pixel 1.08 \
-		--zoom 2 --png $(IR_MAPS)/tse_top_ir_vss.png
+	@test -n "$(IR_RUN)" || { echo "ir-maps: IR_RUN must name the sign-off run, as in IR_RUN='run 19'"; exit 1; }
+	mkdir -p $(ir_outlines)
+	openroad -python -no_splash -exit scripts/ir_outlines.py -- --odb $(CHECK_TILE_ODB) --config signoff/tse_tile.toml \
+		--out $(ir_outlines)/tse_tile.txt
+	openroad -python -no_splash -exit scripts/ir_outlines.py -- --odb $(CHECK_TOP_ODB) --config signoff/tse_top.toml \
+		--grid $(TOP_BUILD)/floorplan/grid.tcl --out $(ir_outlines)/tse_top.txt
+	python3 scripts/ir_map.py --voltages $(IR_TILE)/VDD.voltage.csv --outlines $(ir_outlines)/tse_tile.txt \
+		--title "$(IR_RUN)" --scale 0.6 --pixel 0.54 --png $(IR_MAPS)/tse_tile_ir_vdd.png
+	python3 scripts/ir_map.py --voltages $(IR_TILE)/VSS.voltage.csv --outlines $(ir_outlines)/tse_tile.txt \
+		--title "$(IR_RUN)" --ground --scale 0.6 --pixel 0.54 --png $(IR_MAPS)/tse_tile_ir_vss.png
+	python3 scripts/ir_map.py --voltages $(IR_TOP)/VDD.voltage.csv --outlines $(ir_outlines)/tse_top.txt \
+		--title "$(IR_RUN)" --scale 1.8 --pixel 1.08 --png $(IR_MAPS)/tse_top_ir_vdd.png
+	python3 scripts/ir_map.py --voltages $(IR_TOP)/VSS.voltage.csv --outlines $(ir_outlines)/tse_top.txt \
+		--title "$(IR_RUN)" --ground --scale 1.8 --pixel 1.08 --png $(IR_MAPS)/tse_top_ir_vss.png

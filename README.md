@@ -95,7 +95,7 @@ Python 3.
 | `make signoff` | both levels from a clean checkout to GDS and hand-off views, then `signoff run` at each level and the project checks; several hours |
 | `make views` | the hand-off views of both levels in `build/tse_tile/views` and `build/tse_top/views`: GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF a corner and SDC a mode |
 | `make bist-netlist` | the memory BIST through the TAP on the final netlists, then a planted fault in each macro's model, one a run |
-| `make ir-maps` | pictures of both rails' static IR drop at both levels from the last sign-off runs, into `runs/` |
+| `make ir-maps IR_RUN='run 19'` | pictures of both rails' static IR drop at both levels from the last sign-off runs, with a colour scale, the tiles, SRAMs, bump pads and feed points, and the run named in the title, into `runs/` |
 | `make top-queue-path` | wire and worst slack at SS of the output queue's read data on the routed top |
 | `make top-power-sources` | reads both levels' sign-off feed points off the floorplanned top and compares them with the `[power]` tables of the sign-off configurations |
 | `make project-checks` | the project's own checks on the final databases (below) |
