@@ -307,3 +307,306 @@ proc scan_stitch_top {tiles and_master {no_end {}}} {
     utl::info FLW 917 "scan: chain $chain holds [llength $order] flip-flops"
   }
 }
+
+# Scan flip-flops below a clock net, in the order that a depth-first walk of the built clock tree meets them: at
+# each net, its flip-flops and its lower branches in turn, each time the one nearest to where the order stands
+# (a branch counts from the centre of its flip-flops). Consecutive flip-flops then share a leaf buffer where they
+# can, the clock paths of the rest part as low in the tree as the walk allows, and hops stay short. Returns the
+# order and the position where it ends.
+proc scan_clock_walk {net position} {
+  set items {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {[string match SDFH* $master] && $pin eq "CLK"} {
+      lappend items [list flop [scan_centre $inst] $inst]
+    } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master] && $pin eq "A"} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lassign [scan_clock_extent $output] count x y
+        if {$count > 0} {
+          lappend items [list branch [list $x $y] $output]
+        }
+      }
+    } elseif {[string match ICG* $master] && $pin eq "CLK"} {
+      set output [[$inst findITerm GCLK] getNet]
+      if {$output ne "NULL"} {
+        lassign [scan_clock_extent $output] count x y
+        if {$count > 0} {
+          lappend items [list branch [list $x $y] $output]
+        }
+      }
+    }
+  }
+  set order {}
+  while {[llength $items]} {
+    lassign $position px py
+    set best 0
+    set best_distance ""
+    set index 0
+    foreach item $items {
+      lassign [lindex $item 1] x y
+      set distance [expr {abs($x - $px) + abs($y - $py)}]
+      if {$best_distance eq "" || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    lassign [lindex $items $best] kind location object
+    set items [lreplace $items $best $best]
+    if {$kind eq "flop"} {
+      lappend order $object
+      set position $location
+    } else {
+      lassign [scan_clock_walk $object $position] below position
+      lappend order {*}$below
+    }
+  }
+  return [list $order $position]
+}
+
+# the number of scan flip-flops below a clock net and their centre, kept from one call to the next
+proc scan_clock_extent {net} {
+  global scan_clock_extents
+  set key [$net getId]
+  if {[info exists scan_clock_extents($key)]} {
+    return $scan_clock_extents($key)
+  }
+  set count 0
+  set x_sum 0.0
+  set y_sum 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    set output ""
+    if {[string match SDFH* $master] && $pin eq "CLK"} {
+      lassign [scan_centre $inst] x y
+      incr count
+      set x_sum [expr {$x_sum + $x}]
+      set y_sum [expr {$y_sum + $y}]
+    } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master] && $pin eq "A"} {
+      set output [[$inst findITerm Y] getNet]
+    } elseif {[string match ICG* $master] && $pin eq "CLK"} {
+      set output [[$inst findITerm GCLK] getNet]
+    }
+    if {$output ne "" && $output ne "NULL"} {
+      lassign [scan_clock_extent $output] below x y
+      if {$below > 0} {
+        incr count $below
+        set x_sum [expr {$x_sum + $below * $x}]
+        set y_sum [expr {$y_sum + $below * $y}]
+      }
+    }
+  }
+  if {$count > 0} {
+    set result [list $count [expr {$x_sum / $count}] [expr {$y_sum / $count}]]
+  } else {
+    set result [list 0 0 0]
+  }
+  set scan_clock_extents($key) $result
+  return $result
+}
+
+# where a port's pin stands
+proc scan_port_location {block name} {
+  foreach bpin [[$block findBTerm $name] getBPins] {
+    set box [$bpin getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  utl::error FLW 970 "scan port $name has no pin"
+}
+
+# the net into a chain's first scan input: from the scan_in port through its port buffer
+proc scan_head_net {block port} {
+  set net [[$block findBTerm $port] getNet]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]] &&
+          [llength [$net getITerms]] == 1} {
+        set next [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+    if {$next eq ""} {
+      return $net
+    }
+    set net $next
+  }
+  utl::error FLW 961 "scan: no end to the buffers behind $port"
+}
+
+# where the pin of the net's driver stands, an instance's or a port's
+proc scan_driver_location {block net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [scan_centre [$iterm getInst]]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    return [scan_port_location $block [$bterm getName]]
+  }
+  utl::error FLW 968 "scan: [$net getName] has no driver"
+}
+
+# Link a chain again in a new order, from the net into its first scan input to its output gate. The gate stays by
+# its port, since the path from scan_mode through it to scan_out is a port-to-port path with little room; the order
+# runs whichever way leaves less wire from the head net's driver to the first flip-flop and from the last one to the
+# gate, unless turn is 0. Buffers that drove only scan inputs of the old order are left without loads and go.
+proc scan_relink {block chain order head_net {turn 1}} {
+  set gate [$block findInst scan_out_gate_$chain]
+  if {$gate eq "NULL"} {
+    utl::error FLW 962 "scan: chain $chain has no output gate"
+  }
+  lassign [scan_driver_location $block $head_net] hx hy
+  lassign [scan_centre $gate] gx gy
+  set cost {}
+  foreach candidate [list $order [lreverse $order]] {
+    lassign [scan_centre [lindex $candidate 0]] fx fy
+    lassign [scan_centre [lindex $candidate end]] lx ly
+    lappend cost [expr {abs($fx - $hx) + abs($fy - $hy) + abs($lx - $gx) + abs($ly - $gy)}]
+  }
+  if {$turn && [lindex $cost 1] < [lindex $cost 0]} {
+    set order [lreverse $order]
+  }
+  foreach inst $order {
+    set si [$inst findITerm SI]
+    if {[$si getNet] ne "NULL"} {
+      $si disconnect
+    }
+  }
+  set tail_net [scan_link $block $chain $order $head_net]
+  set input [$gate findITerm A]
+  $input disconnect
+  $input connect $tail_net
+  return $order
+}
+
+# buffers whose output has no load left
+proc scan_remove_idle_buffers {block} {
+  set removed 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst [$block getInsts] {
+      if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL" || [$output getSigType] eq "CLOCK"} {
+        continue
+      }
+      if {[$output getITermCount] == 1 && [$output getBTermCount] == 0} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr removed
+        set changed 1
+      }
+    }
+  }
+  return $removed
+}
+
+# the Manhattan length from each flip-flop of an order to the next, in um
+proc scan_hop_length {order} {
+  set length 0
+  set last ""
+  foreach inst $order {
+    lassign [scan_centre $inst] x y
+    if {$last ne ""} {
+      set length [expr {$length + abs($x - [lindex $last 0]) + abs($y - [lindex $last 1])}]
+    }
+    set last [list $x $y]
+  }
+  return [expr {$length / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# the flip-flop whose scan input a net reaches, directly or through buffers that repair added
+proc scan_next_flop {net {depth 0}} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+      return [$iterm getInst]
+    }
+  }
+  if {$depth < 32} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isOutputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        set next [scan_next_flop [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
+        if {$next ne ""} {
+          return $next
+        }
+      }
+    }
+  }
+  return ""
+}
+
+# Order chains again once the clock tree is built. chains holds, for each chain, its number, its scan_in port and
+# the clock port whose tree it walks; chains that walk one tree share its order in turn, each as long as before.
+# Each chain keeps its flip-flops' clock domain, its ports and its length.
+proc scan_reorder {chains {no_end {}}} {
+  global scan_clock_extents
+  array unset scan_clock_extents
+  set block [ord::get_db_block]
+  set lengths [dict create]
+  set hops [dict create]
+  foreach flop [scan_flops $block] {
+    set net [[$flop findITerm SI] getNet]
+    if {$net eq "NULL"} {
+      utl::error FLW 963 "scan: [$flop getName] is on no chain"
+    }
+  }
+
+  # chain lengths as stitched: count along each chain from its head
+  set walks [dict create]
+  foreach {chain in_port clock} $chains {
+    set net [scan_head_net $block $in_port]
+    set count 0
+    set old_order {}
+    while {[set next [scan_next_flop $net]] ne ""} {
+      incr count
+      lappend old_order $next
+      set net [[$next findITerm QN] getNet]
+    }
+    dict set lengths $chain $count
+    dict set hops $chain [scan_hop_length $old_order]
+    if {![dict exists $walks $clock]} {
+      set port_net [[$block findBTerm $clock] getNet]
+      lassign [scan_clock_walk $port_net [scan_port_location $block $in_port]] order
+      dict set walks $clock $order
+    }
+  }
+
+  foreach {chain in_port clock} $chains {
+    set walk [dict get $walks $clock]
+    set length [dict get $lengths $chain]
+    if {[llength $walk] < $length} {
+      utl::error FLW 964 "scan: chain $chain holds $length flip-flops, but the $clock tree has [llength $walk] left"
+    }
+    set order [lrange $walk 0 [expr {$length - 1}]]
+    dict set walks $clock [lrange $walk $length end]
+    set order [scan_relink $block $chain $order [scan_head_net $block $in_port]]
+    set safe [scan_safe_tail $order $no_end]
+    if {$safe ne $order} {
+      scan_relink $block $chain $safe [scan_head_net $block $in_port] 0
+      set order $safe
+    }
+    utl::info FLW 965 [format "scan: chain %d ordered along the %s tree, %d flip-flops, %.0f um between them (%s)" \
+      $chain $clock [llength $order] [scan_hop_length $order] [format "%.0f um stitched" [dict get $hops $chain]]]
+  }
+  dict for {clock walk} $walks {
+    if {[llength $walk]} {
+      utl::error FLW 966 "scan: [llength $walk] flip-flops on the $clock tree are on no chain"
+    }
+  }
+  utl::info FLW 967 "scan: [scan_remove_idle_buffers $block] buffers left without loads removed"
+}

@@ -67,7 +67,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TILE_FLOW_DIR)/post_cts.tcl
 export TILE_SRAM_CLOCK_LEAD = 60
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 15
+# hold is repaired on the placement estimates, which read hold at FF optimistic against the extraction by at most
+# 16.0 ps on the tile's functional paths and chain connections (run 18's routed tile, make tile-hold-classes; the
+# derivation is in the plan's hold section). The tile has no hold ECO, so the margin covers the largest figure.
+export HOLD_SLACK_MARGIN = 16
 
 # routing
 export MIN_ROUTING_LAYER = M2

@@ -184,9 +184,13 @@ proc top_clock_repeaters {from to span} {
 
 # The tiles' clock pins lie symmetrically about the spine's centre, so one H from there reaches all four through
 # equal wire and equal buffers: a feed from the clock port to the centre, a branch to the west and one to the east,
-# and at the end of each branch a buffer that drives the north and south tile. Returns the tiles with their pins and
-# targets, the mean target, the feed's first net and the branch buffers.
-proc top_clock_htree {tiles lead corner master span} {
+# and at the end of each branch a buffer that drives the north and south tile. The feed's repeaters may be of a
+# master of their own, feed_master, which sets how the H's delay scales from FF to SS. Returns the tiles with their
+# pins and targets, the mean target, the feed's first net and the branch buffers.
+proc top_clock_htree {tiles lead corner master span {feed_master ""}} {
+  if {$feed_master eq ""} {
+    set feed_master $master
+  }
   set block [ord::get_db_block]
   set span [expr {$span * [$block getDbUnitsPerMicron]}]
   set port_net [[$block findBTerm core_clk] getNet]
@@ -210,7 +214,7 @@ proc top_clock_htree {tiles lead corner master span} {
 
   # feed from the port to the centre
   set feed [top_clock_buffer clk_tiles_feed $master $port_net $port]
-  set net [top_clock_wire clk_tiles_feed_repeater $master $feed $port $centre \
+  set net [top_clock_wire clk_tiles_feed_repeater $feed_master $feed $port $centre \
     [top_clock_repeaters $port $centre $span]]
   set root [top_clock_buffer clk_tiles_root $master $net $centre]
 
@@ -396,4 +400,19 @@ proc top_clock_htree_trim {legs views tolerance delays sizes} {
   utl::info FLW 925 [format "tile clock H: mean error %s ps by corner, changes: %s" \
     [join [lmap value [lrange $error 1 end] {format %+.1f $value}] " "] [join $added ", "]]
   return $added
+}
+
+# the tile's own insertion delay, midway between its early and late clock tree paths in the slow view
+proc top_tile_latency {view} {
+  set text [read [set channel [open $view]]]
+  close $channel
+  set latency {}
+  foreach side {min max} {
+    if {![regexp "pin\\(\"clk\"\\).*?timing_type : ${side}_clock_tree_path;\\s*cell_rise\\(scalar\\) .\\s*values\\(\"(\[-0-9.\]+)\"\\)" \
+        $text -> value]} {
+      utl::error FLW 920 "no $side clock tree path on the clk pin of $view"
+    }
+    lappend latency $value
+  }
+  return [expr {([lindex $latency 0] + [lindex $latency 1]) / 2}]
 }

@@ -71,16 +71,24 @@ export TOP_SRAM_CLOCK_LEAD = 60
 export TOP_CLOCK_TAP_DELAY = 18
 export TOP_CLOCK_TAP_SPAN = 40
 export TOP_CLOCK_HTREE_BUFFER = BUFx12_ASAP7_75t_L
+# The tiles' target (the registers' mean arrival less the tile's own insertion delay) is 2.0 times as long at SS as
+# at FF, and the H of LVT buffers 1.7 times (run 18). A weak RVT feed repeater scales more: a BUFx2_R added 43.5 ps
+# at SS and 11.5 ps at FF against the BUFx12_L, swapped on run 18's routed top. The trim's common delays are LVT,
+# because an RVT delay ahead of the registers moved the target about twice as much at SS as at FF and so undid the
+# repeater (the plan's clocking section).
+export TOP_CLOCK_HTREE_FEED_REPEATER = BUFx2_ASAP7_75t_R
 export TOP_CLOCK_HTREE_SPAN = 70
 export TOP_CLOCK_HTREE_TOLERANCE = 4
-export TOP_CLOCK_TRIM_BUFFERS = BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export TOP_CLOCK_TRIM_BUFFERS = BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export TOP_CLOCK_HTREE_SIZES = BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
                                BUFx6f_ASAP7_75t_R BUFx16f_ASAP7_75t_L
 
-# repair. Hold is repaired on estimated wires: in run 15 the routed clock put 37 ps of skew between two output FIFO
-# entries and a scan connection between them missed hold at FF by 0.6 ps after a 10 ps margin, so the margin is 20.
+# repair. Hold is repaired on the placement estimates, which read hold at FF optimistic against the extraction: on
+# run 18's routed top (make top-hold-classes), 99.9% of the endpoints of every class that repair touches read at most
+# 10.4 ps optimistic in func and 11.1 ps in shift. The margin is that, rounded up; the hold ECO on the extracted wires
+# takes the rest (the plan's hold repair margin).
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 12
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/tile_keepout.tcl

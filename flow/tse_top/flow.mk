@@ -19,7 +19,7 @@ TOP_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONF
 	TILE_VIEWS=$(abspath $(TILE_VIEWS)) TILE_GDS=$(TILE_GDS) NUM_CORES=$(TOP_CORES) DONT_USE_CELLS="$(TOP_DONT_USE)" TMPDIR=/tmp
 
 .PHONY: top-synth top-floorplan top-place top-power-sources top-report top-image top-early top-tile-views
-.PHONY: top-cts top-grt top-route top-eco top-eco-slews top-eco-hold top-final top-final-report top-route-image top-signoff top-views top-queue-path top-size top-hold-classes
+.PHONY: top-cts top-grt top-route top-eco top-eco-slews top-eco-hold top-final top-final-report top-route-image top-signoff top-views top-queue-path top-size top-hold-classes top-htree-swaps
 
 # the tile's abstract as the top's router reads it
 top_tile_lef = $(top_build)/tile/tse_tile.lef
@@ -192,3 +192,13 @@ top-hold-classes:
 		RUN_SCRIPT=$(CURDIR)/scripts/hold_classes.tcl RUN_LOG_NAME_STEM=6_hold_func_global_route run > /dev/null & \
 	wait
 	python3 scripts/hold_classes.py --global-route $(top_build)/reports/hold | tee $(top_build)/reports/hold_classes.rst
+
+# the tile clock pins' error on the routed, extracted top as built and with the H's feed repeater swapped and
+# buffers put ahead of the register tree, in one session that writes nothing
+HTREE_REPEATER ?= BUFx2_ASAP7_75t_R
+HTREE_REGISTER_DELAYS ?= BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R
+
+top-htree-swaps:
+	$(TOP_MAKE) HTREE_REPEATER=$(HTREE_REPEATER) HTREE_REGISTER_DELAYS="$(HTREE_REGISTER_DELAYS)" \
+		RUN_SCRIPT=$(CURDIR)/scripts/htree_swaps.tcl RUN_LOG_NAME_STEM=6_htree_swaps run > $(top_build)/reports/htree_swaps.log
+	grep -E '^(as routed|feed|and) ' $(top_build)/reports/htree_swaps.log

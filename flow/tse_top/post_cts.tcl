@@ -1,20 +1,5 @@
 source $::env(TOP_FLOW)/clock_taps.tcl
 
-# the tile's own insertion delay, midway between its early and late clock tree paths in the slow view
-proc top_tile_latency {view} {
-  set text [read [set channel [open $view]]]
-  close $channel
-  set latency {}
-  foreach side {min max} {
-    if {![regexp "pin\\(\"clk\"\\).*?timing_type : ${side}_clock_tree_path;\\s*cell_rise\\(scalar\\) .\\s*values\\(\"(\[-0-9.\]+)\"\\)" \
-        $text -> value]} {
-      utl::error FLW 920 "no $side clock tree path on the clk pin of $view"
-    }
-    lappend latency $value
-  }
-  return [expr {([lindex $latency 0] + [lindex $latency 1]) / 2}]
-}
-
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -39,8 +24,8 @@ foreach round {1 2} {
 set tile_latency [top_tile_latency $::env(TILE_VIEWS)/tse_tile_ss.lib]
 utl::info FLW 921 [format "tile insertion delay from its slow view: %.1f ps" $tile_latency]
 set tiles [get_cells -hierarchical -filter "ref_name == tse_tile"]
-lassign [top_clock_htree $tiles $tile_latency slow $::env(TOP_CLOCK_HTREE_BUFFER) $::env(TOP_CLOCK_HTREE_SPAN)] \
-  tile_legs tile_target
+lassign [top_clock_htree $tiles $tile_latency slow $::env(TOP_CLOCK_HTREE_BUFFER) $::env(TOP_CLOCK_HTREE_SPAN) \
+  $::env(TOP_CLOCK_HTREE_FEED_REPEATER)] tile_legs tile_target
 set tile_views [list slow $tile_latency fast [top_tile_latency $::env(TILE_VIEWS)/tse_tile_ff.lib]]
 top_clock_htree_trim $tile_legs $tile_views $::env(TOP_CLOCK_HTREE_TOLERANCE) $::env(TOP_CLOCK_TRIM_BUFFERS) \
   $::env(TOP_CLOCK_HTREE_SIZES)
@@ -62,6 +47,13 @@ foreach {corner view} {slow ss fast ff} {
       $mean $latency]
   }
 }
+
+# the top's own chains, stitched by location before the tree existed, ordered again along the built tree, so that
+# consecutive flip-flops share a clock branch (design review R34); chains 0 to 3 run through the tiles and keep
+# their order
+source [file dirname $::env(TOP_FLOW)]/common/scan.tcl
+scan_reorder {4 scan_in[4] core_clk 5 scan_in[5] core_clk 6 scan_in[6] axis_clk 7 scan_in[7] jtag_tck} \
+  {*/meta* *_sync/stage?\[0?\]*}
 
 # port budgets from the built tree
 set ::clock_tree_built 1
