@@ -86,8 +86,9 @@ def main(folder, global_route):
             for classes, count in by_class.most_common()]
     rows.append(["all", len(buffers), sum(item[0] for item in timed.values()),
                  sum(item[1] for item in timed.values())])
-    print("Hold buffers by the path that they repair\n")
-    print(table(["class", "hold buffers", "on endpoints timed in func", "on endpoints timed in shift"], rows))
+    print("Hold buffers by the path that they repair, and how many of them lead to an endpoint that each mode lists "
+          "under the sessions' slack limit\n")
+    print(table(["class", "hold buffers", "listed in func", "listed in shift"], rows))
 
     # chain connections: buffers per connection, where the launch and capture clock paths part, skew at FF
     connections = {}
@@ -96,27 +97,30 @@ def main(folder, global_route):
             continue
         key = (source, sinks)
         count = connections.get(key, (0,))[0] + 1
-        connections[key] = (count, float(capture) - float(launch), launch_levels, capture_levels, part)
+        connections[key] = (count, float(capture) - float(launch), launch_levels, capture_levels, part,
+                            float(launch), float(capture))
     if connections:
         levels = collections.Counter()
-        for count, skew, launch_levels, capture_levels, part in connections.values():
+        for count, skew, launch_levels, capture_levels, part, *_ in connections.values():
             depth = max(int(launch_levels), int(capture_levels)) if launch_levels != "-" else None
-            levels["no common clock buffer" if depth is None else
-                   "same leaf buffer" if depth == 0 else f"{depth} levels up"] += 1
+            levels[depth] += 1
         rows = []
-        for label, number in sorted(levels.items()):
-            skews = [item[1] for item in connections.values()
-                     if (item[2] == "-" and label.startswith("no")) or
-                     (item[2] != "-" and (("same" in label and max(int(item[2]), int(item[3])) == 0) or
-                                          label == f"{max(int(item[2]), int(item[3]))} levels up"))]
-            buffered = sum(item[0] for item in connections.values() if item[1] in skews)
-            rows.append([label, number, f"{min(skews):+.1f} to {max(skews):+.1f}",
-                         f"{sum(skews) / len(skews):+.1f}"])
+        for depth, number in sorted(levels.items(), key=lambda item: 99 if item[0] is None else item[0]):
+            label = ("no common clock buffer" if depth is None else "same leaf buffer" if depth == 0 else
+                     f"{depth} level up" if depth == 1 else f"{depth} levels up")
+            members = [item for item in connections.values()
+                       if (None if item[2] == "-" else max(int(item[2]), int(item[3]))) == depth]
+            skews = [item[1] for item in members]
+            rows.append([label, number, sum(item[0] for item in members),
+                         f"{sum(item[5] for item in members) / number:.1f}",
+                         f"{sum(item[6] for item in members) / number:.1f}",
+                         f"{min(skews):+.1f} to {max(skews):+.1f}", f"{sum(skews) / len(skews):+.1f}"])
         print("Chain connections with hold buffers (one scan input each), by where the launch and capture clock "
               f"paths part; skew is capture less launch clock arrival at FF on the extracted wires. "
               f"{len(connections)} connections, "
               f"{sum(item[0] for item in connections.values())} buffers.\n")
-        print(table(["clock paths part", "connections", "skew range (ps)", "mean skew (ps)"], rows))
+        print(table(["clock paths part", "connections", "hold buffers", "mean launch clock (ps)",
+                     "mean capture clock (ps)", "skew range (ps)", "mean skew (ps)"], rows))
 
     # estimated against extracted hold slack, by class, on endpoints that the extraction puts under 40 ps
     print("Hold slack on the placement estimates less hold slack on the extracted wires, at FF, on endpoints "
@@ -131,6 +135,7 @@ def main(folder, global_route):
                 errors[classes].append(estimated[name][0] - slack)
                 if classes == "chain":
                     where = ("no common clock buffer" if levels == "-" else "same leaf buffer" if levels == "0"
+                             else "clock paths part 1 level up" if levels == "1"
                              else "clock paths part " + levels + " levels up")
                     errors["chain, " + where].append(estimated[name][0] - slack)
         for classes, values in sorted(errors.items(), key=lambda item: -len(item[1])):

@@ -1,6 +1,6 @@
 # The tile clock pins' error against their targets on a routed top with extracted wires, as built and after the
-# changes to the H that the plan's clocking section lists: the feed repeater's master swapped, then one and two
-# buffers put in ahead of the register tree. The changes stay in this session; the database is not written.
+# changes to the H that the plan's clocking section lists: the feed repeater's master swapped, then buffers put in
+# one by one ahead of the register tree, each ahead of the last. The changes stay in this session; the database is not written.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -56,6 +56,6 @@ set index 0
 foreach master $::env(HTREE_REGISTER_DELAYS) {
   top_clock_delay htree_swaps_delay_$index $master $port_net $port $take
   set take [list htree_swaps_delay_$index]
-  htree_errors "and [expr {$index + 1}] x $master ahead of the registers"
+  htree_errors "and [expr {$index + 1}] more ahead of the registers, the last $master"
   incr index
 }
