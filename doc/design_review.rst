@@ -300,3 +300,44 @@ The first placements changed the floorplan, and the change was reviewed in the s
        when no net changed.
      - On run 17's global placement: 16 port buffers, none on a second call. Run 18: 16 port buffers at placement
        repair, none left for the ECO stage, which routed nothing again; the sign-off's electrical check passes.
+   * - R34
+     - The chains were stitched by location after global placement, before the clock tree existed, so consecutive
+       flip-flops often hung on branches that part near the root. On run 18's routed top, 6,405 of the 7,400 hold
+       buffers sat on 4,499 chain connections, and on 2,327 of those the two clock paths parted three or more levels
+       up, the capture clock arriving up to 16.8 ps after the launch clock at FF.
+     - moderate
+     - Each level's clock tree step orders its chains again along the built tree, depth first, so that consecutive
+       flip-flops share a leaf buffer where the tree allows (the flow's scan script, ``scan_reorder``), keeping each
+       chain's clock domain, ports and length.
+     - Run 19: 373 hold buffers in the routed top (7,400 in run 18), 79 of them on chain connections (6,955); 5,520
+       of the 6,077 chain connections under 40 ps join two flip-flops on one leaf buffer. The tile's chain buffers fell
+       from 1,040 to 307. The scan shift simulation passes all eight top chains and four tile chains on the final
+       netlists, with their lengths unchanged.
+   * - R35
+     - The top repaired hold with a 20 ps margin, set after one 0.6 ps miss in run 15 (R32), on estimates that read
+       hold at FF at most 10.4 ps optimistic for 99.9% of the endpoints that repair touches (run 18), and a leaf
+       connection needing nothing took a buffer for the margin alone (1,214 connections on one leaf buffer).
+     - moderate
+     - The margin is derived from the estimate's error by class (12 ps at the top, 16 ps in the tile, which has no
+       hold ECO), in the plan's hold repair margin section, and the hold ECO on the extracted wires takes the rest.
+     - Run 19: hold at FF +5.1 ps at the top and +13.3 ps in the tile in both modes, sign-off and flat; the hold
+       ECO found no endpoint under 5 ps. On run 19's top, 99.9% of the repaired endpoints read at most 9.2 ps
+       optimistic in ``func``.
+   * - R36
+     - The tiles' clock H of LVT buffers scaled 1.7 times from FF to SS, and its target, the registers' mean arrival
+       less the tile's own insertion delay, 2.0 times, so no common delay met both corners: run 18 routed the tile pins
+       at -8.4 to -5.2 ps at SS and +12.5 to +14.5 ps at FF.
+     - minor
+     - The H's feed repeater is a weak RVT buffer, which scales more from FF to SS, and the trim's common delays are
+       LVT buffers only (``TOP_CLOCK_HTREE_FEED_REPEATER`` and ``TOP_CLOCK_TRIM_BUFFERS`` in flow/tse_top/config.mk).
+     - Run 19: after the clock tree the H was within 3.5 ps at both corners (-1.9 to -1.7 ps at SS, +3.2 to +3.5 ps
+       at FF), but not once routed (R37).
+   * - R37
+     - The weak feed repeater that R36 chose made the H depend on the routed load: in run 19 its delay grew from 49.7
+       to 66.6 ps at SS between the clock tree's estimate and the extraction, with the wire that it drives and the
+       root buffer behind it 16 ps more, and the tile pins routed at +18.1 to +21.6 ps at SS and +10.0 to +13.0 ps at
+       FF against their targets.
+     - moderate
+     - Not fixed. The H needs its corner scaling from buffers strong enough that the routed load does not move their
+       delay, or a trim that reads the routed top; see the run 19 record for the trials.
+     - Open: run 19 record.

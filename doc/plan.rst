@@ -382,10 +382,106 @@ corners closer together than these 12.7 ps.
 
 In run 18, the signed-off top, the trim ended at -7.9 ps (SS) and +9.7 ps (FF) after the clock tree, with the same
 changes. Once routed, against the mean of the 438 top registers that talk to each tile, the pins read -8.4 to -5.2 ps
-at SS and +12.5 to +14.5 ps at FF (the final report's ``macro_tap`` lines): inside the 10 ps band at SS and up to
-4.5 ps outside it at FF. The two corners differ by about 20 ps, so a common delay cannot meet both; the H needs a
-corner scaling nearer the register tree's (more of its delay in cells, less in wire), which is not done.
+at SS and +12.5 to +14.5 ps at FF (the final report's ``macro_tap`` lines), up to 4.5 ps outside the 10 ps band at
+FF. The target, the registers' mean arrival less the tile's insertion delay, is 2.0 times as long at SS as at FF
+(200.8 and 98.1 ps routed), while the H of LVT buffers scales 1.7 times, so a delay common to both corners cannot
+meet them together. Two things set the difference. The register tree's own delay scales 1.8 times against the tile's
+1.6, so the difference of the two scales more than either. And the trim had put two RVT buffers ahead of the
+register tree, which move the target about twice as far at SS as at FF.
 
+Changing the H on run 18's routed and extracted top, in a session that writes nothing (``make top-htree-swaps``),
+shows what each change does to the two corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change on run 18's routed top
+     - mean error at SS
+     - mean error at FF
+   * - none
+     - -6.8 ps
+     - +13.5 ps
+   * - feed repeater BUFx12_L to BUFx2_R
+     - +36.7 ps
+     - +25.0 ps
+   * - the same, and one more BUFx2_R ahead of the register tree
+     - +15.0 ps
+     - +14.6 ps
+   * - the same, and a second BUFx2_R
+     - -7.6 ps
+     - +3.3 ps
+   * - feed repeater BUFx2_R, and one more BUFx2_L ahead of the register tree
+     - +21.5 ps
+     - +16.9 ps
+   * - the same, and a BUFx4_L
+     - -2.6 ps
+     - +2.8 ps
+
+Run 18's register tree already starts behind the trim's two RVT buffers. A weak RVT repeater scales 3.8 times
+(43.5 ps at SS for 11.5 at FF), which brings the two corners together. Each delay ahead of the registers then moves
+the SS error about twice as far as the FF error, an RVT one 2.1 times and an LVT one 1.7 to 1.9 times. The H is
+therefore built with a BUFx2_R feed repeater (``TOP_CLOCK_HTREE_FEED_REPEATER``), and the trim's common delays are
+LVT buffers only. In trial clock tree steps on run 18's placement, the trim then ended at -3.4 ps (SS) and +2.9 ps
+(FF), with four LVT delays ahead of the register tree, against -3.7 and +6.1 ps with the repeater and its RVT
+delays, and -7.9 and +9.7 ps in run 18.
+
+Run 19 built this H. After its clock tree step the trim's error was -1.8 ps at SS and +3.3 ps at FF, but routing
+moved the H 41 ps later at SS and 22 ps later at FF, against 22 and 13 ps for the register tree, and the pins
+routed at +18.1 to +21.6 ps (SS) and +10.0 to +13.0 ps (FF) against their targets, where run 18's read -8.4 to
+-5.2 ps and +12.5 to +14.5 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tile pin
+     - SS target, run 18
+     - SS arrival, run 18
+     - SS target, run 19
+     - SS arrival, run 19
+     - FF target, run 18
+     - FF arrival, run 18
+     - FF target, run 19
+     - FF arrival, run 19
+   * - ``u_tile0``
+     - 196.6 ps
+     - 191.4 ps
+     - 218.9 ps
+     - 240.5 ps
+     - 97.3 ps
+     - 111.8 ps
+     - 121.5 ps
+     - 134.5 ps
+   * - ``u_tile1``
+     - 196.7 ps
+     - 189.0 ps
+     - 218.9 ps
+     - 237.2 ps
+     - 97.4 ps
+     - 110.5 ps
+     - 121.5 ps
+     - 131.7 ps
+   * - ``u_tile2``
+     - 196.6 ps
+     - 190.8 ps
+     - 218.9 ps
+     - 240.3 ps
+     - 97.3 ps
+     - 111.2 ps
+     - 121.5 ps
+     - 134.3 ps
+   * - ``u_tile3``
+     - 196.7 ps
+     - 188.3 ps
+     - 218.9 ps
+     - 237.0 ps
+     - 97.3 ps
+     - 109.8 ps
+     - 121.5 ps
+     - 131.5 ps
+
+The weak repeater's delay grows steeply with the routed load, which the placement estimate does not match: it took
+17 ps of the 41, and the wire and root buffer behind it another 16 (design review R37). The pins therefore stay
+outside the 10 ps band.
 
 .. list-table::
    :header-rows: 1
@@ -529,6 +625,26 @@ with an asynchronous reset. Every other TCK register is scanned and reset synchr
 No chain ends on a synchronizer's first stage, since that stage may be metastable and would carry an unsynchronized
 crossing to the port. Each ``scan_out`` is driven through an AND gate with ``scan_mode``, so it is constant in ``func``
 and its 40% port budget applies in ``shift`` only.
+
+Chain order
+~~~~~~~~~~~
+
+The chains are first stitched by location after global placement, before any clock tree exists, so consecutive
+flip-flops can hang on branches of the tree that part near its root. On run 18's routed top, 4,499 chain connections
+carried 6,405 of the 7,400 hold buffers; on 2,327 of them the launch and capture clock paths parted three or more
+levels above the leaves, and on 1,214 the two flip-flops shared a leaf buffer, so that only the repair margin asked
+for the buffer (``make top-hold-classes``, the run 19 record). Once the tree is built, each level's
+clock tree step therefore orders its own chains again (``scan_reorder`` in the flow's scan script): a depth-first walk
+of the built tree takes, at each clock net, its flip-flops and lower branches in turn, each time the one nearest to
+where the walk stands, so consecutive flip-flops share a leaf buffer wherever the tree allows, and the clock paths of
+the rest part as low as the walk can make them. Each chain keeps its flip-flops' clock domain, its ports and its
+length: the tile's four chains share the walk of its tree in turn, 521, 522, 522 and 522 flip-flops long as stitched;
+the top's chains 4 and 5 share the walk of the ``core_clk`` tree, 2,360 each, chain 6 takes the ``axis_clk`` tree and
+chain 7 the ``jtag_tck`` tree, and chains 0 to 3 keep their order through the tiles. Each chain runs in whichever
+direction leaves less wire from its port buffer to its first flip-flop and from its last one to its ``scan_out``
+gate, which stays by its port: the path from ``scan_mode`` through the gate to ``scan_out`` is port to port, and a
+trial that moved the gate beside the new last flip-flop left the tile 30 ps short on it. No chain ends on a
+synchronizer's first stage, as before.
 
 Every tile input and output is registered at the tile edge except ``clk``, ``scan_en``, ``scan_mode`` and the chain
 ends. ``clk`` feeds the tile's clock tree. ``scan_en`` must reach every scan enable and every clock gate's test enable
@@ -725,10 +841,104 @@ Budgets
      - 5,120 core cycles plus latency
      - 2 backgrounds x 10 operations x 256 words
 
+Hold repair margin
+~~~~~~~~~~~~~~~~~~
+
+Both levels repair hold at the clock tree and at global route on estimated wires, so the margin must cover what
+the estimate reads better than the extraction. ``make top-hold-classes`` and ``make tile-hold-classes`` read each
+endpoint's hold slack at FF twice on the routed database, on the extracted wires and on the placement estimates that
+the flow repairs with, and class the endpoint by its path. On run 18's databases, over the endpoints under 40 ps on
+the extracted wires, in ``func`` (the estimate less the extraction; positive means the estimate is optimistic):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - class
+     - endpoints
+     - median
+     - 99%
+     - largest
+   * - top
+     - other functional paths
+     - 3,311
+     - -0.1 ps
+     - +5.5 ps
+     - +8.2 ps
+   * - top
+     - chain connection, both flip-flops on one leaf buffer
+     - 2,476
+     - +0.1 ps
+     - +1.1 ps
+     - +7.8 ps
+   * - top
+     - chain connection, clock paths part one level up
+     - 983
+     - +0.2 ps
+     - +3.7 ps
+     - +8.8 ps
+   * - top
+     - chain connection, clock paths part two to seven levels up or share no buffer
+     - 2,629
+     - -0.3 to +1.4 ps
+     - +4.9 to +16.6 ps
+     - +18.8 ps
+   * - top
+     - SRAM inputs
+     - 209
+     - +0.4 ps
+     - +21.5 ps
+     - +21.7 ps
+   * - top
+     - input port to register
+     - 131
+     - +0.3 ps
+     - +2.9 ps
+     - +3.1 ps
+   * - tile
+     - other functional paths
+     - 634
+     - -0.7 ps
+     - +11.3 ps
+     - +16.0 ps
+   * - tile
+     - chain connection, one leaf buffer or one level up
+     - 1,161
+     - -0.3 to +0.2 ps
+     - +3.3 to +3.6 ps
+     - +16.0 ps
+   * - tile
+     - input port to register
+     - 336
+     - -14.1 ps
+     - -1.0 ps
+     - -0.5 ps
+
+``shift`` gives the same figures within 1 ps for the classes that it times, except three top chain connections with
+no common clock buffer (+20.7 ps). The error grows with the length of clock path that the two ends do not share,
+since the clock wires are estimated on one layer and routed on several. Over every top class that repair touches
+(the SRAM inputs take no hold buffer, below), 99.9% of the endpoints read at most 10.4 ps optimistic in ``func`` and
+11.1 ps in ``shift``, so the top's margin is 12 ps, in place of the 20 ps set after one 0.6 ps miss in run 15
+(design review R32). The endpoints beyond it are mostly chain connections whose clock paths part three or more levels
+up, which the chain order after the clock tree makes few; the hold ECO stage finds what they leave on the extracted
+wires (under 5 ps) and buffers it. Ordered along the tree, a chain connection's clock paths part at most one level up
+wherever the tree allows, and on those and on the functional paths the largest error is 8.8 ps. The SRAM inputs take
+no hold buffer at either margin: their clock taps lead the registers by 60 ps, which leaves them over 20 ps at the
+estimate, and +9.3 ps once extracted in run 18. The global route's own estimate, read from run 18's route guides, is
+no better a guide: it reads the functional paths up to 21.6 ps and the SRAM inputs up to 47.5 ps optimistic, so the
+margin is set against the placement estimate, on which the clock tree step repairs nearly all of it.
+
+The tile has no hold ECO, so its margin covers the largest figure of every class that it repairs, 16.0 ps, in place
+of 15 ps. On its input ports the estimate reads pessimistic, so those need no margin of their own.
+
+Run 19 repaired with these margins. Hold at FF ended at +5.1 ps at the top and +13.3 ps in the tile, in both modes,
+and the hold ECO found no endpoint under 5 ps. On its routed top, 99.9% of the repaired endpoints read at most 9.2 ps
+optimistic in ``func`` and 15.5 ps in ``shift``.
+
 Cells of the top
 ~~~~~~~~~~~~~~~~
 
-The first estimate gave the top's own logic 14,000 cells as one figure. The table gives each unit's count in run 18,
+The first estimate gave the top's own logic 14,000 cells as one figure. The table gives each unit's count in run 19,
 at synthesis (``results/1_synth.odb``) and routed (``results/6_final.odb``), as ``make top-size`` writes it
 (scripts/unit_cells.py), with every instance assigned by the hierarchy prefix of its name. Cells that the flow adds
 carry names of the flow's own and are counted in the last rows wherever they sit in the hierarchy: the clock tree
@@ -738,24 +948,34 @@ and repair buffers (``place``, ``rebuffer``, ``wire``, ``load_slew``, ``split``,
 netlist at global placement, so most units are smaller once routed. Fill, decap and tap cells, the tiles and the
 SRAMs are left out, as in the sign-off count.
 
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - instance
+     - synthesized
+     - flip-flops
+     - routed
+   * - requantizer
+     - ``u_requant``
      - 9,560
      - 867
-     - 9,331
+     - 9,381
    * - sequencer
      - ``u_sequencer``
      - 8,652
      - 1,402
-     - 7,952
+     - 7,956
    * - packet decoder
      - ``u_pkt_decode``
      - 1,657
      - 363
-     - 1,518
+     - 1,519
    * - stream input and its FIFO
      - ``u_axis_rx``
      - 4,146
      - 1,354
-     - 3,993
+     - 3,949
    * - stream output and its FIFO
      - ``u_axis_tx``
      - 3,986
@@ -770,22 +990,22 @@ SRAMs are left out, as in the sign-off count.
      - ``u_weight_bank``
      - 2,304
      - 142
-     - 2,088
+     - 2,185
    * - output bank logic and SRAM wrappers
      - ``u_out_bank``
      - 1,898
      - 341
-     - 1,874
+     - 1,921
    * - TAP
      - ``u_tap``
      - 417
      - 84
-     - 387
+     - 389
    * - BIST
      - ``u_mbist``
      - 900
      - 123
-     - 741
+     - 742
    * - reset synchronizers
      - five ``tse_reset_sync``
      - 35
@@ -795,7 +1015,7 @@ SRAMs are left out, as in the sign-off count.
      - top level
      - 12
      - 1
-     - 18
+     - 20
    * - clock tree
      - flow
      -
@@ -805,25 +1025,25 @@ SRAMs are left out, as in the sign-off count.
      - flow
      -
      -
-     - 7,400
+     - 373
    * - repair and port buffers
      - flow
      -
      -
-     - 1,516
+     - 1,448
    * - top's own cells
      -
      - 33,823
      - 6,164
-     - 41,933
+     - 34,998
 
 The sign-off counts each level's logic cells, buffers, ties and the flow's cells aside: 30,744 at the top and 22,678
-in each tile, 121,456 over all levels against the estimate of 122,000 (``all_levels_cells``, run 18). Counted as
-placed, with each tile's 27,173 routed cells (run 18's tile, counted as in the table), the design holds 41,933 + 4 x
-27,173 = 150,625 cells, 23% more than the estimate; the tiles are within 1% of their estimate of 27,000, so 27,933
-of the 28,625 placed cells over it are the top's, whose own logic is 3.0 times its first estimate once routed. Its
-synthesized count, 33,823, is 1.21 times the top's limit setting of 28,000, inside the sign-off's bound of 1.5 times
-(the size check's 30,744 logic cells against at most 42,000). No unit is reduced to reach the estimate.
+in each tile, 121,456 over all levels against the estimate of 122,000 (``all_levels_cells``, runs 18 and 19). Counted
+as placed, with each tile's 26,546 routed cells (run 19's tile, counted as in the table), the design holds 34,998 +
+4 x 26,546 = 141,182 cells, 16% more than the estimate. The tiles are 1.7% under their estimate of 27,000, and the
+top's own logic is 2.5 times its first estimate once routed. Its synthesized count, 33,823, is 1.21 times the top's
+limit setting of 28,000, inside the sign-off's bound of 1.5 times (the size check's 30,744 logic cells against at most
+42,000). No unit is reduced to reach the estimate.
 
 The requantizer, the sequencer and the two stream FIFOs hold 26,344 of the 33,823 synthesized cells, and the RTL
 shows why:
@@ -841,11 +1061,12 @@ shows why:
   read multiplexer of 131 bits, about 4,000 cells a side.
 
 The weight bank holds one broadcast register of 256 flip-flops for all four tiles, because synthesis merges the
-south and north copies of the RTL, which load the same word at the same edge. Routing adds 10,096 cells of the
-flow's own. The clock tree step inserted 7,287 hold buffers and global routing 265 (run 18); 7,400 remain in the
-routed top. The top repairs hold with a 20 ps margin (design review R32) and with ``scan_en`` left free, so shift
-paths are repaired too, and a hop from one scan flip-flop to the next has no logic to delay it; run 12 found 2,803 of
-its 3,488 hold buffers on a chain connection into a scan input, and run 18's were not sorted so.
+south and north copies of the RTL, which load the same word at the same edge. Routing adds 3,001 cells of the flow's
+own. The clock tree step inserted 557 hold buffers and global routing 119 (run 19), and 373 remain in the routed top,
+where run 18 had 7,400. The top repairs hold with the 12 ps margin derived above and with ``scan_en`` left free, so
+shift paths are repaired too, and its chains follow the clock tree (Chain order), so that a hop from one scan
+flip-flop to the next, which has no logic to delay it, mostly joins two flip-flops on one leaf buffer. Of the 373,
+276 sit on the stream inputs and 79 on chain connections.
 
 Verification and sign-off
 -------------------------

@@ -254,3 +254,38 @@ figure does not exist at that stage.
      -
      -
      - `18 <18_signoff.rst>`_
+   * - 19
+     - both
+     - trial clock tree steps on run 18's placed top and tile (chain order, margins, H repeater and trim delays)
+     - -
+     - -
+     - -
+     - 0
+     - -
+     -
+     - top 479 and tile 2,322 hold buffers at the tree
+     - `19 <19_signoff.rst>`_
+   * - 19
+     - tse_tile
+     - ``make signoff`` from a clean checkout of 6044e69, in one go: chains ordered along the tree, 16 ps hold
+       margin; SIGNOFF PASS (28 passed), recorded
+     - +33.7
+     - 0
+     - +13.3 (FF)
+     - 0
+     - 0
+     - 9,217 die; 3,347 cells
+     - 28,070
+     - `19 <19_signoff.rst>`_
+   * - 19
+     - tse_top
+     - the same ``make signoff``: chains ordered along the tree, 12 ps hold margin, BUFx2_R H feed repeater with LVT
+       trim delays, ECO stages with nothing to do, views; SIGNOFF PASS (29 passed), recorded, project checks passed
+     - +6.0
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0
+     - 59,594 die; 5,150 cells
+     - 34,998 (own)
+     - `19 <19_signoff.rst>`_
