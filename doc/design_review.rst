@@ -338,6 +338,7 @@ The first placements changed the floorplan, and the change was reviewed in the s
        root buffer behind it 16 ps more, and the tile pins routed at +18.1 to +21.6 ps at SS and +10.0 to +13.0 ps at
        FF against their targets.
      - moderate
-     - Not fixed. The H needs its corner scaling from buffers strong enough that the routed load does not move their
-       delay, or a trim that reads the routed top; see the run 19 record for the trials.
+     - Not fixed. With strong RVT buffers throughout (a trial on run 19's placement) the pins routed at +1.5 to
+       +7.1 ps at SS and +9.3 to +13.9 ps at FF, so the trim must also read the H's wires as routed, at global route
+       or with an estimate fitted to them.
      - Open: run 19 record.

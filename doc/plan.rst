@@ -481,7 +481,9 @@ routed at +18.1 to +21.6 ps (SS) and +10.0 to +13.0 ps (FF) against their target
 
 The weak repeater's delay grows steeply with the routed load, which the placement estimate does not match: it took
 17 ps of the 41, and the wire and root buffer behind it another 16 (design review R37). The pins therefore stay
-outside the 10 ps band.
+outside the 10 ps band. A trial with every H buffer BUFx12_R (run 19 record) routed at +1.5 to +7.1 ps at SS but
++9.3 to +13.9 ps at FF, so the placement estimate of the H's own wires also reads them short, and the trim needs the
+global route's wires or an estimate fitted to the H's routed layers. That is not built.
 
 .. list-table::
    :header-rows: 1

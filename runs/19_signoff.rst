@@ -320,5 +320,39 @@ The top's worst setup path, +6.0 ps in sign-off and flat, is inside the requanti
 gates of adder. The target of at least +9.1 ps is missed by 3.1 ps. The flow repairs setup with a 10 ps margin on
 estimated wires, and the path's estimate was not compared with its extraction; the cause is not established.
 
-Experiments after the run are recorded below as they finish.
+Trials after the run
+--------------------
+
+Three more top builds started from run 19's placed top and tile views, four threads each, to the routed and extracted
+top, each with one change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - tile H error after the tree, SS and FF
+     - tile pins routed, SS
+     - tile pins routed, FF
+     - setup SS, hold FF (flow's final report)
+   * - every H buffer and the feed repeater BUFx12_R, LVT trim delays
+     - -2.4 ps, +2.3 ps
+     - +1.5 to +7.1 ps
+     - +9.3 to +13.9 ps
+     - +0.2 ps, +3.0 ps
+   * - the H of BUFx12_L as in run 18, LVT trim delays
+     - -3.3 ps, +3.5 ps
+     - not reached
+     - not reached
+     - stopped in detailed routing, killed for memory with three routers running at once
+   * - the RVT H above with a 20 ps setup margin
+     - -2.4 ps, +2.3 ps
+     - not reached
+     - not reached
+     - stopped in detailed routing, to end the session's runs
+
+The strong RVT H holds its SS error inside the band once routed, but routing still moves the pins 7 to 11 ps later
+at FF than the trim saw, so the placement estimate of the H's own wires, not only the weak repeater, is what the trim
+misreads. A trim that reads the H on the global route's wires, or an estimate of the H's nets fitted to their routed
+layers, is the next step; it was not tried. That trial also left setup at +0.2 ps, so the setup target needs its own
+fix.
 

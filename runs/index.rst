@@ -289,3 +289,15 @@ figure does not exist at that stage.
      - 59,594 die; 5,150 cells
      - 34,998 (own)
      - `19 <19_signoff.rst>`_
+   * - 19
+     - tse_top
+     - trials after the run on its placed top: an all-BUFx12_R H routed (tile pins +1.5 to +7.1 ps SS, +9.3 to
+       +13.9 ps FF); two more stopped in detailed routing (one killed for memory)
+     - +0.2
+     - 0
+     - +3.0 (FF)
+     - 0
+     - 0
+     -
+     -
+     - `19 <19_signoff.rst>`_

@@ -64,7 +64,8 @@ assertion-arming block, proved equal to the frozen RTL for the tile and the top'
 - The tile clock pins arrive 18.1 to 21.6 ps after their target at SS and 10.0 to 13.0 ps at FF (run 19; release
   1.0 had -8.4 to -5.2 ps and +12.5 to +14.5 ps). The H's weak RVT feed repeater, chosen so that the H scales from
   FF to SS like its target, put the H within 3.5 ps at both corners after the clock tree, but its delay grew with the
-  routed load (design review R37, run 19 record).
+  routed load (design review R37, run 19 record). A trial with a strong RVT H routed inside the band at SS but 9.3
+  to 13.9 ps late at FF, so the trim must also read the H's routed wires; that is not built.
 - Setup at SS at the top is +6.0 ps on a requantizer path (release 1.0: +9.1 ps, runs 16 and 17: +28.9 ps), under
   the +9.1 ps that the hold work was to keep; the cause is not established.
 - Neither miss can stand in signoff/pending: the sign-off command does not judge either figure, and it fails a
