@@ -47,7 +47,7 @@ project-checks:
 # runs/signoff.csv from this run's figures.
 signoff:
 	$(MAKE) --no-print-directory tile-place tile-final tile-views
-	$(MAKE) --no-print-directory top-place top-cts top-grt top-route top-eco top-eco-slews top-eco-hold top-final top-views
+	$(MAKE) --no-print-directory top-place top-cts top-grt top-route top-eco top-eco-slews top-eco-swaps top-eco-hold top-final top-views
 	@failed=""; \
 	for target in tile-signoff top-signoff project-checks; do \
 		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \

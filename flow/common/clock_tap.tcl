@@ -1,5 +1,10 @@
-proc clock_tap_arrival {pin corner} {
-  sta::worst_slack_cmd max
+# the clock's arrival at pin, midway between early and late. The worst slack brings timing up to date first; a
+# caller that reads many pins after one change may do that once itself and pass update 0, since each update walks
+# every endpoint.
+proc clock_tap_arrival {pin corner {update 1}} {
+  if {$update} {
+    sta::worst_slack_cmd max
+  }
   set vertex [lindex [$pin vertices] 0]
   set times {}
   foreach side {min max} {

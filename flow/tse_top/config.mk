@@ -70,13 +70,14 @@ export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export TOP_SRAM_CLOCK_LEAD = 60
 export TOP_CLOCK_TAP_DELAY = 18
 export TOP_CLOCK_TAP_SPAN = 40
-export TOP_CLOCK_HTREE_BUFFER = BUFx12_ASAP7_75t_L
-# The tiles' target (the registers' mean arrival less the tile's own insertion delay) is 2.0 times as long at SS as
-# at FF, and the H of LVT buffers 1.7 times (run 18). A weak RVT feed repeater scales more: a BUFx2_R added 43.5 ps
-# at SS and 11.5 ps at FF against the BUFx12_L, swapped on run 18's routed top. The trim's common delays are LVT,
-# because an RVT delay ahead of the registers moved the target about twice as much at SS as at FF and so undid the
-# repeater (the plan's clocking section).
-export TOP_CLOCK_HTREE_FEED_REPEATER = BUFx2_ASAP7_75t_R
+# The tiles' target (the registers' mean arrival less the tile's own insertion delay) is 1.8 times as long at SS as
+# at FF once routed, and an H of RVT BUFx12 1.7 times, since a third of its delay is wire (run 19's trial). The H is
+# RVT throughout, with a strong feed repeater, because a weak BUFx2_R there grew from 49.7 to 66.6 ps at SS with the
+# routed load (design review R37). The trim's common delays are LVT, because an RVT delay ahead of the registers moved
+# the target about twice as much at SS as at FF. The routed top's threshold-voltage swaps finish the trim on the
+# extracted wires (top-eco-swaps).
+export TOP_CLOCK_HTREE_BUFFER = BUFx12_ASAP7_75t_R
+export TOP_CLOCK_HTREE_FEED_REPEATER = BUFx12_ASAP7_75t_R
 export TOP_CLOCK_HTREE_SPAN = 70
 export TOP_CLOCK_HTREE_TOLERANCE = 4
 export TOP_CLOCK_TRIM_BUFFERS = BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L
@@ -98,6 +99,11 @@ export MAX_ROUTING_LAYER = M7
 export TOP_ECO_SLEW_MARGIN = 0
 export TOP_ECO_SPLIT_BUFFER = BUFx12_ASAP7_75t_L
 export TOP_ECO_HOLD_MARGIN = 5
+# threshold-voltage swaps on the routed top: the best predicted combinations of the H's flavours timed in full, and
+# setup at SS repaired to 12 ps on the extracted wires, 2.9 ps over release 1.0's setup slack (+9.1 ps), which the
+# release after it keeps
+export TOP_ECO_PIN_TRIALS = 6
+export TOP_ECO_SETUP_MARGIN = 12
 export TOP_ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R
 
 # final

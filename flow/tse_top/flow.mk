@@ -19,7 +19,7 @@ TOP_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONF
 	TILE_VIEWS=$(abspath $(TILE_VIEWS)) TILE_GDS=$(TILE_GDS) NUM_CORES=$(TOP_CORES) DONT_USE_CELLS="$(TOP_DONT_USE)" TMPDIR=/tmp
 
 .PHONY: top-synth top-floorplan top-place top-power-sources top-report top-image top-early top-tile-views
-.PHONY: top-cts top-grt top-route top-eco top-eco-slews top-eco-hold top-final top-final-report top-route-image top-signoff top-views top-queue-path top-size top-hold-classes top-htree-swaps
+.PHONY: top-cts top-grt top-route top-eco top-eco-slews top-eco-swaps top-eco-hold top-final top-final-report top-route-image top-signoff top-views top-queue-path top-size top-hold-classes top-htree-swaps
 
 # the tile's abstract as the top's router reads it
 top_tile_lef = $(top_build)/tile/tse_tile.lef
@@ -158,6 +158,15 @@ top-eco-hold:
 			RUN_LOG_NAME_STEM=5_6_eco_hold run && \
 		cp $(top_build)/results/5_6_hold.odb $(top_build)/results/5_route.odb; \
 	fi
+
+# the tile clock pins and the last setup misses: threshold-voltage swaps chosen on the extracted wires at both
+# corners, in a session of their own, then applied to the routed database, whose wires they leave as they are
+top-eco-swaps:
+	$(TOP_MAKE) TOP_ECO_SWAPS=$(top_build)/reports/eco_swaps.txt RUN_SCRIPT=$(CURDIR)/flow/tse_top/eco_swaps_find.tcl \
+		RUN_LOG_NAME_STEM=5_7_eco_swaps_find run
+	$(TOP_MAKE) TOP_ECO_SWAPS=$(top_build)/reports/eco_swaps.txt RUN_SCRIPT=$(CURDIR)/flow/tse_top/eco_swaps.tcl \
+		RUN_LOG_NAME_STEM=5_7_eco_swaps run
+	cp $(top_build)/results/5_7_swaps.odb $(top_build)/results/5_route.odb
 
 # the last slews: nets over the limit on the extracted wires, found in a session of their own, are split by a buffer
 top-eco-slews:
