@@ -99,9 +99,9 @@ export MAX_ROUTING_LAYER = M7
 export TOP_ECO_SLEW_MARGIN = 0
 export TOP_ECO_SPLIT_BUFFER = BUFx12_ASAP7_75t_L
 export TOP_ECO_HOLD_MARGIN = 5
-# threshold-voltage swaps on the routed top: the best predicted combinations of the H's flavours timed in full, and
+# threshold-voltage swaps on the routed top: the best predicted combinations of the H's flavours timed in full,
 # setup at SS repaired to 12 ps on the extracted wires, 2.9 ps over release 1.0's setup slack (+9.1 ps), which the
-# release after it keeps
+# release after it keeps, and hold at FF to the hold ECO's margin by slower flavours where setup has 40 ps
 export TOP_ECO_PIN_TRIALS = 6
 export TOP_ECO_SETUP_MARGIN = 12
 export TOP_ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R

@@ -1,6 +1,6 @@
 # Threshold-voltage swaps on the routed top, chosen on its extracted wires at both corners: first the tile clock H's
 # buffers, so that each tile's clock pin lands on its target at SS and at FF, then the data cells of the setup paths
-# under the margin at SS. A flavour of one cell has the same footprint and pins as another, so a swap needs no
+# under the margin at SS, then those of the hold paths under the hold ECO's margin at FF. A flavour of one cell has the same footprint and pins as another, so a swap needs no
 # placement and no routing, and the extraction stays valid. This session writes the swaps, one a line, and changes
 # nothing: the router must not run with the extraction in the database.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -243,8 +243,72 @@ set left [llength [find_timing_paths -path_delay max -corner slow -group_path_co
   -slack_max $margin]]
 utl::info FLW 945 [format "ECO: %d setup swaps; worst setup at SS %.1f ps, %d endpoints left under the margin" \
   $setup_swaps [expr {[sta::time_ui_sta [sta::worst_slack -max -corner slow]] * 1e12}] $left]
-utl::info FLW 946 [format "ECO: worst hold at FF %.1f ps after the swaps" \
-  [expr {[sta::time_ui_sta [sta::worst_slack -min -corner fast]] * 1e12}]]
+
+# --- hold at FF ----------------------------------------------------------------------------------------------------
+# On each path under the hold ECO's margin at FF, the data cell nearest the endpoint that has a slower flavour and
+# 40 ps of setup at SS takes it, a cell a path and round, so that the hold ECO, which adds buffers and routes again,
+# is left little or nothing.
+set hold_margin [sta::time_sta_ui [expr {$::env(TOP_ECO_HOLD_MARGIN) * 1e-12}]]
+set setup_room [sta::time_sta_ui 40e-12]
+set slower {SL L L R R ""}
+set hold_swaps 0
+for {set round 0} {$round < 10} {incr round} {
+  set paths [find_timing_paths -path_delay min -corner fast -group_path_count 10000 -endpoint_path_count 1 \
+    -slack_max $hold_margin]
+  if {![llength $paths]} {
+    break
+  }
+  # each path's output pins, endpoint last, read before any other query, which would free the paths
+  set outputs {}
+  foreach path $paths {
+    lappend outputs [lmap point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
+        continue
+      }
+      set pin
+    }]
+  }
+  set chosen [dict create]
+  foreach pins $outputs {
+    set best ""
+    foreach pin $pins {
+      set cell [get_cells -of_objects $pin]
+      set master [get_property $cell ref_name]
+      set inst [$block findInst [get_full_name $cell]]
+      set flavour [regsub {^.*_ASAP7_75t_} $master {}]
+      if {![dict exists $slower $flavour]} {
+        continue
+      }
+      set next [dict get $slower $flavour]
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      if {$next ne "" && ![regexp {^(SDF|DFF|DLL|DHL|ICG)} $master] && ![[$inst getMaster] isBlock] &&
+          $net ne "NULL" && [$net getSigType] ne "CLOCK" && [eco_flavour $master $next] ne "" &&
+          [get_property $pin slack_max] >= $setup_room} {
+        set best [list $inst [eco_flavour $master $next]]
+      }
+    }
+    if {$best ne ""} {
+      dict set chosen [[lindex $best 0] getName] $best
+    }
+  }
+  if {![dict size $chosen]} {
+    break
+  }
+  dict for {name choice} $chosen {
+    lassign $choice inst master
+    eco_swap $inst $master
+    lappend swaps [list $name $master]
+    incr hold_swaps
+  }
+  utl::info FLW 953 [format "ECO: hold round %d, %d paths under %s ps at FF, %d cells swapped" $round \
+    [llength $paths] $::env(TOP_ECO_HOLD_MARGIN) [dict size $chosen]]
+}
+set left [llength [find_timing_paths -path_delay min -corner fast -group_path_count 10000 -endpoint_path_count 1 \
+  -slack_max $hold_margin]]
+utl::info FLW 946 [format "ECO: %d hold swaps; worst hold at FF %.1f ps, %d endpoints left under %s ps; worst setup at SS %.1f ps" \
+  $hold_swaps [expr {[sta::time_ui_sta [sta::worst_slack -min -corner fast]] * 1e12}] $left \
+  $::env(TOP_ECO_HOLD_MARGIN) [expr {[sta::time_ui_sta [sta::worst_slack -max -corner slow]] * 1e12}]]
 
 set channel [open $::env(TOP_ECO_SWAPS) w]
 foreach swap $swaps {
