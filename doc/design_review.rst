@@ -338,7 +338,31 @@ The first placements changed the floorplan, and the change was reviewed in the s
        root buffer behind it 16 ps more, and the tile pins routed at +18.1 to +21.6 ps at SS and +10.0 to +13.0 ps at
        FF against their targets.
      - moderate
-     - Not fixed. With strong RVT buffers throughout (a trial on run 19's placement) the pins routed at +1.5 to
-       +7.1 ps at SS and +9.3 to +13.9 ps at FF, so the trim must also read the H's wires as routed, at global route
-       or with an estimate fitted to them.
-     - Open: run 19 record.
+     - The H is RVT BUFx12 throughout, its feed repeater too (``TOP_CLOCK_HTREE_BUFFER`` and
+       ``TOP_CLOCK_HTREE_FEED_REPEATER`` in flow/tse_top/config.mk), so no stage depends steeply on its load; what
+       routing still moves is taken by the swap stage of R38.
+     - Run 21: R38.
+   * - R38
+     - The placement estimate cannot place the H on its target at both corners: with the strong RVT H of R37, routing
+       moved the H 31.8 ps later at SS and 23.4 ps at FF, and the registers 30.6 and 16.7 ps, because a third of the
+       H's routed delay is wire, which scales little between corners. The pins routed at +1.6 to +7.2 ps at SS and
+       +9.2 to +13.8 ps at FF (a trial on run 19's placement), the west pair 4.5 to 5.6 ps after the east pair. The
+       global route's estimate read them 12 to 15 ps early, further off.
+     - moderate
+     - A routed stage (``top-eco-swaps``) times the pins on the extraction at both corners and swaps threshold-voltage
+       flavours of the H's buffers, each side's branch buffer apart, and of the clock tree step's delays, choosing the
+       best of every combination predicted from each swap's own move and timed in full; swaps keep footprint, pins
+       and wires. The plan's core clock distribution section describes the choice.
+     - Run 21: the pins routed at -6.4 to -2.7 ps at SS and +5.6 to +6.9 ps at FF against their targets (run 18:
+       -8.4 to -5.2 ps and +12.5 to +14.5 ps), as the stage predicted, with seven swaps.
+   * - R39
+     - Setup at SS at the top fell to +6.0 ps in run 19 (+0.2 ps in the trial of R38) on a requantizer path: the
+       ``scale`` bit's BUFx5 drives 38 loads, and the stage from it through a NOR2x1_R read 75 ps at the clock tree
+       step, 122 ps at global route and 157 ps extracted, with the launch clock 67 to 70 ps after the capture clock.
+       The repair saw +68 ps and +24 ps of slack there, over its 10 ps margin, and left the path alone.
+     - minor
+     - The same routed stage swaps, on each path under 12 ps at SS on the extracted wires, the data cell of the
+       largest delay to a faster flavour, and, on each hold path under the hold ECO's 5 ps at FF, the data cell
+       nearest the endpoint to a slower one where setup has 40 ps, so that nothing is routed again.
+     - Run 21: the NOR2 went to LVT, and setup at SS reads +16.7 ps in sign-off and flat timing; three swaps took
+       hold at FF at the odd output SRAM from +3.0 to +5.5 ps, and the hold ECO found nothing to do.

@@ -9,7 +9,7 @@ block signals are routed on M1 to M7, and M8 and M9 carry only supply. What is s
 *Killyleagh-TSE interface*, the grid in *Killyleagh-TSE power grid*, and the design and its budgets in
 *Killyleagh-TSE design plan*.
 
-The block is signed off at both levels (run 18, release 1.0). Figures that depend on the layout are from run 18
+The block is signed off at both levels (run 21, release 1.1). Figures that depend on the layout are from run 21
 unless another run is named. Every timing and power figure rests on the SRAMs' typical-only Liberty and is an
 estimate.
 
@@ -105,19 +105,19 @@ The constraints are constraints/tse_top.sdc, written for two modes chosen by the
    * - clock
      - ``func``
      - ``shift``
-     - latency to the registers at SS, run 18
+     - latency to the registers at SS, run 21
    * - ``core_clk``
      - 0.909 ns (1.1 GHz)
      - 10 ns
-     - 345.4 to 389.7 ps over 4,720 registers
+     - 347.0 to 396.0 ps over 4,720 registers
    * - ``axis_clk``
      - 1.25 ns (800 MHz)
      - 10 ns
-     - 173.4 to 192.8 ps over 1,358 registers
+     - 170.7 to 193.8 ps over 1,358 registers
    * - ``jtag_tck``
      - 20 ns (50 MHz)
      - 10 ns
-     - 99.6 to 101.9 ps over 64 registers
+     - 98.9 to 101.2 ps over 64 registers
 
 The block was closed with 27 ps of setup and 8 ps of hold uncertainty on every clock, 5% on-chip variation on cells
 and nets and 10% on the SRAMs, whose views are typical only. The stream ports have 0.55 ns of input and 0.50 ns of
@@ -174,8 +174,9 @@ Scan chains
 -----------
 
 Every flip-flop is a scan flip-flop except the TAP's asynchronous-reset registers. The flow swaps them in after the
-floorplan and stitches the chains by location after global placement (flow/common/scan.tcl, called from
-flow/tse_top/floorplan.tcl and flow/tse_top/place.tcl).
+floorplan, stitches the chains by location after global placement and orders each chain's flip-flops again along
+the built clock tree at the clock tree step (flow/common/scan.tcl, called from flow/tse_top/floorplan.tcl,
+flow/tse_top/place.tcl and flow/tse_top/post_cts.tcl).
 
 .. list-table::
    :header-rows: 1
@@ -183,7 +184,7 @@ flow/tse_top/floorplan.tcl and flow/tse_top/place.tcl).
    * - chain
      - clock
      - contents
-     - flip-flops, run 18
+     - flip-flops, run 21
    * - 0 to 3
      - ``core_clk``
      - chain k of tiles 0, 1, 2 and 3 in that order
@@ -209,7 +210,7 @@ resets may stay asserted while shifting.
 
 scripts/scan_shift.py (``make scan-shift-top``) traces every chain from the final netlists, its length, clock and
 inversion included, and shifts a pseudo-random sequence through all eight at once in Icarus with every other input
-held at 0. It passed all eight chains on run 18's netlists. Only shifting is verified, and the hand-off carries no
+held at 0. It passed all eight chains on run 21's netlists. Only shifting is verified, and the hand-off carries no
 test patterns.
 
 Test access port and memory BIST
@@ -232,13 +233,13 @@ A request that finds the block busy sets refused and runs nothing. A run destroy
 clears the weight, buffer and history valid flags, so weights and buffers are written again afterwards. A 0 in
 ``MBIST_CTRL`` aborts a run, and so does ``jtag_trst_n``, even with ``jtag_tck`` stopped. The sign-off's gatesim check
 ran the bench's ``bist`` test with the others on the top's synthesized and final netlists, with zero-delay cells, and
-passed all 24 items (run 18).
+passed all 24 items (run 21).
 
 ``make bist-netlist`` (scripts/bist_netlist.py, tb/bist_netlist_tb.sv) runs this procedure through the TAP on the
 final netlists of both levels in Verilator, first with no fault and then once for each fault planted in one macro's
 simulation model by plusargs: a stuck-at bit, a coupling fault in which a rising write inverts the same bit of a
 neighbouring word, which only the order of the March elements finds, and a pattern fault that only the solid
-background finds. On run 18's netlists, built by the flow at commit aab7e1d, all 20 macros passed and each of the 60
+background finds. On run 21's netlists, built by the flow at commit 371ae6c, all 20 macros passed and each of the 60
 faults set its own macro's flag and no other:
 
 .. include:: bist_results.rst
@@ -247,7 +248,7 @@ Hand-off views
 --------------
 
 ``make views`` writes each level's views from its final database into build/tse_tile/views and build/tse_top/views
-(flow/tse_tile/flow.mk and flow/tse_top/flow.mk). The views handed over are run 18's.
+(flow/tse_tile/flow.mk and flow/tse_top/flow.mk). The views handed over are run 21's.
 The grid and its IR maps are described in *Killyleagh-TSE power grid*, and the BIST results are given above.
 
 .. list-table::
@@ -260,36 +261,36 @@ The grid and its IR maps are described in *Killyleagh-TSE power grid*, and the B
    * - layout
      - ``tse_tile.gds``, ``tse_top.gds``
      - the flow's final stage, the top's with the tile's layout merged in
-     - the sign-off's DRC deck and LVS at both levels, passing (run 18)
+     - the sign-off's DRC deck and LVS at both levels, passing (run 21)
    * - abstract
      - ``tse_tile.lef``, ``tse_top.lef``
      - ``write_abstract_lef -bloat_occupied_layers``, one obstruction over the block on every layer it uses
      - tile: read by the top's flow through flow/tse_top/tile_abstract.py, and by the sign-off's macros check
-       against the tile's layout (run 18). Top: not used by any check
+       against the tile's layout (run 21). Top: not used by any check
    * - timing models
      - ``tse_tile_ss.lib``, ``_tt.lib``, ``_ff.lib``, and the same for ``tse_top``
      - ``write_timing_model``, one corner a session, from the routed database, its parasitics and the constraints at
        the functional periods without driving cells
-     - tile: the top's sign-off timing, and flat timing of both levels against it (run 18: setup at SS +9.1 ps
-       both ways; hold at FF +9.3 ps on the model and +7.5 ps flat, 1.8 ps apart). The model's hold checks
-       leave out the 5% derate on the tile's clock tree and the clock pin's slew, and read input hold up to 14.5 ps
-       (FF) and 24 ps (SS) better than flat timing did on run 12's top, so the tile's own constraints carry a 20 ps
-       input hold budget. Top: not checked
+     - tile: the top's sign-off timing, and flat timing of both levels against it (run 21: setup at SS +16.7 ps
+       both ways; hold at FF +5.5 ps on the model and flat). The model's hold checks leave out the 5% derate on
+       the tile's clock tree and the clock pin's slew, and read input hold up to 14.5 ps (FF) and 24 ps (SS) better
+       than flat timing did on run 12's top, so the tile's own constraints carry a 20 ps input hold budget. Top: not
+       checked
    * - netlist
      - ``tse_tile.v``, ``tse_top.v``
      - the final database
-     - equivalence, gate-level simulation, scan shift and the netlist BIST at both levels (run 18)
+     - equivalence, gate-level simulation, scan shift and the netlist BIST at both levels (run 21)
    * - parasitics
      - ``tse_tile_ss.spef``, ``_tt.spef``, ``_ff.spef``, and the same for ``tse_top``
      - OpenROAD's extraction at the final stage; the kit's rules have one corner, so the three files are the same
        extraction
-     - the sign-off's parasitics and corners checks (run 18)
+     - the sign-off's parasitics and corners checks (run 21)
    * - constraints
      - ``tse_tile.sdc``, ``tse_top.sdc``, and ``_func.sdc`` and ``_shift.sdc`` of each level
      - the first are copies of constraints/, which read the mode from ``SIGNOFF_MODE`` and source the sign-off's
        helper for the mean clock arrival; the others are written by ``write_sdc`` for one mode with the reference
        pins resolved (flow/common/write_sdc.tcl), with the case analysis that ``write_sdc`` leaves out appended
-     - the copies by the sign-off's sdc, constrained and exceptions checks (run 18); the written ones were
+     - the copies by the sign-off's sdc, constrained and exceptions checks (run 21); the written ones were
        not read back by any check
 
 The SRAMs' Liberty is typical only, so all SRAM timing in every timing model and in every slack figure is an
@@ -310,7 +311,7 @@ What integration must keep
 - The block is rebuilt only on the tile's abstract as flow/tse_top/tile_abstract.py copies it, open on M5 alone in
   the band of the tile's pins, and the top's supply metal stays out of the 1.2 um band along each tile's
   spine-facing edge (flow/tse_top/pin_band.tcl). The tile's pins are reached there on M5. Top wiring in the band
-  shorted beside the pins in run 11, and a strap beside a pin track left a pin without access in run 12; run 18 has
+  shorted beside the pins in run 11, and a strap beside a pin track left a pin without access in run 12; run 21 has
   no marker and passes DRC and LVS.
 - The tile's M6 supply pins are fed only where the top's M7 straps cross them, at the same tile coordinates in all
   four placements (*Killyleagh-TSE power grid*, section "Tile supply pins").

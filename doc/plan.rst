@@ -341,7 +341,7 @@ their own, because their clock pins lie symmetrically about the spine's centre (
 and 168.67 um up, the centre at 120.59, 123.39 um). A feed buffer at the clock port drives 120 um of wire to a root
 buffer at the centre, with one repeater halfway. The root drives a 62 um branch to the west and one to the east, each
 ending in a buffer that drives the 45 um legs to the north and the south tile. Every path from the port to a tile pin
-passes the same four buffers and the same length of wire.
+passes the same four buffers and the same length of wire. Its buffers are RVT BUFx12, the feed repeater too.
 
 Each tile must be clocked its own insertion delay ahead of the mean arrival at the top's registers that it talks
 to, so that its registers and theirs see the same edge. The tile's insertion delay is read from its timing model
@@ -480,10 +480,87 @@ routed at +18.1 to +21.6 ps (SS) and +10.0 to +13.0 ps (FF) against their target
      - 131.5 ps
 
 The weak repeater's delay grows steeply with the routed load, which the placement estimate does not match: it took
-17 ps of the 41, and the wire and root buffer behind it another 16 (design review R37). The pins therefore stay
-outside the 10 ps band. A trial with every H buffer BUFx12_R (run 19 record) routed at +1.5 to +7.1 ps at SS but
-+9.3 to +13.9 ps at FF, so the placement estimate of the H's own wires also reads them short, and the trim needs the
-global route's wires or an estimate fitted to the H's routed layers. That is not built.
+17 ps of the 41, and the wire and root buffer behind it another 16 (design review R37).
+
+A trial on run 19's placement with every H buffer and the feed repeater BUFx12_R, which run 20 and run 21 repeat
+exactly up to routing, routed the pins at +1.6 to +7.2 ps at SS and +9.2 to +13.8 ps at FF. Read on the clock tree
+step's database and on the extraction, the H grew by 31.8 ps at SS and 23.4 ps at FF between them, and the registers'
+mean arrival by 30.6 and 16.7 ps: a third of the H's routed delay is wire, which scales little between corners, while
+the register tree's growth is mostly its buffers' delay. Neither estimate can place the H on its target at both
+corners: the global route's read the trial's pins 15 ps early at SS and 12 ps early at FF, further off than the
+placement estimate (design review R38). The west pins (``u_tile0``, ``u_tile2``) routed 4.5 to 5.6 ps later than the
+east ones, which the symmetric H does not show before routing.
+
+The flow therefore finishes the trim on the routed top, where the wires are known. A stage of its own after the
+slew ECO (``top-eco-swaps``, flow/tse_top/eco_swaps_find.tcl) extracts the routed top, times each pin against its
+target at both corners, and swaps threshold-voltage flavours (LVT, RVT, SLVT), which share one footprint and pin
+layout, so that placement and wires stay as routed and the extraction stays valid. It may swap the H's feed buffer,
+feed repeater and root buffer, each alone, the west and the east branch buffer, each with any repeaters of its side,
+and each delay that the clock tree step put ahead of the H or of the register tree, which moves every pin's target.
+Every swap alone moves a pin 2.5 to 3.3 times as far at SS as at FF, while the pins as routed need about twice as
+much at FF as at SS; only combinations give a net move that suits both corners, such as a faster H together with
+faster delays ahead of the register tree, which move the targets earlier by more at SS than at FF. Each group's
+flavours are therefore timed alone, all 19,683 combinations are predicted from the sum of their moves, and the six
+best predicted are timed in full (prediction and timing agreed within 0.1 ps). The stage chose the feed repeater LVT,
+three of the trim's four delays ahead of the register tree SLVT, the west branch buffer SLVT and the east one LVT,
+and moved the west pins by -13.4 ps at SS and -6.9 ps at FF and the east pins by -4.3 and -3.7 ps.
+
+Run 21 built this. Each pin's arrival and target, the mean arrival at the 438 top registers that talk to it less the
+tile's insertion delay (170.6 ps at SS and 106.3 ps at FF), on run 18's and run 21's routed and extracted tops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tile pin
+     - SS target, run 18
+     - SS arrival, run 18 (error)
+     - SS target, run 21
+     - SS arrival, run 21 (error)
+     - FF target, run 18
+     - FF arrival, run 18 (error)
+     - FF target, run 21
+     - FF arrival, run 21 (error)
+   * - ``u_tile0``
+     - 196.6 ps
+     - 191.4 ps (-5.2)
+     - 213.6 ps
+     - 207.4 ps (-6.2)
+     - 97.3 ps
+     - 111.8 ps (+14.5)
+     - 122.8 ps
+     - 129.7 ps (+6.9)
+   * - ``u_tile1``
+     - 196.7 ps
+     - 189.0 ps (-7.7)
+     - 213.6 ps
+     - 210.9 ps (-2.7)
+     - 97.4 ps
+     - 110.5 ps (+13.1)
+     - 122.7 ps
+     - 128.4 ps (+5.7)
+   * - ``u_tile2``
+     - 196.6 ps
+     - 190.8 ps (-5.8)
+     - 213.7 ps
+     - 207.3 ps (-6.4)
+     - 97.3 ps
+     - 111.2 ps (+13.9)
+     - 122.8 ps
+     - 129.6 ps (+6.8)
+   * - ``u_tile3``
+     - 196.7 ps
+     - 188.3 ps (-8.4)
+     - 213.6 ps
+     - 210.8 ps (-2.8)
+     - 97.3 ps
+     - 109.8 ps (+12.5)
+     - 122.7 ps
+     - 128.3 ps (+5.6)
+
+Every pin is within 10 ps of its target at both corners, -6.4 to -2.7 ps at SS and +5.6 to +6.9 ps at FF, as the
+swap stage predicted on the same wires. The swaps ahead of the register tree moved the mean arrival at the 438
+registers from 403.4 ps as routed to 384.2 ps at SS (389.5 ps in run 19); the SRAM taps hang on that tree and moved
+with it.
 
 .. list-table::
    :header-rows: 1
@@ -936,6 +1013,13 @@ of 15 ps. On its input ports the estimate reads pessimistic, so those need no ma
 Run 19 repaired with these margins. Hold at FF ended at +5.1 ps at the top and +13.3 ps in the tile, in both modes,
 and the hold ECO found no endpoint under 5 ps. On its routed top, 99.9% of the repaired endpoints read at most 9.2 ps
 optimistic in ``func`` and 15.5 ps in ``shift``.
+
+The hold ECO adds a buffer and routes its nets again, and in run 20 that routing ended with 288 spacing violations
+after the router had stopped once on a pin without access (run 20 record). Endpoints under the ECO's 5 ps margin
+are therefore first taken by the swap stage, which gives the data cell nearest each endpoint a slower flavour where
+setup at SS has 40 ps to spare; only what it cannot take reaches the ECO. In run 21 three swaps took the two inputs
+of the odd output SRAM from +3.0 to +5.5 ps, and the ECO found nothing; the top's routed hold buffers number 381, of
+which 81 sit on chain connections.
 
 Cells of the top
 ~~~~~~~~~~~~~~~~

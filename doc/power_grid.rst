@@ -328,8 +328,8 @@ own analysis with OpenROAD's PSM on CI's placed top (the sign-off's resistances,
 cells charged by area) read 1.96% and 1.81% at the tiles with whole straps and 0.63% and 0.80% worst with the pins
 under the straps. The sign-off then measured run 17's routed top with that abstract at 1.00% and 1.19%, the tiles'
 load points at 0.26% and 0.34%, and the worst points at the output bank's SRAMs at the east end; run 18, the
-signed-off top, reads the same (1.0024% and 1.1921% at the same SRAMs), and so does run 19 (1.0023% and 1.1917% at
-208.1 mW, with 7,000 fewer cells). Runs 16 to 18 charged 208.4 mW, the workload's power on their own final netlists. At 1.25 times that power the top's drop is 1.49%
+signed-off top, reads the same (1.0024% and 1.1921% at the same SRAMs), and so do run 19 (1.0023% and 1.1917% at
+208.1 mW, with 7,000 fewer cells) and run 21 (7.02 and 8.34 mV, 1.00% and 1.19%, at 208.2 mW). Runs 16 to 18 charged 208.4 mW, the workload's power on their own final netlists. At 1.25 times that power the top's drop is 1.49%
 on VSS against 3% less the tile's 0.53%.
 
 IR maps
@@ -340,15 +340,15 @@ Its title gives the level, the net, the worst drop in mV and in percent of the 0
 colour scale below it is marked in both units. The tiles and SRAMs are outlined from the level's routed database. The
 top's maps also outline the net's bump landing pads, and both levels' maps mark the feed points of the sign-off's
 ``[power]`` table as dots, which for the tile are the crossings of the top's M7 straps with the tile's M6 straps.
-``make ir-maps IR_RUN='run 19'`` draws them from the sign-off's results.
+``make ir-maps IR_RUN='run 21'`` draws them from the sign-off's results.
 
-The tile's maps are from run 19 (0.395% and 0.425%, as in runs 16 and 18), in 0.54 um squares, VDD first.
+The tile's maps are from run 21 (0.395% and 0.425%, as in runs 16, 18 and 19), in 0.54 um squares, VDD first.
 
 .. image:: ../runs/tse_tile_ir_vdd.png
 
 .. image:: ../runs/tse_tile_ir_vss.png
 
-The top's maps are from run 19, drawn in 1.08 um squares, VDD first.
+The top's maps are from run 21, drawn in 1.08 um squares, VDD first.
 
 .. image:: ../runs/tse_top_ir_vdd.png
 

@@ -301,3 +301,51 @@ figure does not exist at that stage.
      -
      -
      - `19 <19_signoff.rst>`_
+   * - 20
+     - tse_top
+     - trial of the swap stage on a copy of run 19's all-BUFx12_R trial top: tile pins -6.3 to -2.7 ps SS and +5.6
+       to +6.9 ps FF, setup +16.7 ps; then the hold ECO on that copy, stopped in its second routing at 1,062
+       violations after 1 h 55 min
+     - +16.7
+     - 0
+     - +3.0 (FF)
+     - 0
+     - -
+     -
+     -
+     - `20 <20_signoff_stopped.rst>`_
+   * - 20
+     - both
+     - ``make signoff`` from a clean checkout of 50a48c6 (RVT H, swap stage): routed as the trial; the hold ECO's
+       routing ended with 288 spacing violations, run stopped in the final stage, no sign-off
+     - +16.7
+     - 0
+     - +3.0 (FF)
+     - 0
+     - 288
+     - 59,594 die
+     -
+     - `20 <20_signoff_stopped.rst>`_
+   * - 21
+     - tse_tile
+     - ``make signoff`` from a clean checkout of 371ae6c: the tile as in run 19; SIGNOFF PASS (28 passed), recorded
+     - +33.7
+     - 0
+     - +13.3 (FF)
+     - 0
+     - 0
+     - 9,217 die; 3,347 cells
+     - 28,070
+     - `21 <21_signoff.rst>`_
+   * - 21
+     - tse_top
+     - the same ``make signoff``: RVT H, swap stage (7 clock, 1 setup and 3 hold swaps, tile pins -6.4 to -2.7 ps
+       SS and +5.6 to +6.9 ps FF), no ECO routing, views; SIGNOFF PASS (29 passed), recorded, project checks passed
+     - +16.7
+     - 0
+     - +5.5 (FF)
+     - 0
+     - 0
+     - 59,594 die; 5,149 cells
+     - 35,007 (own)
+     - `21 <21_signoff.rst>`_

@@ -15,17 +15,17 @@ tse_tile,timed_endpoints,9140
 tse_tile,wire_length_um,119182
 tse_top,bench_mac_rows,8
 tse_top,bench_pixel_cycles,288
-tse_top,cell_area_um2,5149.82
+tse_top,cell_area_um2,5149.32
 tse_top,core_area_um2,59594.4
 tse_top,die_area_um2,59594.4
 tse_top,excepted_endpoints,1752
 tse_top,exceptions,14
-tse_top,hold_slack_ns,0.005065
+tse_top,hold_slack_ns,0.005485
 tse_top,max_delays_ns,0.9
 tse_top,period_ns,0.909
 tse_top,pixel_cycles_at_8_rows,288
-tse_top,power_mw,208.145
-tse_top,setup_slack_ns,0.00597
+tse_top,power_mw,208.161
+tse_top,setup_slack_ns,0.016657
 tse_top,synth_cells,33823
 tse_top,timed_endpoints,28620
-tse_top,wire_length_um,336344
+tse_top,wire_length_um,336324

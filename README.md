@@ -8,16 +8,13 @@ banks, the requantizer, two 256x64 output banks, memory BIST and an IEEE 1149.1 
 
 ![routed top](runs/tse_top_route.png)
 
-The routed top of run 19, 241.49 x 246.78 um: the four tiles, the spine with the low weight macro at its west end,
+The routed top of run 21, 241.49 x 246.78 um: the four tiles, the spine with the low weight macro at its west end,
 the high weight macro and the output queue at its east end, and the test ports' channel at the south.
 
-Both levels are signed off on main: run 19, one `make signoff` from a clean checkout of commit 6044e69, gave SIGNOFF
-PASS at `tse_tile` (28 checks) and at `tse_top` (29 checks), with the project checks passing and the figures recorded
-in runs/signoff.csv (runs/19_signoff.rst). Run 19 orders the scan chains along the built clock trees and repairs hold
-with margins derived from the estimate's measured error, which took the top's hold buffers from 7,400 to 373. It
-missed two of its own targets (the tile clock pins and setup at SS, below), so it is not released: the release is
-still 1.0, commit 1943585 (run 18). The figures in this file come from run 19 unless a row names another run.
-signoff/pending is empty.
+Release 1.1 is the commit that records run 21's figures: run 21, one `make signoff` from a clean checkout of commit
+371ae6c, gave SIGNOFF PASS at `tse_tile` (28 checks) and at `tse_top` (29 checks), with the project checks passing
+and the figures recorded in runs/signoff.csv (runs/21_signoff.rst); `signoff run --release` runs at both levels on
+that commit. The figures in this file come from run 21 unless a row names another run. signoff/pending is empty.
 
 ## Targets
 
@@ -26,34 +23,34 @@ timing model, so every timing and power figure is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 27 ps setup uncertainty | 1,100 MHz, WNS >= 0 | tile +33.7 ps; top +6.0 ps (sign-off and flat) | 19 |
-| hold at FF, 8 ps uncertainty | WNS >= 0 | tile +13.3 ps; top +5.1 ps (sign-off and flat) | 19 |
-| tile clock pins at the top | within 10 ps of their target at SS and FF | routed +18.1 to +21.6 ps (SS), +10.0 to +13.0 ps (FF) (open) | 19 |
-| stream ports at 800 MHz | input 550 ps, output 500 ps | constrained; the top's slack check passes them | 19 |
-| test ports | 40% of their period | constrained; slack passes at both levels, shift mode included | 19 |
-| tile utilization (cells over core less macros) | 56% routed | 56.4%; 70.3% with macros counted | 19 |
-| outline | tile 9,220 um2, top 59,600 um2 | 9,217 and 59,594 um2 | 19 |
-| channel between tiles | at most 10 um | 6.024 um | 19 |
-| static IR drop at workload power | tile 0.6%, top 1.8% (3% at 1.25 x peak) | tile 0.395% VDD, 0.425% VSS; top 1.00% VDD, 1.19% VSS | 19 |
-| slew | at most 0.32 ns | met at both levels at every corner | 19 |
-| SLVT share | at most 25% a level | tile 19.3%, top 20.9% | 19 |
-| signal layers | M1 to M6 tile, M1 to M7 top | set in the flow; both routed levels checked | 19 |
-| throughput, 3x3 layer of 64 by 64 channels | at most 302 cycles a pixel at 8 rows | 288 | 19 |
-| cells | tile about 27,000; all levels about 122,000 | logic cells (sign-off): tile 22,678, top 30,744, all levels 121,456; placed: tile 26,546, top's own 34,998, all levels 141,182 | 19 |
-| bench coverage | 90% of lines and branches | top 99.5% / 99.4%, tile 100% / 100% | 19 |
-| mutants | 85% of all, 70% of control | tile 96.7% / 95.0%, top 93.3% / 95.0% | 19 |
-| workload power | none | tile 40.4 mW; the top with its tiles 208.1 mW | 19 |
+| core clock at SS, 5% OCV, 27 ps setup uncertainty | 1,100 MHz, WNS >= 0 | tile +33.7 ps; top +16.7 ps (sign-off and flat) | 21 |
+| hold at FF, 8 ps uncertainty | WNS >= 0 | tile +13.3 ps; top +5.5 ps (sign-off and flat) | 21 |
+| tile clock pins at the top | within 10 ps of their target at SS and FF | -6.4 to -2.7 ps (SS), +5.6 to +6.9 ps (FF) | 21 |
+| stream ports at 800 MHz | input 550 ps, output 500 ps | constrained; the top's slack check passes them | 21 |
+| test ports | 40% of their period | constrained; slack passes at both levels, shift mode included | 21 |
+| tile utilization (cells over core less macros) | 56% routed | 56.4%; 70.3% with macros counted | 21 |
+| outline | tile 9,220 um2, top 59,600 um2 | 9,217 and 59,594 um2 | 21 |
+| channel between tiles | at most 10 um | 6.024 um | 21 |
+| static IR drop at workload power | tile 0.6%, top 1.8% (3% at 1.25 x peak) | tile 0.39% VDD, 0.43% VSS; top 1.00% VDD, 1.19% VSS | 21 |
+| slew | at most 0.32 ns | met at both levels at every corner | 21 |
+| SLVT share | at most 25% a level | tile 19.3%, top 20.9% | 21 |
+| signal layers | M1 to M6 tile, M1 to M7 top | set in the flow; both routed levels checked | 21 |
+| throughput, 3x3 layer of 64 by 64 channels | at most 302 cycles a pixel at 8 rows | 288 | 21 |
+| cells | tile about 27,000; all levels about 122,000 | logic cells (sign-off): tile 22,678, top 30,744, all levels 121,456; placed: tile 26,546, top's own 35,007, all levels 141,191 | 21 |
+| bench coverage | 90% of lines and branches | top 99.5% / 99.4%, tile 100% / 100% | 21 |
+| mutants | 85% of all, 70% of control | tile 96.7% / 95.0%, top 93.3% / 95.0% | 21 |
+| workload power | none | tile 40.4 mW; the top with its tiles 208.2 mW | 21 |
 
-The hold and clock work after release 1.0 set its own targets, measured on run 19's routed, extracted top:
+Release 1.1 set its own targets after release 1.0, measured on run 21's routed, extracted top:
 
-| figure | 1.0, run 18 | target | run 19 |
+| figure | 1.0, run 18 | target | 1.1, run 21 |
 |---|---|---|---|
-| hold buffers at the top | 7,400 | at most 2,000 | 373 (met) |
-| top's own placed cells | 41,933 | lower by what the hold buffers give up | 34,998 (met) |
-| workload power, top with its tiles (sign-off) | 208.41 mW | lower | 208.15 mW (met) |
-| tile clock pins against target | SS -8.4 to -5.2 ps, FF +12.5 to +14.5 ps | within 10 ps at both | SS +18.1 to +21.6 ps, FF +10.0 to +13.0 ps (missed) |
-| setup at SS (sign-off and flat) | +9.1 ps | at least +9.1 ps | +6.0 ps (missed) |
-| hold at FF, both modes (sign-off and flat) | +9.3 ps, +7.5 ps flat | at least 0 | +5.1 ps, +5.1 ps flat (met) |
+| hold buffers at the top | 7,400 | at most 2,000 | 381 (met) |
+| top's own placed cells | 41,933 | lower by what the hold buffers give up | 35,007 (met) |
+| workload power, top with its tiles (sign-off) | 208.41 mW | lower | 208.16 mW (met) |
+| tile clock pins against target | SS -8.4 to -5.2 ps, FF +12.5 to +14.5 ps | within 10 ps at both | SS -6.4 to -2.7 ps, FF +5.6 to +6.9 ps (met) |
+| setup at SS (sign-off and flat) | +9.1 ps | at least +9.1 ps | +16.7 ps, +16.7 ps flat (met) |
+| hold at FF, both modes (sign-off and flat) | +9.3 ps, +7.5 ps flat | at least 0 | +5.5 ps, +5.5 ps flat (met) |
 | IR, slew, capacitance, DRC, LVS, outline, utilization, SLVT | pass | pass | pass (met) |
 
 RTL freeze: commit 648bfd6. After it, one change came from a design review: the shared March C- engine and the one
@@ -61,15 +58,11 @@ assertion-arming block, proved equal to the frozen RTL for the tile and the top'
 
 ## What is open
 
-- The tile clock pins arrive 18.1 to 21.6 ps after their target at SS and 10.0 to 13.0 ps at FF (run 19; release
-  1.0 had -8.4 to -5.2 ps and +12.5 to +14.5 ps). The H's weak RVT feed repeater, chosen so that the H scales from
-  FF to SS like its target, put the H within 3.5 ps at both corners after the clock tree, but its delay grew with the
-  routed load (design review R37, run 19 record). A trial with a strong RVT H routed inside the band at SS but 9.3
-  to 13.9 ps late at FF, so the trim must also read the H's routed wires; that is not built.
-- Setup at SS at the top is +6.0 ps on a requantizer path (release 1.0: +9.1 ps, runs 16 and 17: +28.9 ps), under
-  the +9.1 ps that the hold work was to keep; the cause is not established.
-- Neither miss can stand in signoff/pending: the sign-off command does not judge either figure, and it fails a
-  pending row under which nothing fails.
+- The odd output SRAM's clock tap leads its registers by 32.6 ps at SS and 1.3 ps at FF (run 21's final report),
+  where the plan asks for 60 ps; its inputs hold the top's worst hold at FF, +5.5 ps after the swap stage.
+- The hold ECO's routing, which adds buffers and routes again, ended with 288 metal spacing violations around the
+  stream FIFOs' clock gates in run 20, far from its two buffers; the cause is not established. The swap stage now
+  leaves it nothing on this top, but the ECO itself is unchanged.
 - Surviving mutants: at the top 11 (the reset value of ``m_axis_tuser``), 30 (one tile's March address bit
   inverted, which reads and writes alike) and 108 (one tile's engine done early, which the top's own engine masks);
   in the tile 7 and 103 (run 14). The bench's BIST fault test took the other BIST survivors.
@@ -78,14 +71,25 @@ assertion-arming block, proved equal to the frozen RTL for the tile and the top'
 - Timing and power rest on the SRAMs' typical-only Liberty and, at the top, on the tile's timing model (flat timing
   passes as a cross-check), so every timing and power figure is an estimate.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit 1943585: the design and flow of run 18, with its sign-off figures recorded.
-`signoff run signoff/tse_tile.toml --release` and `signoff run signoff/tse_top.toml --release` both passed on it
-(run 18 record). Signed off: both levels, every check of the sign-off command. Not signed off, because the command
-does not judge them: the tile clock pins at FF and the other items that stood open then. Releases are named by commit,
-since the repository carries no tags; 1.0 stays buildable from commit 1943585. Main has moved on to run 19's flow,
-which is signed off but not released.
+Releases are named by commit, since the repository carries no tags.
+
+Release 1.1 is the commit that records run 21's figures: the design and flow of run 21 (built from commit 371ae6c),
+with its sign-off figures recorded, on which `signoff run signoff/tse_tile.toml --release` and `signoff run
+signoff/tse_top.toml --release` run. What changed from 1.0, with the function and RTL unchanged:
+
+- each level orders its scan chains again along the built clock tree, so consecutive flip-flops share a leaf buffer
+  (design review R34);
+- hold is repaired with margins derived from the estimate's measured error, 12 ps at the top and 16 ps in the tile,
+  in place of 20 and 15 ps (R35);
+- the tile clock H is RVT BUFx12 throughout, and a routed stage swaps threshold-voltage flavours of its buffers and of
+  the clock tree step's delays on the extracted wires, which puts each tile clock pin within 7 ps of its target at
+  both corners (R36 to R38);
+- the same stage takes setup paths under 12 ps at SS and hold paths under 5 ps at FF by flavour swaps, with no
+  routing (R39, run 20 record).
+
+Release 1.0 is commit 1943585 (run 18), and stays buildable from it.
 
 ## Layout of the repository
 
@@ -113,7 +117,7 @@ Python 3.
 | `make signoff` | both levels from a clean checkout to GDS and hand-off views, then `signoff run` at each level and the project checks; several hours |
 | `make views` | the hand-off views of both levels in `build/tse_tile/views` and `build/tse_top/views`: GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF a corner and SDC a mode |
 | `make bist-netlist` | the memory BIST through the TAP on the final netlists, then a planted fault in each macro's model, one a run |
-| `make ir-maps IR_RUN='run 19'` | pictures of both rails' static IR drop at both levels from the last sign-off runs, with a colour scale, the tiles, SRAMs, bump pads and feed points, and the run named in the title, into `runs/` |
+| `make ir-maps IR_RUN='run 21'` | pictures of both rails' static IR drop at both levels from the last sign-off runs, with a colour scale, the tiles, SRAMs, bump pads and feed points, and the run named in the title, into `runs/` |
 | `make top-queue-path` | wire and worst slack at SS of the output queue's read data on the routed top |
 | `make top-hold-classes`, `make tile-hold-classes` | each hold buffer of the routed level classed by the path that it repairs, chain connections by where their clock paths part, and each endpoint's hold slack at FF on the estimates against the extraction, by class |
 | `make top-htree-swaps` | the tile clock pins' error on the routed top as built and with the H's feed repeater swapped and delays put ahead of the register tree, in a session that writes nothing |
