@@ -265,6 +265,23 @@ All of release 1.1's targets are met on this run:
 
 The figures rest on the SRAMs' typical-only Liberty and are estimates.
 
+Release
+-------
+
+On commit 8668344, which holds run 21's recorded figures and changes no design or flow file after the build's commit
+371ae6c, ``signoff run signoff/tse_tile.toml --release`` and ``signoff run signoff/tse_top.toml --release`` ran on
+run 21's build folder from a clean checkout of that commit, each into a folder of its own, side by side (13:52 to
+14:00 and 13:52 to 14:07). Both compared their figures with runs/signoff.csv (``record`` passes):
+
+.. code-block:: text
+
+   tse_tile:  PASS  record       16 of 16 items passed, 0 s
+              SIGNOFF PASS tse_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   tse_top:   PASS  record       18 of 18 items passed, 0 s
+              SIGNOFF PASS tse_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+That commit is release 1.1.
+
 Layout
 ------
 

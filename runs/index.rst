@@ -349,3 +349,14 @@ figure does not exist at that stage.
      - 59,594 die; 5,149 cells
      - 35,007 (own)
      - `21 <21_signoff.rst>`_
+   * - 21
+     - both
+     - ``signoff run --release`` at each level on commit 8668344 (release 1.1): SIGNOFF PASS at both
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - `21 <21_signoff.rst>`_

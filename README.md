@@ -11,10 +11,10 @@ banks, the requantizer, two 256x64 output banks, memory BIST and an IEEE 1149.1 
 The routed top of run 21, 241.49 x 246.78 um: the four tiles, the spine with the low weight macro at its west end,
 the high weight macro and the output queue at its east end, and the test ports' channel at the south.
 
-Release 1.1 is the commit that records run 21's figures: run 21, one `make signoff` from a clean checkout of commit
-371ae6c, gave SIGNOFF PASS at `tse_tile` (28 checks) and at `tse_top` (29 checks), with the project checks passing
-and the figures recorded in runs/signoff.csv (runs/21_signoff.rst); `signoff run --release` runs at both levels on
-that commit. The figures in this file come from run 21 unless a row names another run. signoff/pending is empty.
+Release 1.1 is commit 8668344: run 21, one `make signoff` from a clean checkout of commit 371ae6c, gave SIGNOFF PASS
+at `tse_tile` (28 checks) and at `tse_top` (29 checks), with the project checks passing and the figures recorded in
+runs/signoff.csv (runs/21_signoff.rst), and `signoff run --release` passed at both levels on commit 8668344, which
+records them. The figures in this file come from run 21 unless a row names another run. signoff/pending is empty.
 
 ## Targets
 
@@ -75,9 +75,10 @@ assertion-arming block, proved equal to the frozen RTL for the tile and the top'
 
 Releases are named by commit, since the repository carries no tags.
 
-Release 1.1 is the commit that records run 21's figures: the design and flow of run 21 (built from commit 371ae6c),
-with its sign-off figures recorded, on which `signoff run signoff/tse_tile.toml --release` and `signoff run
-signoff/tse_top.toml --release` run. What changed from 1.0, with the function and RTL unchanged:
+Release 1.1 is commit 8668344: the design and flow of run 21 (built from commit 371ae6c, which 8668344 changes only
+in records and documents), with its sign-off figures recorded. `signoff run signoff/tse_tile.toml --release` and
+`signoff run signoff/tse_top.toml --release` both passed on it (run 21 record). What changed from 1.0, with the
+function and RTL unchanged:
 
 - each level orders its scan chains again along the built clock tree, so consecutive flip-flops share a leaf buffer
   (design review R34);
