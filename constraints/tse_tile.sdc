@@ -51,10 +51,14 @@ set outside [at_mean_arrival core_clk]
 set edge_inputs [get_ports {rst_n iss_* wgt_data[*] wr_* drn_req bist_start}]
 set edge_outputs [get_ports {drn_valid drn_data[*] bist_done bist_fail[*]}]
 set_input_delay {*}$outside -max 455 $edge_inputs
-# Hold is budgeted 20 ps before the mean arrival, because the top's timing model of this tile leaves out the 5%
-# derate on the tile's own clock tree and the clock pin's slew, and reads hold at the edge inputs up to 14.5 ps
-# (FF) and 24 ps (SS) better than flat timing does. The top then never relies on the model for hold margin.
-set_input_delay {*}$outside -min -20 $edge_inputs
+# Hold at the edge inputs is the top's to carry, on a model that reads it within 1.2 ps of flat timing. The budget is
+# the earliest arrival that the top presents at FF, less the clock pin's error band (plan, hold repair margin).
+# The placement estimate reads these paths pessimistic, so the flow gives back all but 4 ps of its hold margin on them.
+set input_hold -4
+if {$mode eq "flow" && [info exists ::env(HOLD_SLACK_MARGIN)]} {
+  set input_hold [expr {$input_hold + $::env(HOLD_SLACK_MARGIN) - 4}]
+}
+set_input_delay {*}$outside -min $input_hold $edge_inputs
 set_output_delay {*}$outside -max 455 $edge_outputs
 set_output_delay {*}$outside -min 0 $edge_outputs
 

@@ -200,11 +200,31 @@ if {abs($setup) > 1e20 || abs($hold) > 1e20} {
   fail "no constrained path for setup or hold"
 }
 
+# worst hold through each hardened copy's inputs, which the top carries
+set copy_holds {}
+foreach copy $annotated {
+  if {$copy eq $design} {
+    continue
+  }
+  set pins [get_pins -quiet -of_objects [get_cells $copy] -filter "direction == input"]
+  set through [find_timing_paths -through $pins -path_delay min -group_path_count 1]
+  if {![llength $through]} {
+    fail "no hold path through the inputs of $copy"
+  }
+  set path [lindex $through 0]
+  set copy_hold [get_property $path slack]
+  puts [format "HOLD AT INPUTS flat timing %s %s: %+.1f ps, %s to %s" $label $copy $copy_hold \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  if {$copy_hold < 0} {
+    lappend copy_holds $copy
+  }
+}
+
 set figures [format "setup %+.1f ps, hold %+.1f ps, parasitics on %s" $setup $hold [join $annotated ", "]]
 if {$sram_count} {
   append figures "; estimate, the SRAM Liberty is typical only"
 }
-if {$setup < 0 || $hold < 0} {
+if {$setup < 0 || $hold < 0 || [llength $copy_holds]} {
   fail "negative slack: $figures"
 }
 puts "PASS flat timing $label: $figures"

@@ -77,5 +77,13 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export PRE_GLOBAL_ROUTE_TCL = $(TILE_FLOW_DIR)/route.tcl
 
+# hand-off views
+# the top's H drives the clock pin at 40.1 to 47.0 ps of slew at FF and 50.2 to 55.3 ps at SS (run 21, four pins);
+# each view takes the mean, and the typical one the mean of both. The inputs' constraints are tabled at these slews.
+export TILE_CLOCK_SLEW_SS = 52.7
+export TILE_CLOCK_SLEW_TT = 48.1
+export TILE_CLOCK_SLEW_FF = 43.5
+export TILE_VIEW_INPUT_SLEWS = 10 25 50 100 200
+
 # final report
 export POST_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/common/final_slack.tcl
