@@ -4,6 +4,12 @@ TILE_CORES ?= 4
 TILE_RTL_DIR ?= $(CURDIR)
 TILE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 
+# from the clock tree on, hold repair may use the kit's delay cells (HB1xp67 to HB4xp67), which the platform's *xp*
+# pattern bars with the fractional-drive gates: one HB4xp67 holds a path as long as two to three BUFx2
+TILE_REPAIR_DONT_USE = *x1p*_ASAP7* A2O1A1*xp*_ASAP7* AOI*xp*_ASAP7* FILLERxp*_ASAP7* HAxp*_ASAP7* INVxp*_ASAP7* \
+	MAJIxp*_ASAP7* NAND*xp*_ASAP7* NOR*xp*_ASAP7* O2A1O1I*xp*_ASAP7* OAI*xp*_ASAP7* XNOR*xp*_ASAP7* XOR*xp*_ASAP7* \
+	ICG* DFFHQx4*
+
 tile_work := $(abspath $(TILE_WORK))
 tile_results := $(tile_work)/results
 
@@ -51,13 +57,13 @@ tile-early:
 
 # later stages start from the saved database of the stage before, so each restarts alone
 tile-cts: tile-synth
-	$(TILE_ORFS) cts
+	$(TILE_ORFS) 'DONT_USE_CELLS=$(TILE_REPAIR_DONT_USE)' cts
 
 tile-route: tile-synth
-	$(TILE_ORFS) route
+	$(TILE_ORFS) 'DONT_USE_CELLS=$(TILE_REPAIR_DONT_USE)' route
 
 tile-final: tile-synth
-	$(TILE_ORFS) finish
+	$(TILE_ORFS) 'DONT_USE_CELLS=$(TILE_REPAIR_DONT_USE)' finish
 	$(MAKE) --no-print-directory tile-final-report tile-route-image
 
 # figures of the routed tile with extracted parasitics, one session a mode
