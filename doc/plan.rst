@@ -1021,6 +1021,82 @@ setup at SS has 40 ps to spare; only what it cannot take reaches the ECO. In run
 of the odd output SRAM from +3.0 to +5.5 ps, and the ECO found nothing; the top's routed hold buffers number 381, of
 which 81 sit on chain connections.
 
+Tile input hold budget
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every tile edge input is driven by a top register one wire hop away, so hold at the tile's input registers is set
+by how early the top presents a new value, counted from the mean clock arrival at the tile's own registers, which is
+where the tile's constraints put their port budgets. Flat timing of run 21's routed top at FF (``func``) gives the
+earliest arrival at each copy's inputs, as the first cell inside the tile sees it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - earliest input
+     - launched by
+     - arrival after the tile's mean
+   * - ``u_tile0``
+     - ``wr_data[0]``
+     - ``u_sequencer/wr_data[0]``
+     - +13.8 ps
+   * - ``u_tile1``
+     - ``wgt_data[128]``
+     - ``u_weight_bank/wgt_data_north[128]``
+     - +8.9 ps
+   * - ``u_tile2``
+     - ``wr_valid``
+     - ``u_sequencer/tile_wr_valid[2]``
+     - +13.7 ps
+   * - ``u_tile3``
+     - ``drn_req``
+     - ``u_sequencer/drain_delay[17]``
+     - +1.8 ps
+
+The drain request is the fastest. Its flip-flop is clocked 43.8 ps ahead of the tile's mean, and its clock-to-output
+(34.8 ps) and one inverter with its wire (10.8 ps) bring the value to the tile 1.8 ps after it. That tile's clock
+pin arrived 5.6 ps after its target, and the pins may lie up to 10 ps after it, which would take another 4.4 ps off.
+The top times these inputs against the tile's timing model, which reads them at most 1.2 ps optimistic (below). The
+budget is therefore 1.8 - 4.4 - 1.2 = -3.8 ps, and the tile's constraints set the edge inputs' minimum delay to 4 ps
+before the mean arrival, in place of the 20 ps that covered the model's former error. Hold at the tile inputs is then
+the top's to carry: where the top presents a value earlier than that, its own repair buffers the path on its side,
+once for the four copies, and flat timing reports the worst hold through each copy's inputs on a line of its own.
+
+The model has to be exact enough for that. ``write_timing_model`` leaves out ``set_timing_derate``, which the top
+cannot apply to a constraint arc, and times every constraint with an ideal edge at the clock pin and at the input.
+The view step therefore sets the clock pin's slew that the H gives (run 21: 40.1 to 47.0 ps at FF and 50.2 to 55.3 ps
+at SS, the mean in each view), and times each input's setup and hold constraints again with the derates at input
+slews of 10, 25, 50, 100 and 200 ps, written over the model's own as tables of the input's transition. On run 21's
+top at FF, the hold slack at each of the 1,392 tile inputs on the model less that of flat timing (positive means the
+model is optimistic):
+
+.. list-table::
+   :header-rows: 1
+
+   * - tile model
+     - smallest
+     - median
+     - largest
+   * - as written for run 21
+     - -7.8 ps
+     - +7.5 ps
+     - +17.7 ps
+   * - derates and clock slew, ideal input edge
+     - -26.9 ps
+     - -11.9 ps
+     - -1.8 ps
+   * - derates, clock slew and input slew tables
+     - -0.7 ps
+     - +0.2 ps
+     - +1.2 ps
+
+The clock slew differs between the west and east pins by 7 ps, which moves a constraint by about 1.6 ps, and is part
+of the last row's spread.
+
+The tile's flow repairs hold on the placement estimate with its 16 ps margin, which the edge inputs do not need,
+because the estimate reads them 0.5 to 14 ps pessimistic (the class table above). In the flow's mode the constraints
+therefore raise the inputs' minimum delay by the margin less 4 ps, which leaves them 4 ps.
+
 Cells of the top
 ~~~~~~~~~~~~~~~~
 
