@@ -830,6 +830,396 @@ stream buses, where run 06 overflowed. The queue stays at the east end. Its two 
 because the upper one's ``rd_out[0]`` lies 48 nm above its lower edge and had no clean access over the lower one's
 obstruction when they abutted (runs 11 and 12).
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare cells, so that a functional change found after the layout is frozen can be made in the metal
+layers alone. The spares stand in islands over the placement rows of each level, every island of a level holds the same
+mix, and every register of the level has an island within the reach derived below. The spares take about 2% of each
+level's own standard-cell area, which is 3,347 um2 in the tile and 5,149 um2 at the top in run 21's routed databases,
+counted without taps, fill and decap.
+
+A patch wire may add at most 25 ps at SS to the path that it joins. That is the delay of about one more x1 gate at SS
+(NAND2x1_R rises in 25 to 35 ps into 1.4 to 2.9 fF), so a change can be made on any path with a gate's delay of setup
+slack to spare. The added delay of a spare that drives a wire of length ``L`` into one gate input is, by Elmore,
+``0.69 Rd c L + 0.38 r c L^2 + 0.69 r L Cl``, with these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - source
+   * - driver resistance ``Rd``
+     - 6.44 kohm
+     - NAND2x1_ASAP7_75t_R at SS, rising output, 20 ps input slew, delay slope between 1.44 and 11.52 fF; the AOI22,
+       OAI22 and NOR2 x1 cells are within 2% of it
+   * - wire resistance ``r``
+     - 41.3 ohm/um
+     - mean of M2 (46.2) and M3 (36.3), the kit's layer figures
+   * - wire capacitance ``c``
+     - 0.169 fF/um
+     - mean of M2 (0.185) and M3 (0.154)
+   * - load ``Cl``
+     - 1.0 fF
+     - one gate input (NAND2x1 pin A, 0.92 fF)
+   * - allowed added delay
+     - 25 ps
+     - SS
+   * - reach
+     - 29.1 um
+     - the root of ``0.00265 L^2 + 0.781 L = 25``
+
+Patch wires are short and are routed on the lowest free layers. M2 and M3 have the highest resistance of the signal
+layers above M1, so the reach holds on any higher layer too. At 20 ps the reach would be 23.7 um and at 30 ps 34.4 um.
+
+The islands stand on a grid over the level's rows. No point of the rows is further from the nearest grid point than
+half a pitch in x plus half a pitch in y, so the grid is the one with the fewest points for which that sum is at most
+the reach, the squarer one where two have as many. A grid point over a macro or a keep-out (the tile's pin channels)
+moves to the nearest place where the island fits. If that place is within half a mean pitch of an island already
+placed, both would serve the same registers, and the moved one is dropped.
+
+.. list-table:: Spare reach
+   :header-rows: 1
+
+   * - level
+     - rows
+     - grid
+     - pitch (um)
+     - islands
+     - reach (um)
+   * - tile
+     - the core, 116.64 x 75.6 um
+     - 4 x 3; half pitches 14.58 + 12.60 = 27.18 um
+     - 29.16 x 25.20
+     - 10
+     - 29.1
+   * - top
+     - the spine's rows, 200.99 x 87.48 um from (20.25, 79.65)
+     - 7 x 3; half pitches 14.36 + 14.58 = 28.94 um
+     - 28.71 x 29.16
+     - 21
+     - 29.1
+
+In the tile, islands 0 to 3 stand between the two SRAM pairs, among the source select and fan-out logic, and islands 6
+to 9 across the MAC array, 10 um below the edge registers of the north edge. The grid points over the outer SRAMs' upper
+halves move just north of them (islands 4 and 5), and those over their lower halves would land beside islands 0 and 1
+and are dropped. No register lay beside the SRAMs below their top edge in run 21, so none is left out of reach. At the
+top, the islands stand in three lines along the spine, from the stream FIFOs at the west end past the decoder, the
+sequencer and the requantizer (their cells' centres lie about 61, 89 and 140 um across in run 21) to the output bank
+(169 um). The three grid points over the high weight macro move east into the output queue's pin channel (islands 6, 13
+and 20). An island is 4 rows high and about 6.7 um wide in the tile (5.0 um at the top).
+
+.. list-table:: Spare cells of the tile
+   :header-rows: 1
+
+   * - type
+     - master
+     - per island
+     - islands
+     - total
+     - area (um2)
+     - reason
+   * - flop
+     - ``SDFHx1_ASAP7_75t_R``
+     - 6
+     - 10
+     - 60
+     - 21.87
+     - a register that a change adds, such as a flag delayed by a cycle; a scan flip-flop, so the design keeps full scan
+   * - inverter
+     - ``INVx2_ASAP7_75t_R``
+     - 8
+     - 10
+     - 80
+     - 4.67
+     - polarity fixes, and the inversion that turns the gates below into AND, OR or a multiplexer
+   * - nand
+     - ``NAND2x1_ASAP7_75t_R``
+     - 8
+     - 10
+     - 80
+     - 7.00
+     - two-input terms, from which any added logic can be built; most fixes add or remove one term
+   * - nor
+     - ``NOR2x1_ASAP7_75t_R``
+     - 8
+     - 10
+     - 80
+     - 7.00
+     - two-input terms of the other polarity, so that a fix seldom needs an inverter as well
+   * - aoi
+     - ``AOI22x1_ASAP7_75t_R``
+     - 4
+     - 10
+     - 40
+     - 5.83
+     - an AND-OR term in one cell, or with an inverter a 2:1 multiplexer for a select or bypass fix
+   * - oai
+     - ``OAI22x1_ASAP7_75t_R``
+     - 4
+     - 10
+     - 40
+     - 5.83
+     - an OR-AND term in one cell, the dual of the above
+   * - xor
+     - ``XOR2x2_ASAP7_75t_R``
+     - 4
+     - 10
+     - 40
+     - 6.42
+     - compare, parity and count fixes; in this kit XOR2x2 is smaller than XOR2x1
+   * - buffer
+     - ``BUFx4_ASAP7_75t_R``
+     - 4
+     - 10
+     - 40
+     - 4.08
+     - drives a patch wire longer than the reach, or delays a patched path for hold
+   * - tie
+     - ``TIELOx1_ASAP7_75t_R``
+     - 8
+     - 10
+     - 80
+     - 3.50
+     - one a type, holding the inputs of that type low
+   * - all
+     -
+     - 54
+     - 10
+     - 540
+     - 66.19
+     -
+
+.. list-table:: Spare cells of the top
+   :header-rows: 1
+
+   * - type
+     - master
+     - per island
+     - islands
+     - total
+     - area (um2)
+     - reason
+   * - flop
+     - ``SDFHx1_ASAP7_75t_R``
+     - 4
+     - 21
+     - 84
+     - 30.62
+     - a register that a change adds, such as a flag delayed by a cycle; a scan flip-flop, so the design keeps full scan
+   * - inverter
+     - ``INVx2_ASAP7_75t_R``
+     - 6
+     - 21
+     - 126
+     - 7.35
+     - polarity fixes, and the inversion that turns the gates below into AND, OR or a multiplexer
+   * - nand
+     - ``NAND2x1_ASAP7_75t_R``
+     - 6
+     - 21
+     - 126
+     - 11.02
+     - two-input terms, from which any added logic can be built; most fixes add or remove one term
+   * - nor
+     - ``NOR2x1_ASAP7_75t_R``
+     - 6
+     - 21
+     - 126
+     - 11.02
+     - two-input terms of the other polarity, so that a fix seldom needs an inverter as well
+   * - aoi
+     - ``AOI22x1_ASAP7_75t_R``
+     - 3
+     - 21
+     - 63
+     - 9.19
+     - an AND-OR term in one cell, or with an inverter a 2:1 multiplexer for a select or bypass fix
+   * - oai
+     - ``OAI22x1_ASAP7_75t_R``
+     - 3
+     - 21
+     - 63
+     - 9.19
+     - an OR-AND term in one cell, the dual of the above
+   * - xor
+     - ``XOR2x2_ASAP7_75t_R``
+     - 3
+     - 21
+     - 63
+     - 10.10
+     - compare, parity and count fixes; in this kit XOR2x2 is smaller than XOR2x1
+   * - buffer
+     - ``BUFx4_ASAP7_75t_R``
+     - 3
+     - 21
+     - 63
+     - 6.43
+     - drives a patch wire longer than the reach, or delays a patched path for hold
+   * - tie
+     - ``TIELOx1_ASAP7_75t_R``
+     - 8
+     - 21
+     - 168
+     - 7.35
+     - one a type, holding the inputs of that type low
+   * - all
+     -
+     - 42
+     - 21
+     - 882
+     - 102.26
+     -
+
+The tile's islands hold more flip-flops than the top's, because a late change in the tile most likely delays or adds a
+flag that travels with the issue from E0 to E5, while one at the top, in the decoder or the sequencer, is mostly a term
+of control logic. The cells are RVT, so they add nothing to the SLVT share and lower it slightly, and none is of a drive
+that the platform's dont-use list bars (``*x1p*``, ``*xp*``). Each tie net has at most 24 pins (the tile's flip-flops).
+
+.. list-table:: Spare islands of the tile
+   :header-rows: 1
+
+   * - island
+     - x (um)
+     - y (um)
+   * - 0
+     - 44.28
+     - 14.85
+   * - 1
+     - 73.44
+     - 14.85
+   * - 2
+     - 44.28
+     - 39.96
+   * - 3
+     - 73.44
+     - 39.96
+   * - 4
+     - 15.12
+     - 45.90
+   * - 5
+     - 102.60
+     - 45.90
+   * - 6
+     - 15.12
+     - 65.07
+   * - 7
+     - 44.28
+     - 65.07
+   * - 8
+     - 73.44
+     - 65.07
+   * - 9
+     - 102.60
+     - 65.07
+
+.. list-table:: Spare islands of the top
+   :header-rows: 1
+
+   * - island
+     - x (um)
+     - y (um)
+   * - 0
+     - 34.61
+     - 94.23
+   * - 1
+     - 63.32
+     - 94.23
+   * - 2
+     - 92.03
+     - 94.23
+   * - 3
+     - 120.74
+     - 94.23
+   * - 4
+     - 149.46
+     - 94.23
+   * - 5
+     - 178.17
+     - 94.23
+   * - 6
+     - 214.75
+     - 94.23
+   * - 7
+     - 34.61
+     - 123.39
+   * - 8
+     - 63.32
+     - 123.39
+   * - 9
+     - 92.03
+     - 123.39
+   * - 10
+     - 120.74
+     - 123.39
+   * - 11
+     - 149.46
+     - 123.39
+   * - 12
+     - 178.17
+     - 123.39
+   * - 13
+     - 214.75
+     - 123.39
+   * - 14
+     - 34.61
+     - 152.55
+   * - 15
+     - 63.32
+     - 152.55
+   * - 16
+     - 92.03
+     - 152.55
+   * - 17
+     - 120.74
+     - 152.55
+   * - 18
+     - 149.46
+     - 152.55
+   * - 19
+     - 178.17
+     - 152.55
+   * - 20
+     - 214.75
+     - 152.55
+
+
+Every input of a spare, a flip-flop's ``CLK``, ``SE``, ``SI`` and ``D`` too, is tied to the TIELO of its type in its
+island, and every output is left open. The spares are inserted after global placement, right after the chains are
+stitched (flow/common/spares.tcl, from each level's global placement hook). They are named
+``spare_<island>_<type>_<n>``, the ties ``spare_<island>_<type>_tie`` and their nets ``spare_<island>_<type>_tie_net``,
+since a Verilog netlist cannot give a cell and a net one name. The detailed placement that follows legalises them with
+the other cells. Every spare and every tie net is dont_touch in the database, so placement repair, the clock tree step's
+repair, global routing's repair and the top's ECO stages can neither resize, buffer nor remove them. Because
+``global_connect`` skips dont_touch cells (ODB-0383), the insertion connects each spare's supply pins itself.
+
+A spare flip-flop is dont_touch as well. The tree builder stops on a dont_touch register whose clock pin it must rewire
+(ODB-0370), but a spare's clock pin is tied, so it is no clock sink and the builder never reaches it. The timer's
+``check_timing`` still lists each tied clock pin as an unclocked register pin (60 in the placed tile). The sign-off's
+constrained check leaves constant pins out, and a project check built on ``check_timing`` must do the same. The chain
+stitch and the clock tree step's chain order skip cells named ``spare_``, and the SRAM and tile clock taps average only
+registers that talk to a macro or a tile, which no spare does. The floorplan and scan check leaves spare flip-flops out
+of its chain and scan enable counts.
+
+A metal-only change takes the spares of the islands nearest to the logic that it changes. It clears dont_touch on the
+tie nets of those spares and then on the spares, because the database refuses to disconnect a pin from a dont_touch net
+(ODB-0372) and to connect a pin of a dont_touch cell (ODB-0369). A spare gate's inputs then leave the tie net and join
+their signal nets, its output joins the net that it must drive, and only the nets whose pins changed are routed again. A
+spare flip-flop is connected in the same way and is then clocked and scanned like every other register:
+
+- ``CLK`` leaves the tie and joins the nearest leaf net of the clock tree of its domain, the output of the leaf
+  buffer nearest to it, so that its arrival is that of its neighbours.
+- ``SE`` joins ``scan_en``.
+- It is stitched into the nearest link of a chain of the same domain. ``SI`` takes the ``QN`` net of the flip-flop
+  before it, and its ``QN`` drives the ``SI`` of the one after it.
+
+That chain then holds one flip-flop more and inverts once more, so the scan shift check through every chain counts one
+more on it. Hold on the new link and on the new clock pin is repaired with the island's buffers or in the ECO's own
+repair. The project check ``make spare-check`` counts each level's spares by type and island on the final databases
+against the tables above, and fails on any difference, on a spare input that is not tied in its island, on a spare
+output that drives a net, on a spare that is not dont_touch, and on a register beyond the reach of every island.
+
 Power grid
 ----------
 
@@ -1024,15 +1414,15 @@ which 81 sit on chain connections.
 Cells of the top
 ~~~~~~~~~~~~~~~~
 
-The first estimate gave the top's own logic 14,000 cells as one figure. The table gives each unit's count in run 19,
-at synthesis (``results/1_synth.odb``) and routed (``results/6_final.odb``), as ``make top-size`` writes it
+The first estimate gave the top's own logic 14,000 cells as one figure. The table gives each unit's count in run 19, at
+synthesis (``results/1_synth.odb``) and routed (``results/6_final.odb``), as ``make top-size`` writes it
 (scripts/unit_cells.py), with every instance assigned by the hierarchy prefix of its name. Cells that the flow adds
 carry names of the flow's own and are counted in the last rows wherever they sit in the hierarchy: the clock tree
-(``clkbuf``, ``clkload``, ``delaybuf`` and the SRAM and tile clock taps), hold buffers (``hold`` and the hold ECO's)
-and repair buffers (``place``, ``rebuffer``, ``wire``, ``load_slew``, ``split``, the port buffers ``input`` and
-``output``, the scan port buffers and the ECO stages' buffers). The flow removes the 3,073 buffers of the synthesized
-netlist at global placement, so most units are smaller once routed. Fill, decap and tap cells, the tiles and the
-SRAMs are left out, as in the sign-off count.
+(``clkbuf``, ``clkload``, ``delaybuf`` and the SRAM and tile clock taps), hold buffers (``hold`` and the hold ECO's) and
+repair buffers (``place``, ``rebuffer``, ``wire``, ``load_slew``, ``split``, the port buffers ``input`` and ``output``,
+the scan port buffers and the ECO stages' buffers). Spare cells (``spare_``) get a row of their own from the first run
+that carries them. The flow removes the 3,073 buffers of the synthesized netlist at global placement, so most units are
+smaller once routed. Fill, decap and tap cells, the tiles and the SRAMs are left out, as in the sign-off count.
 
 .. list-table::
    :header-rows: 1

@@ -273,7 +273,9 @@ def driven_from(net, target, seen=None):
 
 
 def check_scan(report, block):
-    flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")]
+    # spare flip-flops are tied and off the chains until an ECO uses one
+    flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")
+             and not inst.getName().startswith("spare_")]
     plain = [inst.getName() for inst in block.getInsts() if inst.getMaster().getName().startswith("DFF")]
     report.item("scan flip-flops", flops and not plain, f"{len(flops)} SDFH, {len(plain)} without scan {plain[:3]}")
     scan_en = block.findBTerm("scan_en").getNet()

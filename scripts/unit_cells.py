@@ -25,6 +25,7 @@ FLOW = [
     ("clock tree", r"(clkbuf|clkload|delaybuf|cts_|.*_clk_tap_)"),
     ("hold buffers", r"(hold\d|eco_hold_)"),
     ("repair and port buffers", r"((place|rebuffer|wire|load_slew|split|input|output)\d|eco_port_|scan_port_|eco_split_)"),
+    ("spare cells", r"spare_\d+_"),
 ]
 OTHER = ("others: tile reset register, glue, scan output gates", "top level")
 KEPT = {"CORE", "CORE_TIEHIGH", "CORE_TIELOW", "CORE_ANTENNACELL"}

@@ -70,10 +70,11 @@ proc scan_swap {{keep {}}} {
   utl::info FLW 904 "scan: $swapped flip-flops swapped to SDFH, $kept left off the chains"
 }
 
+# spare flip-flops stay off the chains until an ECO uses one
 proc scan_flops {block} {
   set flops {}
   foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
       lappend flops $inst
     }
   }
