@@ -7,9 +7,9 @@ FLAT_TOP_SPEF ?= build/tse_top/results/6_final.spef
 FLAT_TILE_NETLIST ?= build/tse_tile/results/6_final.v
 FLAT_TILE_SPEF ?= build/tse_tile/results/6_final.spef
 
-.PHONY: checks utilization-check channel-check slvt-check flat-timing check-cases
+.PHONY: checks utilization-check channel-check slvt-check flat-timing check-cases spare-check spare-check-cases
 
-checks: utilization-check channel-check slvt-check flat-timing
+checks: utilization-check channel-check slvt-check flat-timing spare-check
 
 # utilization both ways with the rest of the tile's floorplan and scan targets, on the routed tile
 utilization-check:
@@ -23,6 +23,20 @@ slvt-check:
 	@failed=0; \
 	for odb in $(CHECK_TILE_ODB) $(CHECK_TOP_ODB); do \
 		openroad -python -exit scripts/slvt_share.py -- --odb $$odb || failed=1; \
+	done; \
+	exit $$failed
+
+# each level's spare cells by type and island against the plan's tables; another stage's database can be given, as in
+# SPARE_TOP_ODB=build/tse_top/results/4_cts.odb SPARE_LEVELS=top
+SPARE_TILE_ODB ?= $(CHECK_TILE_ODB)
+SPARE_TOP_ODB ?= $(CHECK_TOP_ODB)
+SPARE_LEVELS ?= tile top
+
+spare-check:
+	@failed=0; \
+	for level in $(SPARE_LEVELS); do \
+		odb=$$([ $$level = tile ] && echo $(SPARE_TILE_ODB) || echo $(SPARE_TOP_ODB)); \
+		openroad -python -exit scripts/spare_check.py -- --odb $$odb --level $$level || failed=1; \
 	done; \
 	exit $$failed
 
@@ -58,6 +72,17 @@ check-cases: $(CHECKS_OUT)/cases/top_tiles.odb $(CHECKS_OUT)/cases/top_tiles_wid
 	openroad -python -exit scripts/check_top_floorplan.py -- --top $(CHECKS_OUT)/cases/top_tiles.odb
 	! openroad -python -exit scripts/check_top_floorplan.py -- --top $(CHECKS_OUT)/cases/top_tiles_wide_channel.odb
 	! openroad -python -exit scripts/check_top_floorplan.py -- --top $(CHECKS_OUT)/cases/top_tiles_rotated_sram.odb
+
+# the spare check on the tile as built, which must pass, and on a copy without island 0 and on a database that does
+# not exist, which must fail
+spare-check-cases:
+	mkdir -p $(CHECKS_OUT)/cases
+	openroad -python -exit tests/cases/spare_island_removed.py -- --odb $(SPARE_TILE_ODB) --island 0 \
+		--out $(CHECKS_OUT)/cases/tse_tile_spare_island_removed.odb
+	openroad -python -exit scripts/spare_check.py -- --odb $(SPARE_TILE_ODB) --level tile
+	! openroad -python -exit scripts/spare_check.py -- --odb $(CHECKS_OUT)/cases/tse_tile_spare_island_removed.odb \
+		--level tile
+	! openroad -python -exit scripts/spare_check.py -- --odb $(CHECKS_OUT)/cases/missing.odb --level tile
 
 # pictures of each level's static IR drop from its last sign-off run, red at the level's share of the limit, with
 # its tiles, SRAMs, bump pads and feed points drawn in and the run named by IR_RUN in the title
