@@ -837,7 +837,9 @@ Both levels carry spare cells, so that a functional change found after the layou
 layers alone. The spares stand in islands over the placement rows of each level, every island of a level holds the same
 mix, and every register of the level has an island within the reach derived below. The spares take about 2% of each
 level's own standard-cell area, which is 3,347 um2 in the tile and 5,149 um2 at the top in run 21's routed databases,
-counted without taps, fill and decap.
+counted without taps, fill and decap. In the tile the spares' 66.2 um2 are 1.1% of the 6,009 um2 of core less
+macros, so they raise its routed utilization by about 1.1 points, from 56.4% in run 21 to the upper end of the
+floorplan check's 56 +- 1.5%.
 
 A patch wire may add at most 25 ps at SS to the path that it joins. That is the delay of about one more x1 gate at SS
 (NAND2x1_R rises in 25 to 35 ps into 1.4 to 2.9 fF), so a change can be made on any path with a gate's delay of setup
@@ -1076,6 +1078,8 @@ The tile's islands hold more flip-flops than the top's, because a late change in
 flag that travels with the issue from E0 to E5, while one at the top, in the decoder or the sequencer, is mostly a term
 of control logic. The cells are RVT, so they add nothing to the SLVT share and lower it slightly, and none is of a drive
 that the platform's dont-use list bars (``*x1p*``, ``*xp*``). Each tie net has at most 24 pins (the tile's flip-flops).
+Every TIELOx1 breaks the DRC deck's LIG.LISD.S.7 against its neighbours, four markers a cell in the tile, a class that
+stock blocks break too and that the sign-off does not judge.
 
 .. list-table:: Spare islands of the tile
    :header-rows: 1
