@@ -130,13 +130,14 @@ Python 3.
 | `make bench`, `make mutants` | the function checks of the sign-off command alone |
 
 The project's own checks cover what the sign-off command does not measure. Each was seen to fail on a bad input,
-which `make check-cases`, `make scan-shift-faults`, `make four-state-fault` and `make bist-netlist-fault` repeat.
+which `make check-cases`, `make spare-check-cases`, `make scan-shift-faults`, `make four-state-fault` and `make bist-netlist-fault` repeat.
 
 | check | command | what it holds |
 |---|---|---|
 | tile floorplan and utilization | `scripts/check_floorplan.py` | outline, macro places and orientation, keep-outs, pin sides, chains, routing layers, utilization both ways (56% target) |
 | top floorplan and channels | `scripts/check_top_floorplan.py` | macro orientation (R0, R180, MX, MY only), tile orientation, port sides, plain channels of at most 10 um |
 | SLVT share | `scripts/slvt_share.py` | at most 25% of each level's own cells |
+| spare cells | `scripts/spare_check.py` | each level's spare cells by type and island against the plan's tables, inputs tied, outputs open, dont_touch, every register within reach of an island |
 | flat timing | `scripts/flat_timing.sh` | both levels' final netlists and parasitics in one OpenSTA session a mode and corner, setup at SS and hold at FF |
 | scan shift | `scripts/scan_shift.py` | a pseudo-random shift through every chain of both levels on the final netlists, chains traced from the netlist |
 | four-state reset | `scripts/four_state.py` | Icarus from an all-X start: no control output unknown after the specified resets |
