@@ -50,7 +50,7 @@ flat-timing:
 			scripts/flat_timing.sh --design tse_top --mode $$mode --corner $$corner --sdc constraints/tse_top.sdc \
 				--netlist $(FLAT_TOP_NETLIST) --netlist $(FLAT_TILE_NETLIST) \
 				--spef $(FLAT_TOP_SPEF) --spef tse_tile=$(FLAT_TILE_SPEF) --out $$session >$$session.txt 2>&1 || failed=1; \
-			grep -E "^HOLD AT INPUTS|^(PASS|FAIL) flat timing" $$session.txt || tail -n 1 $$session.txt; \
+			grep -E "^HOLD AT INPUTS|held constant|^(PASS|FAIL) flat timing" $$session.txt || tail -n 1 $$session.txt; \
 		done; \
 	done; \
 	exit $$failed

@@ -167,6 +167,7 @@ if {$unannotated || $partial} {
 # the timer also lists an endpoint that only a set_max_delay bounds, such as a reset synchronizer's first stage or
 # a chain's first scan input in func, so an endpoint with any constrained path is left out
 set loose {}
+set constant {}
 set kinds {}
 foreach finding [sta::check_timing_cmd 0 0 0 1 1 0 0] {
   set kind [lindex $finding 0]
@@ -176,6 +177,11 @@ foreach finding [sta::check_timing_cmd 0 0 0 1 1 0 0] {
     if {$pin ne "" && [string match "*endpoint*" $kind] && [llength [find_timing_paths -to $pin -path_delay min_max]]} {
       continue
     }
+    # a spare flip-flop's clock pin is tied, so it is a register that no clock can reach
+    if {$pin ne "" && [string match "*unclocked*" $kind] && [sta::pin_sim_logic_value $pin] in {0 1}} {
+      lappend constant $name
+      continue
+    }
     lappend loose $name
     dict incr kinds $kind
   }
@@ -183,6 +189,9 @@ foreach finding [sta::check_timing_cmd 0 0 0 1 1 0 0] {
 set channel [open $out/unconstrained.txt w]
 puts $channel [join $loose \n]
 close $channel
+if {[llength $constant]} {
+  puts "flat timing $label: [llength $constant] register clock pins held constant, such as [lindex $constant 0]"
+}
 if {[llength $loose]} {
   set counts [join [lmap {kind count} $kinds {string cat $count " " $kind}] ", "]
   fail "$counts, such as [join [lrange $loose 0 2] {, }], see $out/unconstrained.txt"
