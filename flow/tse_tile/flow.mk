@@ -78,15 +78,21 @@ tile-route-image:
 		openroad -exit flow/tse_tile/route_image.tcl
 	convert $(tile_work)/reports/tse_tile_route_full.png -colors 64 PNG8:$(tile_work)/reports/tse_tile_route.png
 
-# hand-off views: the abstract, one timing model a corner, netlist, parasitics, layout and constraints
+# hand-off views: the abstract, one timing model a corner in sessions side by side, netlist, parasitics, layout and
+# constraints
 tile_views := $(tile_work)/views
 
 tile-views:
 	mkdir -p $(tile_views)
+	pids=""; \
 	for view in slow:ss typical:tt fast:ff; do \
 		TILE_VIEW_CORNER=$${view%:*} TILE_VIEW_SUFFIX=$${view#*:} TILE_VIEW_DIR=$(tile_views) \
-		$(TILE_ORFS) RUN_SCRIPT=$(CURDIR)/flow/tse_tile/views.tcl RUN_LOG_NAME_STEM=7_views_$${view#*:} run || exit 1; \
-	done
+		$(TILE_ORFS) RUN_SCRIPT=$(CURDIR)/flow/tse_tile/views.tcl RUN_LOG_NAME_STEM=7_views_$${view#*:} run & \
+		pids="$$pids $$!"; \
+	done; \
+	failed=0; \
+	for pid in $$pids; do wait $$pid || failed=1; done; \
+	exit $$failed
 	cp $(tile_results)/6_final.v $(tile_views)/tse_tile.v
 	cp $(tile_results)/6_final.spef $(tile_views)/tse_tile.spef
 	cp $(tile_results)/6_final.gds $(tile_views)/tse_tile.gds
