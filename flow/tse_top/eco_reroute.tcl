@@ -34,6 +34,20 @@ proc eco_reroute {stem} {
   utl::info FLW 931 "[dict size $changed] nets routed again"
   global_route -end_incremental
 
+  # Kept wires of nets with a non-default rule (the clock tree's) are routed under the default rule and get their rule
+  # back afterwards. The router reads such a wire back without the tapering that it gave the vias and stubs at the
+  # pins, then holds them to double spacing against the rails and can't repair them (run 20: 288 markers).
+  set rules [dict create]
+  if {[dict size $changed] > 0} {
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+        dict set rules $net [$net getNonDefaultRule]
+        $net setNonDefaultRule NULL
+      }
+    }
+    utl::info FLW 934 "ECO: [dict size $rules] kept wires of nets with a non-default rule routed under the default rule"
+  }
+
   # the router can stop on a pin of an untouched net that the moved cells left without an access point (DRT-1231):
   # those nets lose their wires too, and routing starts again. With no net changed, the routing stands as it was.
   for {set attempt 1} {[dict size $changed] > 0} {incr attempt} {
@@ -60,10 +74,18 @@ proc eco_reroute {stem} {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
+      if {[dict exists $rules $net]} {
+        $net setNonDefaultRule [dict get $rules $net]
+        dict unset rules $net
+      }
       utl::info FLW 932 "ECO: [$net getName] routed again for $pin, which had no access point"
     }
     global_route -end_incremental
   }
+  dict for {net rule} $rules {
+    $net setNonDefaultRule $rule
+  }
+
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement
