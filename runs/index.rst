@@ -360,3 +360,15 @@ figure does not exist at that stage.
      -
      -
      - `21 <21_signoff.rst>`_
+   * - 22
+     - tse_top
+     - trial of the hold ECO at a 9 ps margin (38 buffers) on a copy of run 21's routed top: 308, 290 markers and
+       DRT-1231 as written; with the clock nets' rule off their kept wires, 18 then 0 markers
+     - +16.6
+     - 0
+     - +9.0 (FF)
+     - 0
+     - 0
+     - 59,594 die
+     - 35,045 (own)
+     - `22 <22_hold_eco_trial.rst>`_
