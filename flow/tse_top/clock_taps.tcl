@@ -29,7 +29,10 @@ proc top_clock_tap_source {net} {
 
 # place a tap buffer beside the driver of its trunk net, so that the long wire to the macro is the buffer's own and
 # the trunk's other sinks keep their arrival. repeaters share out the wire from there to the pin in equal lengths,
-# x first, because one buffer drove a tile's clock pin across the spine about 150 ps late.
+# x first, because one buffer drove a tile's clock pin across the spine about 150 ps late. The last repeater stands
+# at the pin, because the macro's clock pin (25 fF) at the end of a long wire made that wire's delay follow the layers
+# that the router chose: in run 21 the even output SRAM's last 50 um routed on M6 took 18 ps where the estimate gave
+# 36, and the weight SRAMs' last wires on M2 and M3 took more.
 proc top_clock_tap_place {buffer repeaters net pin_location} {
   set location [top_clock_tap_source $net]
   if {[llength $location] != 2} {
@@ -41,7 +44,7 @@ proc top_clock_tap_place {buffer repeaters net pin_location} {
   set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
   set count [llength $repeaters]
   for {set index 0} {$index < $count} {incr index} {
-    set distance [expr {$length * ($index + 1) / ($count + 1)}]
+    set distance [expr {$length * ($index + 1) / $count}]
     if {$distance <= abs($x1 - $x0)} {
       set x [expr {$x0 + ($x1 > $x0 ? $distance : -$distance)}]
       set y $y0
@@ -114,7 +117,7 @@ proc top_clock_tap {cell lead corner buffer_master buffer_delay} {
     set source [list $pin_x $pin_y]
   }
   set reach [expr {abs($pin_x - [lindex $source 0]) + abs($pin_y - [lindex $source 1])}]
-  set repeat [expr {int($reach / $span)}]
+  set repeat [expr {max(1, int($reach / $span))}]
   lassign [top_clock_tap_chain $block $stem $buffer_master $clock_iterm $repeat] net repeaters
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] ${stem}_clk_tap_buffer]
   $buffer setPlacementStatus PLACED
@@ -141,6 +144,119 @@ proc top_clock_tap_adjust {tap corner} {
   utl::info FLW 922 [format "clock tap: %s on %s, target %.1f ps, buffers and wire %.1f ps" \
     [get_full_name $cell] [[lindex $best 0] getName] $target $delay]
   return [list $cell $buffer $repeaters $target $candidates [lindex $best 1] $pin_location]
+}
+
+proc top_clock_tap_reach {net pin_location} {
+  set source [top_clock_tap_source $net]
+  if {[llength $source] != 2} {
+    return 0
+  }
+  lassign $pin_location x y
+  return [expr {abs($x - [lindex $source 0]) + abs($y - [lindex $source 1])}]
+}
+
+# Build a tap again on net, every buffer of it of master, with repeaters to suit the reach from the net's driver to
+# the pin. A tap moved to a farther net kept the first net's repeaters in run 21, and the odd output SRAM's tap then
+# drove 200 um with two repeaters.
+proc top_clock_tap_rebuild {tap net master {fewer 0}} {
+  lassign $tap cell buffer repeaters target candidates chosen pin_location
+  set block [ord::get_db_block]
+  set clock_iterm [sta::sta_to_db_pin [clock_tap_pin $cell clk]]
+  set old_nets [list [[$buffer findITerm Y] getNet]]
+  foreach repeater $repeaters {
+    lappend old_nets [[$repeater findITerm Y] getNet]
+    odb::dbInst_destroy $repeater
+  }
+  $clock_iterm disconnect
+  [$buffer findITerm Y] disconnect
+  foreach old $old_nets {
+    odb::dbNet_destroy $old
+  }
+
+  set reach [top_clock_tap_reach $net $pin_location]
+  set span [expr {$::env(TOP_CLOCK_TAP_SPAN) * [$block getDbUnitsPerMicron]}]
+  set repeat [expr {max(1, int($reach / $span) - $fewer)}]
+  set stem [regsub -all {[^A-Za-z0-9]+} [get_full_name $cell] _]
+  lassign [top_clock_tap_chain $block $stem $master $clock_iterm $repeat] output repeaters
+  $buffer swapMaster [[ord::get_db] findMaster $master]
+  [$buffer findITerm Y] connect $output
+  set input [$buffer findITerm A]
+  if {[$input getNet] ne $net} {
+    $input disconnect
+    $input connect $net
+  }
+  top_clock_tap_place $buffer $repeaters $net $pin_location
+  return [list $cell $buffer $repeaters $target $candidates $chosen $pin_location]
+}
+
+# The tap's lead less the figure at each corner of leads (corner and lead), against the mean arrival at the clock
+# pins of registers. The mean is timed each time, since a tap buffer's input loads the register tree's trunk.
+proc top_clock_tap_errors {cell leads registers} {
+  set errors {}
+  sta::worst_slack_cmd max
+  foreach {corner lead} $leads {
+    set times {}
+    foreach register $registers {
+      set arrival [clock_tap_arrival $register $corner 0]
+      if {$arrival ne ""} {
+        lappend times $arrival
+      }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    lappend errors [expr {$mean - [clock_tap_arrival [clock_tap_pin $cell clk] $corner 0] - $lead}]
+  }
+  return $errors
+}
+
+# Choose a tap's trunk net, master and repeaters again once the H's trim has put its delays ahead of the register
+# tree, timed on the estimate at every corner of leads. The nets tried are the chosen one and its neighbours in
+# arrival. Of the taps within tolerance at every corner the one with the shortest reach stays, because each
+# segment of wire moves once routed and the swap stage can only take back a few picoseconds at FF; if none is within
+# it, the one whose larger error is smallest.
+proc top_clock_tap_refine {tap leads masters tolerance} {
+  lassign $tap cell buffer repeaters target candidates chosen pin_location
+  set registers [lmap register [clock_tap_registers $cell] {clock_tap_pin $register CLK}]
+
+  set nets [lmap entry [lsort -real -index 1 [lmap {net arrival} $candidates {list $net $arrival}]] {lindex $entry 0}]
+  set index [lsearch -exact $nets [[$buffer findITerm A] getNet]]
+  set tried [lrange $nets [expr {max(0, $index - 1)}] [expr {$index + 1}]]
+
+  set best {}
+  foreach net $tried {
+    foreach master $masters {
+      foreach fewer {0 1} {
+        if {$fewer && [llength [lindex $tap 2]] <= 1} {
+          continue
+        }
+        set tap [top_clock_tap_rebuild $tap $net $master $fewer]
+        estimate_parasitics -placement
+        set errors [top_clock_tap_errors $cell $leads $registers]
+        set worst [tcl::mathfunc::max {*}[lmap error $errors {expr {abs($error)}}]]
+        set reach [top_clock_tap_reach $net $pin_location]
+        utl::info FLW 928 [format "clock tap trial: %s on %s, %s with %d repeaters, lead error %s ps by corner" \
+          [get_full_name $cell] [$net getName] $master [llength [lindex $tap 2]] \
+          [join [lmap error $errors {format %+.1f $error}] " "]]
+        if {$best eq ""} {
+          set better 1
+        } elseif {$worst <= $tolerance && [lindex $best 0] <= $tolerance} {
+          set better [expr {$reach < [lindex $best 5] || ($reach == [lindex $best 5] && $worst < [lindex $best 0])}]
+        } else {
+          set better [expr {$worst < [lindex $best 0]}]
+        }
+        if {$better} {
+          set best [list $worst $net $master $fewer $errors $reach]
+        }
+      }
+    }
+  }
+  lassign $best worst net master fewer
+  set tap [top_clock_tap_rebuild $tap $net $master $fewer]
+  estimate_parasitics -placement
+  set errors [top_clock_tap_errors $cell $leads $registers]
+  utl::info FLW 927 [format "clock tap: %s on %s, %s with %d repeaters, lead error %s ps by corner" \
+    [get_full_name $cell] [$net getName] $master [llength [lindex $tap 2]] \
+    [join [lmap error $errors {format %+.1f $error}] " "]]
+  return $tap
 }
 
 # a clock buffer at location on net, driving a new net of its own name

@@ -67,7 +67,12 @@ export PRE_CTS_TCL = $(TOP_FLOW)/cts.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
-export TOP_SRAM_CLOCK_LEAD = 60
+# sram taps lead their registers by 28 ps at FF, so that the SRAM inputs keep the hold repair margin on the estimate
+# without hold buffers, and by 65 ps at SS, where the tap's own wire makes it scale less than the register tree
+export TOP_SRAM_CLOCK_LEAD = 65
+export TOP_SRAM_CLOCK_LEAD_FAST = 28
+export TOP_SRAM_CLOCK_TAP_MASTERS = BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_SL
+export TOP_SRAM_CLOCK_TAP_TOLERANCE = 8
 export TOP_CLOCK_TAP_DELAY = 18
 export TOP_CLOCK_TAP_SPAN = 40
 # The tiles' target (the registers' mean arrival less the tile's own insertion delay) is 1.8 times as long at SS as

@@ -1,7 +1,8 @@
 # Threshold-voltage swaps on the routed top, chosen on its extracted wires at both corners: first the tile clock H's
-# buffers, so that each tile's clock pin lands on its target at SS and at FF, then the data cells of the setup paths
-# under the margin at SS, then those of the hold paths under the hold ECO's margin at FF. A flavour of one cell has the same footprint and pins as another, so a swap needs no
-# placement and no routing, and the extraction stays valid. This session writes the swaps, one a line, and changes
+# buffers, so that each tile's clock pin lands on its target at SS and at FF, then each SRAM clock tap's buffers
+# against its lead, then the data cells of the setup paths under the margin at SS, then those of the hold paths
+# under the hold ECO's margin at FF. A flavour of one cell has the same footprint and pins as another, so a swap
+# needs no placement and no routing, and the extraction stays valid. This session writes the swaps, one a line, and changes
 # nothing: the router must not run with the extraction in the database.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
@@ -185,6 +186,112 @@ foreach group $groups {
 }
 lassign [eco_pin_errors $legs $views] worst errors
 eco_pin_report 943 "tile clock pins against target, after the swaps (ps)" $errors
+
+# sram clock taps
+# Each SRAM's tap buffer and repeaters clock nothing else, so each tap is swapped alone, after the H, whose delays
+# ahead of the register tree move a tap and its registers alike. The lead is measured against the mean arrival at
+# the registers that the SRAM talks to, at both corners. As with the H, each cell's flavours are timed alone, every
+# combination is predicted from the sum of their moves, and the best predicted are timed in full.
+set leads [list slow $::env(TOP_SRAM_CLOCK_LEAD) fast $::env(TOP_SRAM_CLOCK_LEAD_FAST)]
+
+proc eco_tap_errors {pin means leads} {
+  sta::worst_slack_cmd max
+  set errors {}
+  foreach {corner lead} $leads {
+    lappend errors [expr {[dict get $means $corner] - [clock_tap_arrival $pin $corner 0] - $lead}]
+  }
+  return $errors
+}
+
+proc eco_tap_report {id text name leads errors} {
+  set values [lmap {corner lead} $leads error $errors {format {%s %+.1f} $corner $error}]
+  utl::info FLW $id "$text: $name [join $values {, }]"
+}
+
+foreach sram [get_cells -hierarchical -filter "ref_name =~ fakeram_256x*"] {
+  set name [get_full_name $sram]
+  set stem [regsub -all {[^A-Za-z0-9]+} $name _]
+  set members [list [$block findInst ${stem}_clk_tap_buffer]]
+  if {[lindex $members 0] eq "NULL"} {
+    continue
+  }
+  for {set index 0} {[set repeater [$block findInst ${stem}_clk_tap_repeater_$index]] ne "NULL"} {incr index} {
+    lappend members $repeater
+  }
+  set pin [clock_tap_pin $sram clk]
+  set registers [clock_tap_registers $sram]
+  set means [dict create]
+  foreach {corner lead} $leads {
+    set times {}
+    foreach register $registers {
+      set arrival [clock_tap_arrival [clock_tap_pin $register CLK] $corner 0]
+      if {$arrival ne ""} {
+        lappend times $arrival
+      }
+    }
+    dict set means $corner [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  }
+  set base [eco_tap_errors $pin $means $leads]
+  eco_tap_report 954 "sram clock tap lead against target, as routed (ps)" $name $leads $base
+
+  set choices {}
+  foreach inst $members {
+    set current [[$inst getMaster] getName]
+    set options [list [list $current [lmap error $base {expr 0.0}]]]
+    foreach flavour {L R SL} {
+      set master [eco_flavour $current $flavour]
+      if {$master eq "" || $master eq $current} {
+        continue
+      }
+      eco_swap $inst $master
+      set trial [eco_tap_errors $pin $means $leads]
+      lappend options [list $master [lmap error $trial value $base {expr {$error - $value}}]]
+    }
+    eco_swap $inst $current
+    lappend choices $options
+  }
+
+  set predicted [list [list {} [lmap error $base {expr 0.0}]]]
+  foreach options $choices {
+    set grown {}
+    foreach partial $predicted {
+      lassign $partial masters sum
+      foreach option $options {
+        lassign $option master move
+        lappend grown [list [concat $masters [list $master]] [lmap a $sum b $move {expr {$a + $b}}]]
+      }
+    }
+    set predicted $grown
+  }
+  set ranked [lsort -real -index 1 [lmap entry $predicted {
+    lassign $entry masters move
+    list $masters [tcl::mathfunc::max {*}[lmap value $base delta $move {expr {abs($value + $delta)}}]]
+  }]]
+
+  set best [list [lmap inst $members {[$inst getMaster] getName}] \
+    [tcl::mathfunc::max {*}[lmap value $base {expr {abs($value)}}]]]
+  foreach entry [lrange $ranked 0 [expr {$::env(TOP_ECO_PIN_TRIALS) - 1}]] {
+    lassign $entry masters worst_predicted
+    foreach inst $members master $masters {
+      eco_swap $inst $master
+    }
+    set trial [tcl::mathfunc::max {*}[lmap value [eco_tap_errors $pin $means $leads] {expr {abs($value)}}]]
+    utl::info FLW 956 [format "ECO: %s tap %s predicted %.1f ps, timed %.1f ps" $name [join $masters " "] \
+      $worst_predicted $trial]
+    if {$trial < [lindex $best 1] - 0.05} {
+      set best [list $masters $trial]
+    }
+  }
+  foreach inst $members master [lindex $best 0] options $choices {
+    eco_swap $inst $master
+    if {$master ne [lindex $options 0 0]} {
+      utl::info FLW 942 "ECO: [$inst getName] to $master"
+    }
+    lappend swaps [list [$inst getName] $master]
+  }
+  eco_tap_report 955 "sram clock tap lead against target, after the swaps (ps)" $name $leads \
+    [eco_tap_errors $pin $means $leads]
+}
 
 # --- setup at SS ---------------------------------------------------------------------------------------------------
 # On each path under the margin, the data cell of the largest delay that has a faster flavour takes it, a cell a path

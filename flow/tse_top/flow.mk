@@ -159,9 +159,9 @@ top-eco-hold:
 		cp $(top_build)/results/5_6_hold.odb $(top_build)/results/5_route.odb; \
 	fi
 
-# the tile clock pins, the last setup misses and hold under the hold ECO's margin: threshold-voltage swaps chosen on
-# the extracted wires at both corners, in a session of their own, then applied to the routed database, whose wires
-# they leave as they are
+# the tile clock pins, the SRAM clock taps, the last setup misses and hold under the hold ECO's margin:
+# threshold-voltage swaps chosen on the extracted wires at both corners, in a session of their own, then applied to
+# the routed database, whose wires they leave as they are
 top-eco-swaps:
 	$(TOP_MAKE) TOP_ECO_SWAPS=$(top_build)/reports/eco_swaps.txt RUN_SCRIPT=$(CURDIR)/flow/tse_top/eco_swaps_find.tcl \
 		RUN_LOG_NAME_STEM=5_7_eco_swaps_find run

@@ -30,12 +30,22 @@ set tile_views [list slow $tile_latency fast [top_tile_latency $::env(TILE_VIEWS
 top_clock_htree_trim $tile_legs $tile_views $::env(TOP_CLOCK_HTREE_TOLERANCE) $::env(TOP_CLOCK_TRIM_BUFFERS) \
   $::env(TOP_CLOCK_HTREE_SIZES)
 
+# sram taps again at both corners
+# the trim's delays ahead of the register tree scale differently from a tap's wire, and a trunk net chosen at SS
+# alone missed by up to 16 ps in run 21, so each tap's net, master and repeaters are chosen again at both corners
+set leads [list slow $::env(TOP_SRAM_CLOCK_LEAD) fast $::env(TOP_SRAM_CLOCK_LEAD_FAST)]
+set placed [lmap tap $placed {
+  top_clock_tap_refine $tap $leads $::env(TOP_SRAM_CLOCK_TAP_MASTERS) $::env(TOP_SRAM_CLOCK_TAP_TOLERANCE)
+}]
+
 estimate_parasitics -placement
 foreach tap $placed {
   set macro [lindex $tap 0]
-  lassign [clock_tap_registers_near $macro {*}[lindex $tap 6] slow] mean
-  utl::info FLW 923 [format "clock tap: %s clocked at %.1f ps, target %.1f ps" [get_full_name $macro] \
-    [clock_tap_arrival [clock_tap_pin $macro clk] slow] [expr {$mean - $::env(TOP_SRAM_CLOCK_LEAD)}]]
+  foreach {corner lead} $leads {
+    lassign [clock_tap_registers_near $macro {*}[lindex $tap 6] $corner] mean
+    utl::info FLW 923 [format "clock tap: %s at %s clocked at %.1f ps, target %.1f ps" [get_full_name $macro] $corner \
+      [clock_tap_arrival [clock_tap_pin $macro clk] $corner] [expr {$mean - $lead}]]
+  }
 }
 foreach {corner view} {slow ss fast ff} {
   set latency [top_tile_latency $::env(TILE_VIEWS)/tse_tile_$view.lib]
