@@ -335,13 +335,13 @@ In shift mode every clock port carries a 10 ns clock. Each tile receives ``core_
 Core clock distribution
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The top's registers and SRAMs are clocked by a tree that the flow builds from ``core_clk``, and the SRAMs are hung on
-it through buffers of their own, 60 ps ahead of the registers that they talk to. The tiles are clocked by an H of
-their own, because their clock pins lie symmetrically about the spine's centre (58.72 and 182.46 um across, 78.11
-and 168.67 um up, the centre at 120.59, 123.39 um). A feed buffer at the clock port drives 120 um of wire to a root
-buffer at the centre, with one repeater halfway. The root drives a 62 um branch to the west and one to the east, each
-ending in a buffer that drives the 45 um legs to the north and the south tile. Every path from the port to a tile pin
-passes the same four buffers and the same length of wire. Its buffers are RVT BUFx12, the feed repeater too.
+The top's registers and SRAMs are clocked by a tree that the flow builds from ``core_clk``, and the SRAMs are hung on it
+through buffers of their own, 65 ps (SS) and 28 ps (FF) ahead of the registers that they talk to. The tiles are clocked
+by an H of their own, because their clock pins lie symmetrically about the spine's centre (58.72 and 182.46 um across,
+78.11 and 168.67 um up, the centre at 120.59, 123.39 um). A feed buffer at the clock port drives 120 um of wire to a
+root buffer at the centre, with one repeater halfway. The root drives a 62 um branch to the west and one to the east,
+each ending in a buffer that drives the 45 um legs to the north and the south tile. Every path from the port to a tile
+pin passes the same four buffers and the same length of wire. Its buffers are RVT BUFx12, the feed repeater too.
 
 Each tile must be clocked its own insertion delay ahead of the mean arrival at the top's registers that it talks
 to, so that its registers and theirs see the same edge. The tile's insertion delay is read from its timing model
@@ -561,6 +561,193 @@ Every pin is within 10 ps of its target at both corners, -6.4 to -2.7 ps at SS a
 swap stage predicted on the same wires. The swaps ahead of the register tree moved the mean arrival at the 438
 registers from 403.4 ps as routed to 384.2 ps at SS (389.5 ps in run 19); the SRAM taps hang on that tree and moved
 with it.
+
+Each of the top's SRAMs is clocked through a tap of its own: a buffer beside the driver of a trunk net of the register
+tree, and repeaters in equal steps from there to the SRAM's clock pin, the last of them beside the pin. The tap's lead
+is the mean clock arrival at the registers that the SRAM talks to less the arrival at its clock pin. It is 65 ps at
+SS and 28 ps at FF.
+
+The lead that binds is the one at FF, where the SRAM inputs' hold is checked. An input's hold slack is the lead plus a
+part that the tap does not change: the launching register's clock less the mean, its clock-to-output and the wire,
+less the macro's hold time with its derate and the 8 ps of uncertainty. On run 21's databases that part was -15.0 ps
+at worst on the clock tree step's estimate and -16.6 ps once routed, both on the even output SRAM's ``wd_in[3]``. The
+lead at FF must therefore be 12 + 15.0 = 27 ps for the inputs to keep the hold repair margin on the estimate without
+hold buffers, and 5 + 16.6 = 22 ps for the hold ECO's margin on the extracted wires. The figure is 28 ps.
+
+The lead at SS follows from the structure. Below a tap's trunk net, the register tree is all buffers, whose delay
+grows 1.6 times from FF to SS, while over a third of a tap's delay is wire, which grows less, so that the tap's chain
+grows 1.4 times. On run 21's clock tree step every tap led by 32.5 to 36.4 ps more at SS than at FF, hence 65 ps at
+SS. The SRAM paths at SS leave wide room around it. In run 21 the write paths into the SRAM inputs kept at least
+199 ps of setup slack (the low weight SRAM, from the BIST data select, with a lead of 46.6 ps) and the read paths at
+least 401 ps (the even output SRAM, with a lead of 85.4 ps), so setup would allow any lead from about -315 to +245 ps.
+The read budget (240 ps) is far from binding.
+
+Run 21 missed the figure, which was then 60 ps at SS alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tap
+     - trunk net, repeaters
+     - SS, clock tree step
+     - SS, routed
+     - FF, clock tree step
+     - FF, routed
+   * - ``u_out_bank/u_even/u_macro``
+     - ``core_clk_regs``, 1
+     - 65.0 ps
+     - 85.4 ps
+     - 28.7 ps
+     - 48.0 ps
+   * - ``u_out_bank/u_odd/u_macro``
+     - ``delaynet_2_core_clk``, 2
+     - 41.1 ps
+     - 32.6 ps
+     - 8.6 ps
+     - 1.3 ps
+   * - ``u_weight_bank/u_high/u_macro``
+     - ``core_clk_regs``, 1
+     - 60.1 ps
+     - 62.0 ps
+     - 23.7 ps
+     - 24.0 ps
+   * - ``u_weight_bank/u_low/u_macro``
+     - ``core_clk_regs``, 1
+     - 45.3 ps
+     - 46.6 ps
+     - 10.0 ps
+     - 9.9 ps
+
+The clock tree step chose each tap's trunk net at SS from the arrivals at the trunk nets, which lie about 30 ps apart,
+so a tap could miss by up to half of that, and the odd output SRAM's tap missed by 16 ps on the estimate. Its
+first choice, ``core_clk_regs`` at the centre, was too late, and the adjustment moved it to ``delaynet_2_core_clk``,
+whose driver stands near x = 61 um, but kept the two repeaters that the first choice had needed. Its buffer then drove
+67 um, each repeater 67 and 72 um, the last into the SRAM's clock pin of 25 fF. Routing then moved the taps by the
+layers that their wires took, while the estimate puts every clock wire on M5 (18 ohm and 0.12 fF per um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - tap
+     - routed wire
+     - move of the tap's own delay at SS, estimate to routed
+   * - ``u_out_bank/u_even/u_macro``
+     - buffer to repeater 50 um on M4, repeater to pin 49 um on M6
+     - -13.3 ps, of which the last wire -17.5 ps (M6, 12.6 ohm per um)
+   * - ``u_out_bank/u_odd/u_macro``
+     - 67 and 68 um on M4, the last 72 um on M3 and M4
+     - +19.3 ps, of which the first two wires and the repeaters that they drive +19.9 ps (M4, 0.17 fF per um)
+   * - ``u_weight_bank/u_high/u_macro``
+     - 57 um on M4, the last 57 um mostly on M3 and M2
+     - +4.3 ps
+   * - ``u_weight_bank/u_low/u_macro``
+     - 73 um on M4, the last 72 um on M3 and M2
+     - +6.2 ps
+
+The register tree grew by 11 to 12 ps at both corners from the clock tree step to the routed top (with the swap stage's
+changes ahead of it), so the even tap routed 20 ps early and the odd one 8 ps late at both corners. The global route's
+estimate does not help here: on run 21 it read the taps from 24 ps late to 40 ps early against the extraction.
+
+The flow therefore places a tap's last repeater beside the SRAM's clock pin, so that the wire into the 25 fF pin is
+short and the layers of the longer wires between buffers count for less. After the H's trim, which puts its delays
+ahead of the register tree, the clock tree step chooses each tap again at both corners. It tries the chosen trunk
+net and the ones on either side of it in arrival, each with the tap's buffers of every master in a short list
+(``TOP_SRAM_CLOCK_TAP_MASTERS``) and with one repeater fewer, rebuilt and timed on the estimate. Of those within 8 ps
+of the figure at both corners (``TOP_SRAM_CLOCK_TAP_TOLERANCE``), the one whose trunk net is driven nearest the SRAM
+stays, else the one of the smallest error. The routed swap stage then takes each tap's buffers as a group of its own
+after the H, predicts every combination of their flavours and times the best in full, against the figure at both
+corners. A flavour swap moves a tap about three times as far at SS as at FF, so the swap stage can correct routing at
+SS but only a few picoseconds at FF.
+
+On run 21's routed top, before its own swaps, the swap stage with the taps moved them as follows (the H, setup and hold
+swaps as before, setup at SS +16.6 ps, hold at FF +8.7 ps with no hold swap, 15 swaps in all):
+
+.. list-table::
+   :header-rows: 1
+
+   * - tap
+     - SS as routed
+     - SS after swaps
+     - FF as routed
+     - FF after swaps
+   * - ``u_out_bank/u_even/u_macro``
+     - 85.4 ps
+     - 66.8 ps
+     - 48.0 ps
+     - 42.0 ps
+   * - ``u_out_bank/u_odd/u_macro``
+     - 32.5 ps
+     - 50.7 ps
+     - 1.2 ps
+     - 7.7 ps
+   * - ``u_weight_bank/u_high/u_macro``
+     - 62.0 ps
+     - 67.7 ps
+     - 24.0 ps
+     - 26.2 ps
+   * - ``u_weight_bank/u_low/u_macro``
+     - 46.6 ps
+     - 57.5 ps
+     - 9.9 ps
+     - 13.6 ps
+
+The odd tap's three buffers are SLVT there, the fastest flavour, and it is still 14 ps short at SS and 20 ps at FF:
+the swap stage cannot take back a tap chosen 16 ps late on a wire without enough repeaters.
+
+A trial of the clock tree step with these changes, on run 21's placement, repeated run 21 exactly up to the taps
+(the H's trim made the same four changes, to -2.4 ps at SS and +2.3 ps at FF). It put every tap on ``core_clk_regs``,
+whose driver stands at the spine's centre. The figures are trial estimates, on placement parasitics after the clock
+tree step's repair and on the global route's estimate of the same trial:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tap
+     - buffers
+     - repeaters
+     - SS, clock tree step
+     - FF, clock tree step
+     - SS, global route
+     - FF, global route
+   * - ``u_out_bank/u_even/u_macro``
+     - BUFx24, LVT
+     - 2
+     - 65.1 ps
+     - 35.3 ps
+     - 57.5 ps
+     - 32.3 ps
+   * - ``u_out_bank/u_odd/u_macro``
+     - BUFx16f, SLVT
+     - 3
+     - 67.2 ps
+     - 32.9 ps
+     - 63.8 ps
+     - 33.1 ps
+   * - ``u_weight_bank/u_high/u_macro``
+     - BUFx24, LVT
+     - 2
+     - 63.2 ps
+     - 33.3 ps
+     - 57.2 ps
+     - 32.5 ps
+   * - ``u_weight_bank/u_low/u_macro``
+     - BUFx16f, SLVT
+     - 3
+     - 68.2 ps
+     - 33.3 ps
+     - 74.0 ps
+     - 40.3 ps
+
+On the clock tree step's estimate the SRAM inputs kept at least 19.8 ps of hold at FF, where run 21's kept 9.9 ps
+(the odd output SRAM), and that step inserted 390 hold buffers where run 21's inserted 557. The global route's figures
+are given for completeness only, since on run 21 that estimate missed the routed leads by up to 43 ps. The trial was
+not routed, so the routed leads and the swap stage's share of them remain to be seen in the next run.
+
+No tap meets both figures exactly on the estimate, because these taps lead by 30 to 35 ps more at SS than at FF, where
+the figures differ by 37 ps. Each errs towards a longer lead at FF, which adds to the SRAM inputs' hold. The larger tap
+buffers load ``core_clk_regs``, so the registers' mean arrival moved 3.3 ps later at SS and 1.9 ps at FF, and the tile
+pins' error after the clock tree step went from +3.0 to +3.2 ps to 0.0 to +0.1 ps at SS and from +4.7 to +4.9 ps to +2.9
+to +3.0 ps at FF.
 
 .. list-table::
    :header-rows: 1
@@ -876,7 +1063,7 @@ Budgets
      - typical-only macro views
    * - macro read data
      - 240 ps
-     - 218 ps typical plus 10%, with the clock pin tapped about 60 ps early
+     - 218 ps typical plus 10%, with the clock pin tapped 65 ps early at SS
    * - stream ports (800 MHz)
      - input 0.55 ns, output 0.50 ns
      - against the mean clock arrival at the edge registers, leaving 0.70 ns and 0.75 ns inside
@@ -1002,10 +1189,11 @@ since the clock wires are estimated on one layer and routed on several. Over eve
 up, which the chain order after the clock tree makes few; the hold ECO stage finds what they leave on the extracted
 wires (under 5 ps) and buffers it. Ordered along the tree, a chain connection's clock paths part at most one level up
 wherever the tree allows, and on those and on the functional paths the largest error is 8.8 ps. The SRAM inputs take
-no hold buffer at either margin: their clock taps lead the registers by 60 ps, which leaves them over 20 ps at the
-estimate, and +9.3 ps once extracted in run 18. The global route's own estimate, read from run 18's route guides, is
-no better a guide: it reads the functional paths up to 21.6 ps and the SRAM inputs up to 47.5 ps optimistic, so the
-margin is set against the placement estimate, on which the clock tree step repairs nearly all of it.
+no hold buffer at either margin: their clock taps lead the registers by 28 ps at FF, which is set to leave them the
+12 ps margin on the estimate (Core clock distribution). In run 18 they kept +9.3 ps once extracted. The global route's
+own estimate, read from run 18's route guides, is no better a guide: it reads the functional paths up to 21.6 ps and
+the SRAM inputs up to 47.5 ps optimistic, so the margin is set against the placement estimate, on which the clock tree
+step repairs nearly all of it.
 
 The tile has no hold ECO, so its margin covers the largest figure of every class that it repairs, 16.0 ps, in place
 of 15 ps. On its input ports the estimate reads pessimistic, so those need no margin of their own.

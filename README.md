@@ -59,7 +59,9 @@ assertion-arming block, proved equal to the frozen RTL for the tile and the top'
 ## What is open
 
 - The odd output SRAM's clock tap leads its registers by 32.6 ps at SS and 1.3 ps at FF (run 21's final report),
-  where the plan asks for 60 ps; its inputs hold the top's worst hold at FF, +5.5 ps after the swap stage.
+  where the plan now asks for 65 ps at SS and 28 ps at FF; its inputs hold the top's worst hold at FF, +5.5 ps after
+  the swap stage. The flow now chooses every tap at both corners and the swap stage finishes them on the extracted
+  wires, which no routed run has yet shown.
 - The hold ECO's routing, which adds buffers and routes again, ended with 288 metal spacing violations around the
   stream FIFOs' clock gates in run 20, far from its two buffers; the cause is not established. The swap stage now
   leaves it nothing on this top, but the ECO itself is unchanged.
