@@ -33,7 +33,7 @@ proc eco_swap {inst master} {
   $inst swapMaster [[ord::get_db] findMaster $master]
 }
 
-# --- tile clock pins ---------------------------------------------------------------------------------------------
+# tile clock pins
 # Each pin's error is its arrival less its target: the mean arrival at the top registers that talk to the tile, less
 # the tile's own insertion delay in its view of that corner (as in the clock tree step, design review R36 and R37).
 set views [list slow [top_tile_latency $::env(TILE_VIEWS)/tse_tile_ss.lib] \
@@ -128,29 +128,28 @@ foreach group $groups {
   lappend choices $options
 }
 
-# every combination, predicted
-set predicted [list [list {} [lmap error $base {expr 0.0}]]]
-foreach options $choices {
-  set grown {}
-  foreach partial $predicted {
-    lassign $partial masters sum
-    foreach option $options {
-      lassign $option master move
-      lappend grown [list [concat $masters [list $master]] [lmap a $sum b $move {expr {$a + $b}}]]
+# every combination of the groups' options, predicted from the sum of their moves, best first: each entry is the
+# masters and the largest predicted error in size
+proc eco_predict {base choices} {
+  set predicted [list [list {} [lmap error $base {expr 0.0}]]]
+  foreach options $choices {
+    set grown {}
+    foreach partial $predicted {
+      lassign $partial masters sum
+      foreach option $options {
+        lassign $option master move
+        lappend grown [list [concat $masters [list $master]] [lmap a $sum b $move {expr {$a + $b}}]]
+      }
     }
+    set predicted $grown
   }
-  set predicted $grown
+  return [lsort -real -index 1 [lmap entry $predicted {
+    lassign $entry masters move
+    list $masters [tcl::mathfunc::max {*}[lmap value $base delta $move {expr {abs($value + $delta)}}]]
+  }]]
 }
-set ranked {}
-foreach entry $predicted {
-  lassign $entry masters move
-  set worst_predicted 0
-  foreach value $base delta $move {
-    set worst_predicted [expr {max($worst_predicted, abs($value + $delta))}]
-  }
-  lappend ranked [list $masters $worst_predicted]
-}
-set ranked [lsort -real -index 1 $ranked]
+
+set ranked [eco_predict $base $choices]
 utl::info FLW 951 [format "ECO: %d combinations of the H's flavours predicted, best %.1f ps" [llength $ranked] \
   [lindex $ranked 0 1]]
 
@@ -251,22 +250,7 @@ foreach sram [get_cells -hierarchical -filter "ref_name =~ fakeram_256x*"] {
     lappend choices $options
   }
 
-  set predicted [list [list {} [lmap error $base {expr 0.0}]]]
-  foreach options $choices {
-    set grown {}
-    foreach partial $predicted {
-      lassign $partial masters sum
-      foreach option $options {
-        lassign $option master move
-        lappend grown [list [concat $masters [list $master]] [lmap a $sum b $move {expr {$a + $b}}]]
-      }
-    }
-    set predicted $grown
-  }
-  set ranked [lsort -real -index 1 [lmap entry $predicted {
-    lassign $entry masters move
-    list $masters [tcl::mathfunc::max {*}[lmap value $base delta $move {expr {abs($value + $delta)}}]]
-  }]]
+  set ranked [eco_predict $base $choices]
 
   set best [list [lmap inst $members {[$inst getMaster] getName}] \
     [tcl::mathfunc::max {*}[lmap value $base {expr {abs($value)}}]]]
@@ -293,10 +277,26 @@ foreach sram [get_cells -hierarchical -filter "ref_name =~ fakeram_256x*"] {
     [eco_tap_errors $pin $means $leads]
 }
 
-# --- setup at SS ---------------------------------------------------------------------------------------------------
+# a data cell that can take the flavour next: registers, macros and the clock network keep their cells
+proc eco_data_cell {inst master net next} {
+  return [expr {$next ne "" && ![regexp {^(SDF|DFF|DLL|DHL|ICG)} $master] && ![[$inst getMaster] isBlock] &&
+    $net ne "NULL" && [$net getSigType] ne "CLOCK" && [eco_flavour $master $next] ne ""}]
+}
+
+# each chosen cell to its new master, kept in the swap list
+proc eco_apply {chosen} {
+  global swaps
+  dict for {name choice} $chosen {
+    lassign $choice inst master
+    eco_swap $inst $master
+    lappend swaps [list $name $master]
+  }
+  return [dict size $chosen]
+}
+
+# setup at SS
 # On each path under the margin, the data cell of the largest delay that has a faster flavour takes it, a cell a path
-# and round, until no path is under the margin or none has a cell left to swap. Registers, macros and the clock
-# network keep their cells.
+# and round, until no path is under the margin or none has a cell left to swap.
 set margin [sta::time_sta_ui [expr {$::env(TOP_ECO_SETUP_MARGIN) * 1e-12}]]
 set faster {R L L SL SL ""}
 set setup_swaps 0
@@ -320,8 +320,7 @@ for {set round 0} {$round < 20} {incr round} {
         set flavour [regsub {^.*_ASAP7_75t_} $master {}]
         set next [dict get $faster $flavour]
         set net [[sta::sta_to_db_pin $pin] getNet]
-        if {$next ne "" && ![regexp {^(SDF|DFF|DLL|DHL|ICG)} $master] && ![[$inst getMaster] isBlock] &&
-            $net ne "NULL" && [$net getSigType] ne "CLOCK" && [eco_flavour $master $next] ne ""} {
+        if {[eco_data_cell $inst $master $net $next]} {
           set delay [expr {$arrival - $previous}]
           if {$best eq "" || $delay > [lindex $best 1]} {
             set best [list $inst $delay [eco_flavour $master $next]]
@@ -337,12 +336,7 @@ for {set round 0} {$round < 20} {incr round} {
   if {![dict size $chosen]} {
     break
   }
-  dict for {name choice} $chosen {
-    lassign $choice inst master
-    eco_swap $inst $master
-    lappend swaps [list $name $master]
-    incr setup_swaps
-  }
+  incr setup_swaps [eco_apply $chosen]
   utl::info FLW 944 [format "ECO: setup round %d, %d paths under %s ps at SS, %d cells swapped" $round \
     [llength $paths] $::env(TOP_ECO_SETUP_MARGIN) [dict size $chosen]]
 }
@@ -351,7 +345,7 @@ set left [llength [find_timing_paths -path_delay max -corner slow -group_path_co
 utl::info FLW 945 [format "ECO: %d setup swaps; worst setup at SS %.1f ps, %d endpoints left under the margin" \
   $setup_swaps [expr {[sta::time_ui_sta [sta::worst_slack -max -corner slow]] * 1e12}] $left]
 
-# --- hold at FF ----------------------------------------------------------------------------------------------------
+# hold at FF
 # On each path under the hold ECO's margin at FF, the data cell nearest the endpoint that has a slower flavour and
 # 40 ps of setup at SS takes it, a cell a path and round, so that the hold ECO, which adds buffers and routes again,
 # is left little or nothing.
@@ -389,9 +383,7 @@ for {set round 0} {$round < 10} {incr round} {
       }
       set next [dict get $slower $flavour]
       set net [[sta::sta_to_db_pin $pin] getNet]
-      if {$next ne "" && ![regexp {^(SDF|DFF|DLL|DHL|ICG)} $master] && ![[$inst getMaster] isBlock] &&
-          $net ne "NULL" && [$net getSigType] ne "CLOCK" && [eco_flavour $master $next] ne "" &&
-          [get_property $pin slack_max] >= $setup_room} {
+      if {[eco_data_cell $inst $master $net $next] && [get_property $pin slack_max] >= $setup_room} {
         set best [list $inst [eco_flavour $master $next]]
       }
     }
@@ -402,12 +394,7 @@ for {set round 0} {$round < 10} {incr round} {
   if {![dict size $chosen]} {
     break
   }
-  dict for {name choice} $chosen {
-    lassign $choice inst master
-    eco_swap $inst $master
-    lappend swaps [list $name $master]
-    incr hold_swaps
-  }
+  incr hold_swaps [eco_apply $chosen]
   utl::info FLW 953 [format "ECO: hold round %d, %d paths under %s ps at FF, %d cells swapped" $round \
     [llength $paths] $::env(TOP_ECO_HOLD_MARGIN) [dict size $chosen]]
 }
