@@ -366,3 +366,29 @@ The first placements changed the floorplan, and the change was reviewed in the s
        nearest the endpoint to a slower one where setup has 40 ps, so that nothing is routed again.
      - Run 21: the NOR2 went to LVT, and setup at SS reads +16.7 ps in sign-off and flat timing; three swaps took
        hold at FF at the odd output SRAM from +3.0 to +5.5 ps, and the hold ECO found nothing to do.
+   * - R40
+     - Every tile copy carried 2,344 hold buffers in run 19 and run 21, 1,952 of them on input ports, because the
+       tile's constraints budgeted each edge input 20 ps before the mean clock arrival: the top's timing model of the
+       tile left out the derate on the tile's own tree and the clock pin's slew, and read hold at the tile inputs up to
+       17.7 ps better than flat timing (median +7.5 ps on run 21's top at FF). Over four copies that is 7,800 cells.
+     - moderate
+     - The view step sets the clock pin's slew that the H gives and times each input's setup and hold constraints
+       again with the derates, at five input slews, written as tables of the input's transition; the model then
+       reads hold at the tile inputs within -0.7 to +1.2 ps of flat timing. The budget is set from the earliest
+       arrival that the top presents at FF (+1.8 ps), the pin error band and that error, at -4 ps; the tile's flow
+       gives back all but 4 ps of its hold margin on the inputs, whose estimate reads pessimistic, and its hold repair
+       may use the kit's delay cells from the clock tree step on. Hold at the tile inputs is the top's to carry, and
+       flat timing reports it for each copy. The plan's tile input hold budget section gives the figures.
+     - Trial tile on commit 1b78649's flow (without spares): 688 HB4xp67 at the clock tree step and 23 buffers at
+       global route, against 2,322 and 26 in run 21; the release run's record.
+   * - R42
+     - The hold ECO's routing in run 20 stopped once on a pin without access and then ended with 288 M1 and M2 spacing
+       markers around the stream FIFOs' clock gates, far from its two buffers. A trial at a 9 ps margin on run 21's
+       routed top showed the same 288 in its first pass: every one is a clock tree net under the tree's non-default
+       rule, 18 to 29 nm from a rail or a neighbour at a pin via that the router had tapered when it first routed the
+       net, and that it holds to the rule's 36 nm once the wire is read back from the database.
+     - moderate
+     - While an ECO routes, kept wires of nets with a non-default rule go to the router without it and get it back
+       after routing; a net whose wire the ECO destroys keeps its rule.
+     - Run 22: the trial's 38 buffers routed to 0 markers in two passes, and a slew ECO of 7 splits to 0 in two,
+       with setup at SS +16.6 ps and hold at FF +9.0 ps.
