@@ -381,6 +381,21 @@ The first placements changed the floorplan, and the change was reviewed in the s
        flat timing reports it for each copy. The plan's tile input hold budget section gives the figures.
      - Trial tile on commit 1b78649's flow (without spares): 688 HB4xp67 at the clock tree step and 23 buffers at
        global route, against 2,322 and 26 in run 21; the release run's record.
+   * - R41
+     - The odd output SRAM's clock tap led its registers by 32.6 ps at SS and 1.3 ps at FF in run 21, where the plan
+       asked for about 60 ps, and its inputs held the top's worst hold at FF (+3.0 ps before the swap stage). The
+       clock tree step picks a tap's trunk net at SS only, among nets about 30 ps apart, and moved the odd tap to a
+       net whose driver stands 190 um away at the clock port while keeping the repeaters sized for its first pick;
+       routing put those wires on M4 and M3 against the M5 of the estimate, 19.3 ps later at SS. Every tap leads by
+       32 to 36 ps more at SS than at FF, so one figure at SS does not hold at FF.
+     - moderate
+     - The plan gives each tap's lead at both corners, 65 ps at SS and 28 ps at FF, which the SRAM inputs' hold needs
+       for the top's 12 ps repair margin without hold buffers. After the H's trim each tap is rebuilt and timed at
+       both corners on its trunk net and the two beside it, with a short list of buffer masters and repeaters for its
+       own reach, the last beside the SRAM's pin, and the one whose driver stands nearest the SRAM among those within
+       8 ps wins; the swap stage then swaps each tap chain's flavours on the extracted wires.
+     - Trial clock tree step on run 21's placement: all four taps on ``core_clk_regs``, the odd one at 67.2 ps (SS)
+       and 32.9 ps (FF) on the estimate, SRAM input hold at FF at least 19.8 ps; the release run's record.
    * - R42
      - The hold ECO's routing in run 20 stopped once on a pin without access and then ended with 288 M1 and M2 spacing
        markers around the stream FIFOs' clock gates, far from its two buffers. A trial at a 9 ps margin on run 21's
