@@ -372,3 +372,15 @@ figure does not exist at that stage.
      - 59,594 die
      - 35,045 (own)
      - `22 <22_hold_eco_trial.rst>`_
+   * - 23
+     - tse_tile
+     - two trial tiles with the input hold budget of abc1353, no spares: BUFx2 hold repair (1,448 at the clock tree
+       step, stopped in detailed routing); HB4xp67 hold repair (688 and 23), routed, 707 hold buffers
+     - +32.1
+     - 0
+     - +5.7 (FF)
+     - 0
+     - 0
+     - 9,217 die; 3,293 cells
+     - 26,433
+     - `23 <23_tile_hold_trial.rst>`_
