@@ -1679,6 +1679,13 @@ The tile's flow repairs hold on the placement estimate with its 16 ps margin, wh
 because the estimate reads them 0.5 to 14 ps pessimistic (the class table above). In the flow's mode the constraints
 therefore raise the inputs' minimum delay by the margin less 4 ps, which leaves them 4 ps.
 
+That budget alone still cost each input path about four BUFx2 at FF, because the input registers are clocked 16 to
+25 ps after the tile's mean (run 23). From the clock tree step on, the tile's hold repair may therefore use the kit's
+delay cells, HB1xp67 to HB4xp67, which the platform's ``*xp*`` pattern bars together with its fractional-drive gates;
+one HB4xp67 holds a path about as long as two to three BUFx2. In run 23's trial tile the routed hold buffers fell
+from run 21's 2,344 to 707, of which 353 sit on input ports, with hold at FF +5.7 ps and the inputs' estimate at most
+1.3 ps optimistic.
+
 Cells of the top
 ~~~~~~~~~~~~~~~~
 
