@@ -62,9 +62,14 @@ assertion-arming block, proved equal to the frozen RTL for the tile and the top'
   where the plan now asks for 65 ps at SS and 28 ps at FF; its inputs hold the top's worst hold at FF, +5.5 ps after
   the swap stage. The flow now chooses every tap at both corners and the swap stage finishes them on the extracted
   wires, which no routed run has yet shown.
-- The hold ECO's routing, which adds buffers and routes again, ended with 288 metal spacing violations around the
-  stream FIFOs' clock gates in run 20, far from its two buffers; the cause is not established. The swap stage now
-  leaves it nothing on this top, but the ECO itself is unchanged.
+- Main holds the work toward release 1.2 after release 1.1, none of it yet through one whole `make signoff`: the
+  tile's input hold budget from figures, with a timing model that carries the derates, the clock pin's slew and
+  input slew tables, and hold repair with the kit's delay cells (run 23: 707 hold buffers in a trial tile where 1.1
+  has 2,344); spare cells at both levels with their check; the SRAM taps above; and the ECO routing fix below.
+- The hold ECO's routing ended with 288 metal spacing markers in run 20. Their cause is found (run 22): the router
+  reads the clock nets' kept wires back without the tapering that had exempted their pin vias from the tree's
+  non-default spacing. While an ECO routes, those wires now go to the router without the rule, and a trial of 38 hold
+  buffers on run 21's routed top routed to 0 markers; the release's own routed top has not yet been tried.
 - Surviving mutants: at the top 11 (the reset value of ``m_axis_tuser``), 30 (one tile's March address bit
   inverted, which reads and writes alike) and 108 (one tile's engine done early, which the top's own engine masks);
   in the tile 7 and 103 (run 14). The bench's BIST fault test took the other BIST survivors.
@@ -132,7 +137,8 @@ Python 3.
 | `make bench`, `make mutants` | the function checks of the sign-off command alone |
 
 The project's own checks cover what the sign-off command does not measure. Each was seen to fail on a bad input,
-which `make check-cases`, `make spare-check-cases`, `make scan-shift-faults`, `make four-state-fault` and `make bist-netlist-fault` repeat.
+which `make check-cases`, `make spare-check-cases`, `make scan-shift-faults`, `make four-state-fault` and
+`make bist-netlist-fault` repeat.
 
 | check | command | what it holds |
 |---|---|---|
@@ -140,7 +146,7 @@ which `make check-cases`, `make spare-check-cases`, `make scan-shift-faults`, `m
 | top floorplan and channels | `scripts/check_top_floorplan.py` | macro orientation (R0, R180, MX, MY only), tile orientation, port sides, plain channels of at most 10 um |
 | SLVT share | `scripts/slvt_share.py` | at most 25% of each level's own cells |
 | spare cells | `scripts/spare_check.py` | each level's spare cells by type and island against the plan's tables, inputs tied, outputs open, dont_touch, every register within reach of an island |
-| flat timing | `scripts/flat_timing.sh` | both levels' final netlists and parasitics in one OpenSTA session a mode and corner, setup at SS and hold at FF |
+| flat timing | `scripts/flat_timing.sh` | both levels' final netlists and parasitics in one OpenSTA session a mode and corner, setup at SS and hold at FF, and the worst hold through each tile copy's inputs on a line of its own |
 | scan shift | `scripts/scan_shift.py` | a pseudo-random shift through every chain of both levels on the final netlists, chains traced from the netlist |
 | four-state reset | `scripts/four_state.py` | Icarus from an all-X start: no control output unknown after the specified resets |
 | BIST on the netlists | `scripts/bist_netlist.py` | all 20 SRAMs pass March C- through the TAP, and each planted fault sets its own macro's flag alone |
