@@ -59,8 +59,8 @@ stopped in its third pass on a pin of an untouched net without an access point (
 flip-flop's ``SE``), and the ECO routed that net again, as it is written to. The second routing went from 12,339
 violations to 288 in four passes and stayed at 288 through its 64th pass: metal spacing on M1 and M2 around the
 stream FIFOs' clock gates and their clock nets, against the supply rails, far from the two new buffers. The first
-routing had shown the same 288 from its first pass. Their cause was not established here (the run 22 record gives it). A top with them would fail the
-sign-off's DRC, so the run was stopped.
+routing had shown the same 288 from its first pass. Their cause was not established here (the run 22 record gives
+it). A top with them would fail the sign-off's DRC, so the run was stopped.
 
 What it decided
 ---------------
