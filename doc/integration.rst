@@ -300,6 +300,47 @@ level needs the netlists and parasitics. The kit's SRAMs are abstracts without l
 ``fakeram_256x64`` and ``fakeram_256x128`` without defining them, and the memories' layout must be merged under those
 names.
 
+Spare cells and metal-only changes
+----------------------------------
+
+Both levels carry spare cells for a functional change made in the metal layers alone. Each level's islands hold the
+same RVT mix, and every register lies within 29.1 um of one, the reach at which a patch wire adds 25 ps at SS
+(*Killyleagh-TSE design plan*, section "Spare cells").
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - islands
+     - cells an island
+     - where
+   * - ``tse_tile``
+     - 10, in every copy
+     - 54: 6 scan flip-flops, 8 each of INVx2, NAND2x1 and NOR2x1, 4 each of AOI22x1, OAI22x1, XOR2x2 and BUFx4,
+       and 8 TIELOx1
+     - between the SRAM pairs and across the MAC array below its north edge registers
+   * - ``tse_top``
+     - 21
+     - 42: 4 scan flip-flops, 6 each of INVx2, NAND2x1 and NOR2x1, 3 each of AOI22x1, OAI22x1, XOR2x2 and BUFx4,
+       and 8 TIELOx1
+     - three lines along the spine, from the stream FIFOs past the decoder, sequencer and requantizer to the output
+       bank and queue
+
+Spare instances are named ``spare_<island>_<type>_<n>``, their tie cells ``spare_<island>_<type>_tie`` and the tie
+nets ``spare_<island>_<type>_tie_net``. Every input, a flip-flop's clock and scan pins included, is tied low, every
+output is open, and cells and tie nets are ``dont_touch`` in the databases. A chip flow that reads the hand-off
+netlists must keep them: a tool that sweeps unloaded cells or merges constant drivers removes them. The sign-off
+takes the tied clock pins as constant and the open outputs as unread; ``check_timing`` lists the clock pins as
+unclocked register pins (240 a tile's four copies and 84 at the top), which flat timing leaves out by their
+constant value.
+
+A metal-only change clears ``dont_touch`` on the tie nets that it needs and then on the spares, joins their pins to
+the signal nets in place of the ties, and routes only the nets whose pins changed. A spare flip-flop's clock joins
+the nearest leaf net of its domain's tree, its scan enable joins ``scan_en``, and it is stitched into the nearest chain
+link, which then holds one flip-flop more. The top's ECO routing (flow/tse_top/eco_reroute.tcl) takes the clock tree's
+non-default rule off the kept clock wires while it routes and restores it after, because the router reads those wires
+back without the tapering at their pins and would mark them against the rule's double spacing (run 22 record).
+
 What integration must keep
 --------------------------
 
