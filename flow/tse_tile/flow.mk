@@ -74,9 +74,11 @@ tile-final-report:
 	done
 
 tile-route-image:
-	TILE_IMAGE_DB=$(tile_results)/6_final.odb TILE_IMAGE=$(tile_work)/reports/tse_tile_route_full.png QT_QPA_PLATFORM=offscreen \
-		openroad -exit flow/tse_tile/route_image.tcl
-	convert $(tile_work)/reports/tse_tile_route_full.png -colors 64 PNG8:$(tile_work)/reports/tse_tile_route.png
+	IMAGE_DB=$(tile_results)/6_final.odb IMAGE=$(tile_work)/reports/tse_tile_route_full.png IMAGE_RESOLUTION=0.15 \
+		IMAGE_MARKS=$(tile_work)/reports/tse_tile_spares.txt QT_QPA_PLATFORM=offscreen \
+		openroad -exit flow/common/route_image.tcl
+	convert $(tile_work)/reports/tse_tile_route_full.png -fill none -stroke white -strokewidth 3 \
+		-draw "$$(cat $(tile_work)/reports/tse_tile_spares.txt)" -colors 64 PNG8:$(tile_work)/reports/tse_tile_route.png
 
 # hand-off views: the abstract, one timing model a corner in sessions side by side, netlist, parasitics, layout and
 # constraints

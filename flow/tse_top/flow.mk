@@ -76,9 +76,11 @@ top-final-report:
 	done
 
 top-route-image:
-	TOP_IMAGE_DB=$(top_build)/results/6_final.odb TOP_IMAGE=$(top_build)/reports/tse_top_route_full.png \
-		QT_QPA_PLATFORM=offscreen openroad -exit flow/tse_top/route_image.tcl
-	convert $(top_build)/reports/tse_top_route_full.png -resize 900x900 -colors 64 PNG8:runs/tse_top_route.png
+	IMAGE_DB=$(top_build)/results/6_final.odb IMAGE=$(top_build)/reports/tse_top_route_full.png IMAGE_RESOLUTION=0.25 \
+		IMAGE_MARKS=$(top_build)/reports/tse_top_spares.txt QT_QPA_PLATFORM=offscreen \
+		openroad -exit flow/common/route_image.tcl
+	convert $(top_build)/reports/tse_top_route_full.png -fill none -stroke white -strokewidth 3 \
+		-draw "$$(cat $(top_build)/reports/tse_top_spares.txt)" -resize 900x900 -colors 64 PNG8:runs/tse_top_route.png
 
 top-signoff:
 	signoff run signoff/tse_top.toml $(SIGNOFF_ARGS)
