@@ -313,14 +313,14 @@ for {set round 0} {$round < 20} {incr round} {
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
       set arrival [get_property $point arrival]
-      if {$previous ne "" && [get_property $pin direction] eq "output"} {
+      if {$previous ne "" && [get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
         set cell [get_cells -of_objects $pin]
         set master [get_property $cell ref_name]
-        set inst [$block findInst [get_full_name $cell]]
+        set inst [sta::sta_to_db_inst $cell]
         set flavour [regsub {^.*_ASAP7_75t_} $master {}]
-        set next [dict get $faster $flavour]
         set net [[sta::sta_to_db_pin $pin] getNet]
-        if {[eco_data_cell $inst $master $net $next]} {
+        if {[dict exists $faster $flavour] && [eco_data_cell $inst $master $net [dict get $faster $flavour]]} {
+          set next [dict get $faster $flavour]
           set delay [expr {$arrival - $previous}]
           if {$best eq "" || $delay > [lindex $best 1]} {
             set best [list $inst $delay [eco_flavour $master $next]]
@@ -376,7 +376,7 @@ for {set round 0} {$round < 10} {incr round} {
     foreach pin $pins {
       set cell [get_cells -of_objects $pin]
       set master [get_property $cell ref_name]
-      set inst [$block findInst [get_full_name $cell]]
+      set inst [sta::sta_to_db_inst $cell]
       set flavour [regsub {^.*_ASAP7_75t_} $master {}]
       if {![dict exists $slower $flavour]} {
         continue
