@@ -384,3 +384,27 @@ figure does not exist at that stage.
      - 9,217 die; 3,293 cells
      - 26,433
      - `23 <23_tile_hold_trial.rst>`_
+   * - 24
+     - tse_tile
+     - rehearsal of the 1.2 flow, ``make signoff`` from a clean checkout of 01ba018 up to the tile's views: 666 hold
+       buffers (350 on inputs), 540 spares; SIGNOFF PASS (28 passed)
+     - +35.5
+     - 0
+     - +6.0 (FF)
+     - 0
+     - 0
+     - 9,217 die; 3,310 cells
+     - 25,404
+     - `24 <24_rehearsal.rst>`_
+   * - 24
+     - tse_top
+     - the rehearsal's top on 8ec53be, resumed at the swap stage on a50f4d5: taps at both corners (odd output SRAM
+       64.2/29.2 ps), 882 spares, slew ECO routed clean; SIGNOFF PASS (29 passed), 207.03 mW
+     - +19.5
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0
+     - 59,594 die; 5,233 cells
+     - 35,622 (own)
+     - `24 <24_rehearsal.rst>`_
