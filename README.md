@@ -58,18 +58,18 @@ assertion-arming block, proved equal to the frozen RTL for the tile and the top'
 
 ## What is open
 
-- The odd output SRAM's clock tap leads its registers by 32.6 ps at SS and 1.3 ps at FF (run 21's final report),
-  where the plan now asks for 65 ps at SS and 28 ps at FF; its inputs hold the top's worst hold at FF, +5.5 ps after
-  the swap stage. The flow now chooses every tap at both corners and the swap stage finishes them on the extracted
-  wires, which no routed run has yet shown.
-- Main holds the work toward release 1.2 after release 1.1, none of it yet through one whole `make signoff`: the
-  tile's input hold budget from figures, with a timing model that carries the derates, the clock pin's slew and
-  input slew tables, and hold repair with the kit's delay cells (run 23: 707 hold buffers in a trial tile where 1.1
-  has 2,344); spare cells at both levels with their check; the SRAM taps above; and the ECO routing fix below.
+- Release 1.2 is not yet made. Main holds its flow after release 1.1: the tile's input hold budget from figures, with
+  a timing model that carries the derates, the clock pin's slew and input slew tables, and hold repair with the kit's
+  delay cells; spare cells at both levels with their check; SRAM clock taps chosen at both corners (65 ps at SS and
+  28 ps at FF); and the ECO routing fix below. Run 24 rehearsed it, with SIGNOFF PASS at both levels and the project
+  checks passing, but its top was built from a later commit than its tile and resumed once at the swap stage, so it
+  is not the release run: 666 hold buffers a tile (1.1: 2,344), all levels' placed cells 137,238 (141,191), workload
+  power 207.03 mW (208.16), the odd output SRAM's tap 64.2 ps ahead at SS and 29.2 ps at FF (32.6 and 1.3). The
+  figures elsewhere in this file are release 1.1's.
 - The hold ECO's routing ended with 288 metal spacing markers in run 20. Their cause is found (run 22): the router
   reads the clock nets' kept wires back without the tapering that had exempted their pin vias from the tree's
-  non-default spacing. While an ECO routes, those wires now go to the router without the rule, and a trial of 38 hold
-  buffers on run 21's routed top routed to 0 markers; the release's own routed top has not yet been tried.
+  non-default spacing. While an ECO routes, those wires now go to the router without the rule: trials of 38 hold
+  buffers on run 21's routed top and of 24 on run 24's routed to 0 markers.
 - Surviving mutants: at the top 11 (the reset value of ``m_axis_tuser``), 30 (one tile's March address bit
   inverted, which reads and writes alike) and 108 (one tile's engine done early, which the top's own engine masks);
   in the tile 7 and 103 (run 14). The bench's BIST fault test took the other BIST survivors.
