@@ -741,7 +741,30 @@ tree step's repair and on the global route's estimate of the same trial:
 On the clock tree step's estimate the SRAM inputs kept at least 19.8 ps of hold at FF, where run 21's kept 9.9 ps
 (the odd output SRAM), and that step inserted 390 hold buffers where run 21's inserted 557. The global route's figures
 are given for completeness only, since on run 21 that estimate missed the routed leads by up to 43 ps. The trial was
-not routed, so the routed leads and the swap stage's share of them remain to be seen in the next run.
+not routed. Run 24, a rehearsal of the whole flow, routed the four taps within 8.6 ps of their targets at both
+corners, and its swap stage brought them within 5.5 ps (from the final report):
+
+.. list-table::
+   :header-rows: 1
+
+   * - tap, run 24 routed
+     - lead at SS
+     - lead at FF
+   * - ``u_out_bank/u_even/u_macro``
+     - 59.6 ps
+     - 33.5 ps
+   * - ``u_out_bank/u_odd/u_macro``
+     - 64.2 ps
+     - 29.2 ps
+   * - ``u_weight_bank/u_high/u_macro``
+     - 63.4 ps
+     - 32.8 ps
+   * - ``u_weight_bank/u_low/u_macro``
+     - 65.5 ps
+     - 29.5 ps
+
+Hold at FF in that run was +8.5 ps, at a stream input register (``u_axis_rx/input_beat[95]`` in flat timing), and the
+swap stage made no hold swap.
 
 No tap meets both figures exactly on the estimate, because these taps lead by 30 to 35 ps more at SS than at FF, where
 the figures differ by 37 ps. Each errs towards a longer lead at FF, which adds to the SRAM inputs' hold. The larger tap
