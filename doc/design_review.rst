@@ -380,7 +380,8 @@ The first placements changed the floorplan, and the change was reviewed in the s
        may use the kit's delay cells from the clock tree step on. Hold at the tile inputs is the top's to carry, and
        flat timing reports it for each copy. The plan's tile input hold budget section gives the figures.
      - Trial tile on commit 1b78649's flow (without spares): 688 HB4xp67 at the clock tree step and 23 buffers at
-       global route, against 2,322 and 26 in run 21; the release run's record.
+       global route, against 2,322 and 26 in run 21. Run 25 (release 1.2): 666 hold buffers a tile, 350 on inputs;
+       hold at FF at the tile inputs +41.4 to +55.1 ps in flat timing, with no top hold buffer on those paths.
    * - R41
      - The odd output SRAM's clock tap led its registers by 32.6 ps at SS and 1.3 ps at FF in run 21, where the plan
        asked for about 60 ps, and its inputs held the top's worst hold at FF (+3.0 ps before the swap stage). The
@@ -395,7 +396,8 @@ The first placements changed the floorplan, and the change was reviewed in the s
        own reach, the last beside the SRAM's pin, and the one whose driver stands nearest the SRAM among those within
        8 ps wins; the swap stage then swaps each tap chain's flavours on the extracted wires.
      - Trial clock tree step on run 21's placement: all four taps on ``core_clk_regs``, the odd one at 67.2 ps (SS)
-       and 32.9 ps (FF) on the estimate, SRAM input hold at FF at least 19.8 ps; the release run's record.
+       and 32.9 ps (FF) on the estimate, SRAM input hold at FF at least 19.8 ps. Run 25 (release 1.2), routed: the
+       odd tap 64.2 ps (SS) and 29.2 ps (FF), the other three 59.6 to 65.5 ps and 29.5 to 33.5 ps, no hold swap.
    * - R42
      - The hold ECO's routing in run 20 stopped once on a pin without access and then ended with 288 M1 and M2 spacing
        markers around the stream FIFOs' clock gates, far from its two buffers. A trial at a 9 ps margin on run 21's
@@ -406,4 +408,6 @@ The first placements changed the floorplan, and the change was reviewed in the s
      - While an ECO routes, kept wires of nets with a non-default rule go to the router without it and get it back
        after routing; a net whose wire the ECO destroys keeps its rule.
      - Run 22: the trial's 38 buffers routed to 0 markers in two passes, and a slew ECO of 7 splits to 0 in two,
-       with setup at SS +16.6 ps and hold at FF +9.0 ps.
+       with setup at SS +16.6 ps and hold at FF +9.0 ps. Run 25 (release 1.2): its slew ECO (3 splits, 13 nets) routed
+       from 332 markers to 0, and a hold ECO trial of 24 buffers on its routed top from 55 to 0, with setup at SS
+       +19.5 ps and hold at FF +7.9 ps.

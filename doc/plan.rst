@@ -741,13 +741,14 @@ tree step's repair and on the global route's estimate of the same trial:
 On the clock tree step's estimate the SRAM inputs kept at least 19.8 ps of hold at FF, where run 21's kept 9.9 ps
 (the odd output SRAM), and that step inserted 390 hold buffers where run 21's inserted 557. The global route's figures
 are given for completeness only, since on run 21 that estimate missed the routed leads by up to 43 ps. The trial was
-not routed. Run 24, a rehearsal of the whole flow, routed the four taps within 8.6 ps of their targets at both
-corners, and its swap stage brought them within 5.5 ps (from the final report):
+not routed. Run 25, release 1.2's run, routed the four taps within 8.6 ps of their targets at both corners, and
+its swap stage brought them within 5.5 ps; the leads below are from its final report (run 24, the rehearsal, gave
+the same):
 
 .. list-table::
    :header-rows: 1
 
-   * - tap, run 24 routed
+   * - tap, run 25 routed
      - lead at SS
      - lead at FF
    * - ``u_out_bank/u_even/u_macro``

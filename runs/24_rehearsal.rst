@@ -109,7 +109,9 @@ Hold ECO trial on this top
 On a copy of the top after its swap stage, the hold ECO at a 10 ps margin found 24 endpoints, inserted 24 BUFx2 and
 routed 249 nets again, 54 kept clock wires without their rule: 55, 2, 2 and 0 markers in four passes, with no
 ``DRT-1231``. On the extracted result (``do-finish`` and the final report; no sign-off), setup at SS was +19.5 ps and
-hold at FF +10.2 ps in ``func``.
+hold at FF +7.9 ps in ``func`` and +10.2 ps in ``shift``.
+This record first gave +10.2 ps as the ``func`` figure, which is the ``shift`` one; the run 25 record explains the
+``func`` figure.
 
 Not run
 -------

@@ -408,3 +408,40 @@ figure does not exist at that stage.
      - 59,594 die; 5,233 cells
      - 35,622 (own)
      - `24 <24_rehearsal.rst>`_
+   * - 25
+     - tse_tile
+     - ``make signoff`` from a clean checkout of c1891ed (release 1.2's run): input hold budget -4 ps, 666 hold
+       buffers (350 on inputs), 540 spares; SIGNOFF PASS (28 passed), recorded
+     - +35.5
+     - 0
+     - +6.0 (FF)
+     - 0
+     - 0
+     - 9,217 die; 3,310 cells
+     - 25,404
+     - `25 <25_release.rst>`_
+   * - 25
+     - tse_top
+     - the same ``make signoff``: taps at both corners (odd output SRAM 64.2/29.2 ps), 882 spares, slew ECO of 3
+       splits routed clean, swap stage, no hold ECO work; SIGNOFF PASS (29 passed), recorded, 207.03 mW, project checks
+       passed
+     - +19.5
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0
+     - 59,594 die; 5,233 cells
+     - 35,622 (own)
+     - `25 <25_release.rst>`_
+   * - 25
+     - tse_top
+     - hold ECO trial at a 10 ps margin on a copy of the routed top: 24 buffers, 249 nets routed again, 55, 2, 2 and
+       0 markers; hold at FF in ``func`` +7.9 ps (a rerouted port net)
+     - +19.5
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0
+     - 59,594 die
+     - 35,646 (own)
+     - `25 <25_release.rst>`_

@@ -1,31 +1,31 @@
 name,figure,value
 tse_tile,bench_mac_rows,8
 tse_tile,bench_pixel_cycles,288
-tse_tile,cell_area_um2,3347.06
+tse_tile,cell_area_um2,3310.07
 tse_tile,core_area_um2,8817.98
 tse_tile,die_area_um2,9217.48
 tse_tile,excepted_endpoints,0
 tse_tile,exceptions,4
-tse_tile,hold_slack_ns,0.013263
+tse_tile,hold_slack_ns,0.006047
 tse_tile,period_ns,0.909
-tse_tile,power_mw,40.4328
-tse_tile,setup_slack_ns,0.033699
+tse_tile,power_mw,40.1743
+tse_tile,setup_slack_ns,0.03553
 tse_tile,synth_cells,23784
 tse_tile,timed_endpoints,9140
-tse_tile,wire_length_um,119182
+tse_tile,wire_length_um,115116
 tse_top,bench_mac_rows,8
 tse_top,bench_pixel_cycles,288
-tse_top,cell_area_um2,5149.32
+tse_top,cell_area_um2,5233.18
 tse_top,core_area_um2,59594.4
 tse_top,die_area_um2,59594.4
 tse_top,excepted_endpoints,1752
 tse_top,exceptions,14
-tse_top,hold_slack_ns,0.005485
+tse_top,hold_slack_ns,0.008471
 tse_top,max_delays_ns,0.9
 tse_top,period_ns,0.909
 tse_top,pixel_cycles_at_8_rows,288
-tse_top,power_mw,208.161
-tse_top,setup_slack_ns,0.016657
+tse_top,power_mw,207.028
+tse_top,setup_slack_ns,0.019469
 tse_top,synth_cells,33823
 tse_top,timed_endpoints,28620
-tse_top,wire_length_um,336324
+tse_top,wire_length_um,335493

@@ -8,13 +8,14 @@ banks, the requantizer, two 256x64 output banks, memory BIST and an IEEE 1149.1 
 
 ![routed top](runs/tse_top_route.png)
 
-The routed top of run 21, 241.49 x 246.78 um: the four tiles, the spine with the low weight macro at its west end,
-the high weight macro and the output queue at its east end, and the test ports' channel at the south.
+The routed top of run 25, 241.49 x 246.78 um: the four tiles, the spine with the low weight macro at its west end,
+the high weight macro and the output queue at its east end, and the test ports' channel at the south; the spare
+cell islands are outlined in white.
 
-Release 1.1 is commit 8668344: run 21, one `make signoff` from a clean checkout of commit 371ae6c, gave SIGNOFF PASS
+Release 1.2 is made from run 25, one `make signoff` from a clean checkout of commit c1891ed, which gave SIGNOFF PASS
 at `tse_tile` (28 checks) and at `tse_top` (29 checks), with the project checks passing and the figures recorded in
-runs/signoff.csv (runs/21_signoff.rst), and `signoff run --release` passed at both levels on commit 8668344, which
-records them. The figures in this file come from run 21 unless a row names another run. signoff/pending is empty.
+runs/signoff.csv (runs/25_release.rst). The figures in this file come from run 25 unless a row names another run.
+signoff/pending is empty.
 
 ## Targets
 
@@ -23,64 +24,80 @@ timing model, so every timing and power figure is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 27 ps setup uncertainty | 1,100 MHz, WNS >= 0 | tile +33.7 ps; top +16.7 ps (sign-off and flat) | 21 |
-| hold at FF, 8 ps uncertainty | WNS >= 0 | tile +13.3 ps; top +5.5 ps (sign-off and flat) | 21 |
-| tile clock pins at the top | within 10 ps of their target at SS and FF | -6.4 to -2.7 ps (SS), +5.6 to +6.9 ps (FF) | 21 |
-| stream ports at 800 MHz | input 550 ps, output 500 ps | constrained; the top's slack check passes them | 21 |
-| test ports | 40% of their period | constrained; slack passes at both levels, shift mode included | 21 |
-| tile utilization (cells over core less macros) | 56% routed | 56.4%; 70.3% with macros counted | 21 |
-| outline | tile 9,220 um2, top 59,600 um2 | 9,217 and 59,594 um2 | 21 |
-| channel between tiles | at most 10 um | 6.024 um | 21 |
-| static IR drop at workload power | tile 0.6%, top 1.8% (3% at 1.25 x peak) | tile 0.39% VDD, 0.43% VSS; top 1.00% VDD, 1.19% VSS | 21 |
-| slew | at most 0.32 ns | met at both levels at every corner | 21 |
-| SLVT share | at most 25% a level | tile 19.3%, top 20.9% | 21 |
-| signal layers | M1 to M6 tile, M1 to M7 top | set in the flow; both routed levels checked | 21 |
-| throughput, 3x3 layer of 64 by 64 channels | at most 302 cycles a pixel at 8 rows | 288 | 21 |
-| cells | tile about 27,000; all levels about 122,000 | logic cells (sign-off): tile 22,678, top 30,744, all levels 121,456; placed: tile 26,546, top's own 35,007, all levels 141,191 | 21 |
-| bench coverage | 90% of lines and branches | top 99.5% / 99.4%, tile 100% / 100% | 21 |
-| mutants | 85% of all, 70% of control | tile 96.7% / 95.0%, top 93.3% / 95.0% | 21 |
-| workload power | none | tile 40.4 mW; the top with its tiles 208.2 mW | 21 |
+| core clock at SS, 5% OCV, 27 ps setup uncertainty | 1,100 MHz, WNS >= 0 | tile +35.5 ps; top +19.5 ps (sign-off and flat) | 25 |
+| hold at FF, 8 ps uncertainty | WNS >= 0 | tile +6.0 ps; top +8.5 ps (sign-off and flat), tile inputs +41.4 ps (flat) | 25 |
+| tile clock pins at the top | within 10 ps of their target at SS and FF | -3.8 to -2.1 ps (SS), +4.3 to +5.7 ps (FF) | 25 |
+| stream ports at 800 MHz | input 550 ps, output 500 ps | constrained; the top's slack check passes them | 25 |
+| test ports | 40% of their period | constrained; slack passes at both levels, shift mode included | 25 |
+| tile utilization (cells over core less macros) | 56% routed | 55.8%, spares included; 69.9% with macros counted | 25 |
+| outline | tile 9,220 um2, top 59,600 um2 | 9,217 and 59,594 um2 | 25 |
+| channel between tiles | at most 10 um | 6.024 um | 25 |
+| static IR drop at workload power | tile 0.6%, top 1.8% (3% at 1.25 x peak) | tile 0.39% VDD, 0.43% VSS; top 1.00% VDD, 1.19% VSS | 25 |
+| slew | at most 0.32 ns | met at both levels at every corner | 25 |
+| SLVT share | at most 25% a level | tile 20.1%, top 20.5% | 25 |
+| signal layers | M1 to M6 tile, M1 to M7 top | set in the flow; both routed levels checked | 25 |
+| throughput, 3x3 layer of 64 by 64 channels | at most 302 cycles a pixel at 8 rows | 288 | 25 |
+| cells | tile about 27,000; all levels about 122,000 | logic cells (sign-off): tile 22,678, top 30,744, all levels 121,456; placed: tile 25,404, top's own 35,622, all levels 137,238, spares included | 25 |
+| bench coverage | 90% of lines and branches | top 99.5% / 99.4%, tile 100% / 100% | 25 |
+| mutants | 85% of all, 70% of control | tile 96.7% / 95.0%, top 93.3% / 95.0% | 25 |
+| workload power | none | tile 40.2 mW; the top with its tiles 207.0 mW | 25 |
 
-Release 1.1 set its own targets after release 1.0, measured on run 21's routed, extracted top:
+Release 1.2 set its own targets after release 1.1, measured on run 25:
 
-| figure | 1.0, run 18 | target | 1.1, run 21 |
+| figure | 1.1, run 21 | target | 1.2, run 25 |
 |---|---|---|---|
-| hold buffers at the top | 7,400 | at most 2,000 | 381 (met) |
-| top's own placed cells | 41,933 | lower by what the hold buffers give up | 35,007 (met) |
-| workload power, top with its tiles (sign-off) | 208.41 mW | lower | 208.16 mW (met) |
-| tile clock pins against target | SS -8.4 to -5.2 ps, FF +12.5 to +14.5 ps | within 10 ps at both | SS -6.4 to -2.7 ps, FF +5.6 to +6.9 ps (met) |
-| setup at SS (sign-off and flat) | +9.1 ps | at least +9.1 ps | +16.7 ps, +16.7 ps flat (met) |
-| hold at FF, both modes (sign-off and flat) | +9.3 ps, +7.5 ps flat | at least 0 | +5.5 ps, +5.5 ps flat (met) |
-| IR, slew, capacitance, DRC, LVS, outline, utilization, SLVT | pass | pass | pass (met) |
+| tile hold buffers | 2,344 | at most 1,000 | 666 (met) |
+| tile placed cells, spares included | 26,546 | at most 26,546 | 25,404 (met) |
+| tile utilization, spares included | 56.4% | 56% within the project check's band | 55.8% (met) |
+| all levels' placed cells, spares included | 141,191 | lower | 137,238 (met) |
+| spares, each level | none | the plan's set, counted by the spare check | tile 540 in 10 islands, top 882 in 21; the check passes (met) |
+| workload power, top with its tiles (sign-off) | 208.16 mW | at most 208.16 mW | 207.03 mW (met) |
+| odd output SRAM tap lead, SS and FF | 32.6 ps, 1.3 ps | as the plan gives (65 ps, 28 ps) | 64.2 ps, 29.2 ps (met) |
+| hold ECO trial route | 288 violations (run 20) | 0 violations, slack met | 24 buffers: 55, 2, 2, 0 violations; setup +19.5 ps, hold +7.9 ps (met) |
+| setup at SS, both levels (sign-off, and flat at the top) | tile +33.7 ps, top +16.7 ps | at least 0, and the top at least +9.1 ps | tile +35.5 ps, top +19.5 ps, flat +19.5 ps (met) |
+| hold at FF, both modes (sign-off and flat), tile inputs included | tile +13.3 ps, top +5.5 ps | at least 0 | tile +6.0 ps, top +8.5 ps; flat +8.5 ps (`func`), +9.6 ps (`shift`), tile inputs +41.4 ps (met) |
+| tile clock pins against target | SS -6.4 to -2.7 ps, FF +5.6 to +6.9 ps | within 10 ps at both | SS -3.8 to -2.1 ps, FF +4.3 to +5.7 ps (met) |
+| IR, slew, capacitance, DRC, LVS, outline, SLVT, throughput | pass | pass, no figure past its limit | pass (met) |
 
 RTL freeze: commit 648bfd6. After it, one change came from a design review: the shared March C- engine and the one
-assertion-arming block, proved equal to the frozen RTL for the tile and the top's own logic.
+assertion-arming block, proved equal to the frozen RTL for the tile and the top's own logic. Releases 1.1 and 1.2
+change no function and no RTL.
 
 ## What is open
 
-- Release 1.2 is not yet made. Main holds its flow after release 1.1: the tile's input hold budget from figures, with
-  a timing model that carries the derates, the clock pin's slew and input slew tables, and hold repair with the kit's
-  delay cells; spare cells at both levels with their check; SRAM clock taps chosen at both corners (65 ps at SS and
-  28 ps at FF); and the ECO routing fix below. Run 24 rehearsed it, with SIGNOFF PASS at both levels and the project
-  checks passing, but its top was built from a later commit than its tile and resumed once at the swap stage, so it
-  is not the release run: 666 hold buffers a tile (1.1: 2,344), all levels' placed cells 137,238 (141,191), workload
-  power 207.03 mW (208.16), the odd output SRAM's tap 64.2 ps ahead at SS and 29.2 ps at FF (32.6 and 1.3). The
-  figures elsewhere in this file are release 1.1's.
-- The hold ECO's routing ended with 288 metal spacing markers in run 20. Their cause is found (run 22): the router
-  reads the clock nets' kept wires back without the tapering that had exempted their pin vias from the tree's
-  non-default spacing. While an ECO routes, those wires now go to the router without the rule: trials of 38 hold
-  buffers on run 21's routed top and of 24 on run 24's routed to 0 markers.
+- The hold ECO chooses its endpoints on the routed wires but routes again more nets than the ones it buffers, and
+  does not foresee what that does to their delay: in the trial on run 25's routed top (24 buffers at a 10 ps margin),
+  the port net of ``s_axis_tdata[127]`` was routed shorter (5.8 to 2.4 fF) and hold at its register fell from +14.9 to
+  +7.9 ps, so hold at FF in `func` went from +8.1 to +7.9 ps on the final report while the buffered endpoints rose
+  (``input_beat[95]`` from +8.1 to +20.1 ps).
+  Slack stayed met; the stage in the flow, at its 5 ps margin, had nothing to do in run 25.
 - Surviving mutants: at the top 11 (the reset value of ``m_axis_tuser``), 30 (one tile's March address bit
   inverted, which reads and writes alike) and 108 (one tile's engine done early, which the top's own engine masks);
   in the tile 7 and 103 (run 14). The bench's BIST fault test took the other BIST survivors.
 - The rtl check is not a full proof at the top: 8 of 22,007 compare points (the output FIFO's bit 129) rest on
-  20,000 random cycles.
+  20,000 random cycles; in the tile, 51 of 7,003 (column sums of the array) do.
 - Timing and power rest on the SRAMs' typical-only Liberty and, at the top, on the tile's timing model (flat timing
   passes as a cross-check), so every timing and power figure is an estimate.
 
 ## Releases
 
 Releases are named by commit, since the repository carries no tags.
+
+Release 1.2 is made from run 25 (built from commit c1891ed), with its sign-off figures recorded. What changed from
+1.1, with the function and RTL unchanged:
+
+- the tile's edge inputs are budgeted -4 ps against the mean clock arrival at FF in place of -20 ps, from the
+  earliest arrival that the top presents, the tile pin's error band and the tile model's error; the tile's timing
+  model carries the clock pin's slew and input constraints timed with the derates at five input slews, and its hold
+  repair may use the kit's delay cells, so a tile carries 666 hold buffers in place of 2,344 and hold at the tile
+  inputs is the top's, reported for each copy by flat timing (design review R40);
+- spare cells at both levels, 540 in 10 islands in the tile and 882 in 21 along the top's spine, about 2% of each
+  level's own cell area, every register within 29.1 um of an island, with a check that counts them (the plan's spare
+  cells section; the integration notes say how a metal-only change uses them);
+- each SRAM clock tap is chosen at both corners, 65 ps ahead at SS and 28 ps at FF, and the odd output SRAM's
+  leads by 64.2 ps and 29.2 ps where it led by 32.6 and 1.3 ps (R41);
+- an ECO that routes a routed top now finishes clean: kept wires of nets with a non-default rule go to the router
+  without the rule and get it back after (R42).
 
 Release 1.1 is commit 8668344: the design and flow of run 21 (built from commit 371ae6c, which 8668344 changes only
 in records and documents), with its sign-off figures recorded. `signoff run signoff/tse_tile.toml --release` and
@@ -97,7 +114,8 @@ function and RTL unchanged:
 - the same stage takes setup paths under 12 ps at SS and hold paths under 5 ps at FF by flavour swaps, with no
   routing (R39, run 20 record).
 
-Release 1.0 is commit 1943585 (run 18), and stays buildable from it.
+Release 1.0 is commit 1943585 (run 18). Releases 1.1 and 1.0 stay at their commits and build with `make signoff`
+from a checkout of them, as runs 21 and 18 did; neither was rebuilt for release 1.2.
 
 ## Layout of the repository
 
@@ -125,7 +143,7 @@ Python 3.
 | `make signoff` | both levels from a clean checkout to GDS and hand-off views, then `signoff run` at each level and the project checks; several hours |
 | `make views` | the hand-off views of both levels in `build/tse_tile/views` and `build/tse_top/views`: GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF a corner and SDC a mode |
 | `make bist-netlist` | the memory BIST through the TAP on the final netlists, then a planted fault in each macro's model, one a run |
-| `make ir-maps IR_RUN='run 21'` | pictures of both rails' static IR drop at both levels from the last sign-off runs, with a colour scale, the tiles, SRAMs, bump pads and feed points, and the run named in the title, into `runs/` |
+| `make ir-maps IR_RUN='run 25'` | pictures of both rails' static IR drop at both levels from the last sign-off runs, with a colour scale, the tiles, SRAMs, bump pads and feed points, and the run named in the title, into `runs/` |
 | `make top-queue-path` | wire and worst slack at SS of the output queue's read data on the routed top |
 | `make top-hold-classes`, `make tile-hold-classes` | each hold buffer of the routed level classed by the path that it repairs, chain connections by where their clock paths part, and each endpoint's hold slack at FF on the estimates against the extraction, by class |
 | `make top-htree-swaps` | the tile clock pins' error on the routed top as built and with the H's feed repeater swapped and delays put ahead of the register tree, in a session that writes nothing |
