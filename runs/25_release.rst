@@ -190,5 +190,14 @@ Run 24's record gave the same trial on its own top (the same database) as +10.2 
 Release
 -------
 
-``signoff run signoff/tse_tile.toml --release`` and ``signoff run signoff/tse_top.toml --release`` on the commit that
-records these figures: see the runs table.
+``signoff run signoff/tse_tile.toml --release`` and ``signoff run signoff/tse_top.toml --release`` ran one after the
+other on commit ae4d056, which records these figures, in a checkout of it whose build folder held this run's results:
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS tse_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS tse_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Release 1.2 is commit ae4d056.

@@ -445,3 +445,15 @@ figure does not exist at that stage.
      - 59,594 die
      - 35,646 (own)
      - `25 <25_release.rst>`_
+   * - 25
+     - both
+     - ``signoff run --release`` at each level on commit ae4d056 (release 1.2): SIGNOFF PASS at both, figures equal
+       to the record
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - `25 <25_release.rst>`_

@@ -12,10 +12,10 @@ The routed top of run 25, 241.49 x 246.78 um: the four tiles, the spine with the
 the high weight macro and the output queue at its east end, and the test ports' channel at the south; the spare
 cell islands are outlined in white.
 
-Release 1.2 is made from run 25, one `make signoff` from a clean checkout of commit c1891ed, which gave SIGNOFF PASS
+Release 1.2 is commit ae4d056: run 25, one `make signoff` from a clean checkout of commit c1891ed, gave SIGNOFF PASS
 at `tse_tile` (28 checks) and at `tse_top` (29 checks), with the project checks passing and the figures recorded in
-runs/signoff.csv (runs/25_release.rst). The figures in this file come from run 25 unless a row names another run.
-signoff/pending is empty.
+runs/signoff.csv (runs/25_release.rst), and `signoff run --release` passed at both levels on commit ae4d056, which
+records them. The figures in this file come from run 25 unless a row names another run. signoff/pending is empty.
 
 ## Targets
 
@@ -83,8 +83,10 @@ change no function and no RTL.
 
 Releases are named by commit, since the repository carries no tags.
 
-Release 1.2 is made from run 25 (built from commit c1891ed), with its sign-off figures recorded. What changed from
-1.1, with the function and RTL unchanged:
+Release 1.2 is commit ae4d056: the design and flow of run 25 (built from commit c1891ed, which ae4d056 changes only
+in records and documents), with its sign-off figures recorded. `signoff run signoff/tse_tile.toml --release` and
+`signoff run signoff/tse_top.toml --release` both passed on it (run 25 record). What changed from 1.1, with the
+function and RTL unchanged:
 
 - the tile's edge inputs are budgeted -4 ps against the mean clock arrival at FF in place of -20 ps, from the
   earliest arrival that the top presents, the tile pin's error band and the tile model's error; the tile's timing
