@@ -6,6 +6,10 @@ registers, the timing of the tile boundary, resets, memory BIST and the test acc
 top's ports and checks its outputs needs nothing else. Numbers are decimal unless written with a ``0x`` prefix, bits
 are numbered from 0 at the least significant end, and every multi-byte field is little-endian.
 
+Two revisions of the top are specified. Revision 0 is the top of releases 1.0 to 1.2. Revision 1 is made from it by a
+metal-only change and adds the notify beat and the revision field of the status beat. Text marked "revision 1" holds
+for revision 1 alone, and everything else holds for both. The tile is the same in both.
+
 Top ports
 ---------
 
@@ -254,7 +258,8 @@ address not listed sets ``err_addr`` and changes nothing.
      - [15:0] scale (unsigned); [21:16] shift; [23] ReLU; [31:24] zero point (signed)
    * - ``0x20``
      - ``RUN``
-     - [1:0] layer; [2] activation buffer; [3] history slot. Queues one strip.
+     - [1:0] layer; [2] activation buffer; [3] history slot; [4] ``notify`` (revision 1, ignored in revision 0).
+       Queues one strip.
    * - ``0x21``
      - ``STATUS``
      - any value: queues one status beat
@@ -301,6 +306,9 @@ Output-channel group ``o`` uses the weight half that the sequencer's half pointe
 after BIST and toggles at the end of every output-channel group. The group waits until that half is valid, and its
 valid flag is cleared after its last read. After the strip's last read, the activation buffer's flag and the flags of
 the history slots that it used are cleared. A pair is issued only when its two result beats fit in the output queue.
+The output queue keeps the ends of four strips, so a strip starts only while fewer than four earlier strips have
+started whose last result word has not yet been read from the queue. A strip completes at its last MAC issue, and the
+status beat's strip count and span count it from then.
 
 Output packets
 --------------
@@ -316,7 +324,8 @@ Output packets
      - one packet a strip, ``2 * GO * pairs`` beats, ``m_axis_tlast`` on the last
    * - 1
      - status
-     - one beat with ``m_axis_tlast``
+     - one beat with ``m_axis_tlast``, after a ``STATUS`` write or, in revision 1, after a ``notify`` strip's result
+       packet
    * - 2
      - abort
      - one beat of zeros with ``m_axis_tlast``; closes a packet cut short by a core reset
@@ -360,8 +369,71 @@ is waiting give one beat. Its fields are sampled when it is sent, and the error 
      - strips completed since reset, modulo 2^32
    * - [103:96]
      - MAC rows per tile (``MAC_ROWS``)
+   * - [111:104]
+     - ``revision``: 1 in revision 1, 0 in revision 0
 
 Other bits are 0.
+
+Notify beats
+~~~~~~~~~~~~
+
+In revision 1 a strip whose ``RUN`` write has ``notify`` set is followed in the output by a status beat of its own,
+its notify beat. The notify beat is sent directly after the strip's last result beat, with no other beat between them.
+It is a status beat in every other respect: its fields are sampled when it is sent, and the error flags that it reports
+are then cleared. A strip's last result beat leaves some 35 core cycles after its last MAC issue, or later under
+back-pressure, so a notify beat's strip count and span can already include one or more strips issued after its own, up
+to four of them. A notify beat therefore names its strip by its place in the output alone, directly after that strip's
+result packet. A ``RUN`` without ``notify`` gives the output of revision 0, apart from the ``revision`` field.
+``IDCODE`` is the same in both revisions, and software reads the revision from a status beat.
+
+A packet is open in the core from the cycle its first beat enters the output FIFO until its last beat does, and open
+at the port from the first beat that ``m_axis_tvalid`` presents until the beat with ``m_axis_tlast`` is taken. The
+cases in which a notify beat meets another rule have these outcomes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - a ``STATUS`` write waits while a ``notify`` strip's packet is open in the core
+     - one status beat is sent, directly after the packet; it is the strip's notify beat and answers the write
+   * - a ``STATUS`` write waits at the boundary ahead of a ``notify`` strip's packet
+     - the write's status beat is sent first, then the packet, then its notify beat
+   * - two ``notify`` strips in a row
+     - each packet is followed by its own notify beat
+   * - a ``RUN`` with ``notify`` names an illegal descriptor
+     - the command is dropped and ``err_desc`` is set, as without ``notify``; no packet and no notify beat follow
+   * - ``m_axis_tready`` is held low while later strips complete
+     - nothing is dropped or merged: the packets leave in strip order when the stream resumes, each ``notify`` strip's
+       packet followed by its notify beat
+   * - a core reset while a ``notify`` strip's packet is open at the port
+     - the beat in the output register is kept, one abort beat closes the packet, and no notify beat is sent
+   * - a core reset before a ``notify`` strip's packet is open at the port
+     - nothing more of the strip is sent, neither packet nor notify beat
+   * - a core reset after a ``notify`` strip's last result beat has reached the output register
+     - the packet ends with ``m_axis_tlast``; its notify beat is sent only if it has reached the output register too
+   * - a stream reset while a ``notify`` strip's packet is open in the core
+     - the rest of the packet is discarded, and the notify beat is sent as the first beat after the stream reset
+   * - a stream reset before a ``notify`` strip's packet is open in the core
+     - the packet and its notify beat are sent in full after the stream reset
+   * - a stream reset after a ``notify`` strip's last result beat has entered the output FIFO
+     - beats still in the FIFO or the output register are flushed; the notify beat is flushed with them if it has
+       entered the FIFO, and is otherwise sent as the first beat after the stream reset
+   * - both resets together
+     - the core reset's outcome holds
+   * - a BIST start request while a notify beat waits to be sent
+     - the request is refused, because the output queue is not empty until the beat has entered the output FIFO
+   * - a ``notify`` strip after a BIST
+     - its notify beat follows its packet as before
+
+Outside a stream reset, the output tells a host which strips have completed: result packets leave in strip order, a
+complete packet ends with ``m_axis_tlast``, an abort beat marks a packet that a core reset cut short, and a notify beat
+follows only its own strip's packet. A stream reset flushes the output FIFO and the output register, so the output
+around it cannot be placed by position. A status beat that arrives after a stream reset and before the first complete
+packet names no strip, and error flags that a flushed beat reported are lost with it. After a stream reset the host
+writes ``STATUS`` until a status beat reports no strip running or queued (bit [12] at 0). Its strip count then gives
+the strips completed since the core reset, and a strip among them whose packet and notify beat the host has not
+received was lost to the stream reset.
 
 Requests that meet
 ------------------
@@ -375,7 +447,8 @@ Requests that meet
 - Packets of one type are executed in arrival order, and one packet finishes before the next starts.
 - Two history packets for one slot are both executed in order; the host must mark only the last.
 - A BIST start request is refused unless the sequencer is idle, both stream FIFOs and the output queue are empty and no
-  input packet is open. A refused request changes nothing else.
+  input packet is open. The output queue is empty only with no word on its way from it to the output FIFO and no
+  status beat waiting. A refused request changes nothing else.
 - Packets are executed in arrival order, so a packet that waits holds every packet behind it. Progress is guaranteed
   when the host sends, for one strip after another, the strip's ``RUN`` write, then its buffer and history packets,
   then the weight packets of its output-channel groups in order. Within that order the weights of group ``o + 1`` can
@@ -387,7 +460,8 @@ Requests that meet
   its last beat and ``err_order`` is set. Nothing of the packet is written and no flag changes. The sequencer waits
   for input while a queued strip cannot start because its activation buffer or one of its history slots is not
   valid, and while the running strip's next output-channel group waits for its weight half. A wait for output queue
-  space or for the output stream never counts, because the output drains without input.
+  space, for a strip end in the output queue or for the output stream never counts, because the output drains without
+  input.
 - A configuration write that waits, and a write packet that waits while no strip is queued or running, are never
   dropped. They hold the input stream until they are released or a reset ends them.
 
@@ -418,8 +492,9 @@ through ``tse_reset_sync``.
      - 16 cycles of ``axis_clk`` and 16 of ``core_clk``
      - ``s_axis_tready`` and ``m_axis_tvalid`` stay low. Both FIFOs are flushed. The core drops the input packet in
        progress and discards the rest of the output packet in progress, including words of it computed later, and
-       keeps its configuration, weights, flags and buffer contents. The next input beat is a header and the next output
-       beat starts a packet.
+       keeps its configuration, weights, flags and buffer contents. The discarded words are read from the output queue
+       in order and dropped, so they free the queue as sent words do. The next input beat is a header and the next
+       output beat starts a packet.
    * - ``jtag_trst_n``
      - none for the TAP controller, the instruction register and ``MBIST_CTRL``; 3 cycles of ``jtag_tck`` to clear
        the other TCK registers

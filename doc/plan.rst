@@ -130,7 +130,8 @@ Units
        saturation
    * - top
      - ``tse_out_bank``
-     - packer, two 256x64 macros used as one queue of 256 x 128 bits, status beat insertion, output credit return
+     - packer, two 256x64 macros used as one queue of 256 x 128 bits, status beat insertion, output credit return,
+       notify flags (revision 1)
    * - top
      - ``tse_axis_tx``
      - asynchronous FIFO of 8 x 131 bits into the stream domain, abort beat, stream output edge registers
@@ -265,6 +266,12 @@ The output queue holds results between the requantizer and the output FIFO. Each
 bytes of four tiles, four channels and two pixels. The queue's free space is a credit, and the sequencer issues a pair
 only when its two words fit, counting the words of pairs already in flight. Under output backpressure the array stops,
 and the queue never overflows.
+
+The queue records the address of each strip's last word, for the result packet's ``m_axis_tlast``, in four strip ends.
+The sequencer therefore keeps a strip credit of four as well: a strip starts only while fewer than four strips have
+started whose last word has not been read from the queue. The credit returns at that read, also when a stream reset
+discards the word, since the bank reads and drops a discarded packet's words in order. A wait for the strip credit,
+like one for word credit, never counts towards dropping an input packet, because the output drains without input.
 
 Memories
 --------
@@ -947,8 +954,9 @@ Clock gates
 
 Clock gates are ``tse_clock_gate`` instances (ICGx1) with their test enable driven by ``scan_en``, so every gated
 register shifts. They gate the operand, product, column sum, accumulator and shadow register groups of the tile, each
-enabled by the flags that travel with the issue, and the storage of both stream FIFOs at the top. Other registers use
-plain enables.
+enabled by the flags that travel with the issue, the input, product, partial-product and sum stages of the top's
+requantizer, each enabled by the valid flag of the stage before it, and the storage of both stream FIFOs at the top.
+Other registers use plain enables.
 
 Memory BIST
 -----------
@@ -1423,17 +1431,21 @@ tie nets of those spares and then on the spares, because the database refuses to
 their signal nets, its output joins the net that it must drive, and only the nets whose pins changed are routed again. A
 spare flip-flop is connected in the same way and is then clocked and scanned like every other register:
 
-- ``CLK`` leaves the tie and joins the nearest leaf net of the clock tree of its domain, the output of the leaf
-  buffer nearest to it, so that its arrival is that of its neighbours.
-- ``SE`` joins ``scan_en``.
-- It is stitched into the nearest link of a chain of the same domain. ``SI`` takes the ``QN`` net of the flip-flop
+- ``CLK`` leaves the tie and joins a leaf net of the clock tree branch that clocks its register in the changed
+  netlist, one that already clocks registers which the new register reads or feeds, so that its arrival is theirs.
+  The island is chosen from that leaf. Clock gate outputs of another branch, the H tree to the tiles and the SRAM
+  clock taps are never used.
+- ``SE`` joins the scan enable net of that leaf's flip-flops.
+- It is stitched into a chain between two flip-flops of the same leaf. ``SI`` takes the ``QN`` net of the flip-flop
   before it, and its ``QN`` drives the ``SI`` of the one after it.
 
 That chain then holds one flip-flop more and inverts once more, so the scan shift check through every chain counts one
-more on it. Hold on the new link and on the new clock pin is repaired with the island's buffers or in the ECO's own
-repair. The project check ``make spare-check`` counts each level's spares by type and island on the final databases
-against the tables above, and fails on any difference, on a spare input that is not tied in its island, on a spare
-output that drives a net, on a spare that is not dont_touch, and on a register beyond the reach of every island.
+more on it. Hold on the new link and on the new clock pin is repaired with spare buffers and wire alone, because a
+repair that adds or resizes a cell changes the base layers. The project check ``make spare-check`` counts each
+level's spares by type and island on the final databases against the tables above, and fails on any difference, on a
+spare input that is not tied in its island, on a spare output that drives a net, on a spare that is not dont_touch,
+and on a register beyond the reach of every island. After a metal-only change it takes the change's list of used
+spares, checks those against the list, and counts the rest against the tables.
 
 Power grid
 ----------
@@ -1842,6 +1854,112 @@ where run 18 had 7,400. The top repairs hold with the 12 ps margin derived above
 shift paths are repaired too, and its chains follow the clock tree (Chain order), so that a hop from one scan
 flip-flop to the next, which has no logic to delay it, mostly joins two flip-flops on one leaf buffer. Of the 373,
 276 sit on the stream inputs and 79 on chain connections.
+
+Revision 1
+----------
+
+Revision 1 of the top adds the ``notify`` bit of ``RUN`` and the ``revision`` field of the status beat (*Killyleagh-TSE
+interface*, "Notify beats"). It is made as a metal-only change of release 1.2's routed top. The base layers stay as
+release 1.2 placed them, the new logic is wired onto the top's spare cells, and the tile does not change. The tree keeps
+the frozen design's RTL, scripts, testbench and cases as revision 0, so that make rebuilds release 1.2's databases, and
+eco/rev1/ holds the change: a patch with every RTL, testbench and case change of revision 1, which make applies to a
+copy of the tree, and the scripts that map the patched logic onto spares of the routed top and route it.
+
+The ``notify`` bit reaches the sequencer in bit 4 of the decoder's configuration data register, which the descriptor
+writes already use, so the decoder gains no register. The sequencer keeps it beside the other fields of the ``RUN``
+under check and of the queued strip. At a strip's start the output bank records it in one of four notify flags, chosen
+by a count of strip starts. When the bank reads a strip's last word from the output queue and that strip's flag is set,
+it raises the same request as a ``STATUS`` write. The request waits for the end of the packet, which that read has just
+closed, and then takes precedence over the next read, so the status beat is the next beat.
+
+The sequencer starts at most four strips ahead of the last one whose final word has been read (its strip credit), so
+four flags hold every strip from its start to that read. The start count and the strip-end head advance in the same
+strip order and are cleared together by a core reset and by BIST, which starts only with the output queue empty.
+
+.. list-table:: New state of revision 1
+   :header-rows: 1
+
+   * - state
+     - unit
+     - flip-flops
+     - written
+     - read
+   * - ``notify`` of the ``RUN`` under check
+     - ``tse_sequencer``
+     - 1
+     - with the other fields of the ``RUN``
+     - at the end of the check
+   * - ``notify`` of the queued strip
+     - ``tse_sequencer``
+     - 1
+     - at the end of a legal check
+     - at the strip's start
+   * - notify flags
+     - ``tse_out_bank``
+     - 4
+     - at a strip's start, the flag that the start count names
+     - at the read of a strip's last word, the flag that the strip-end head names
+   * - start count
+     - ``tse_out_bank``
+     - 2
+     - at each strip start
+     -
+   * - all
+     -
+     - 8
+     -
+     -
+
+Each new register holds its value between writes and is clocked by the free-running core clock, so in the
+synthesized netlist it is a flip-flop behind a hold multiplexer. Carrying the flag with the strip's end tag instead,
+through the requantizer's pipeline and beside the four strip ends, would take 16 flip-flops, three of them behind the
+requantizer's stage clock gates, where a spare flip-flop would have to be clocked from that gate's branch.
+
+The ``revision`` field is a constant. Of the output register's 128 data bits only bit 104 changes, which is loaded with
+1 from every status beat.
+
+A notify beat's strip count and span are sampled when it is sent, about 35 core cycles after the strip's last MAC
+issue at the earliest. A 1x1 strip of one pair issues in 16 cycles, so even without back-pressure the count can
+include one or two later strips. Between the read of a strip's last word and its notify beat, the strip's last result
+beat must enter the output FIFO, which takes as long as ``m_axis_tready`` is held low. In that time the three strips
+started after it can complete their issue, and a fourth can start in the credit that the read has just returned and
+complete as well, so the count can include up to four later strips. A fifth needs the read of the next strip's last
+word, which waits for the notify beat. A host names the strip of a notify beat by its place in the output.
+
+Metal-only change
+~~~~~~~~~~~~~~~~~
+
+The change starts from the routed top of release 1.2 (``6_final.odb`` as the base flow builds it). The patched RTL is
+synthesized with the base's synthesis settings, and the registers whose next state differs, or that are new, are found
+by comparing the two netlists with register outputs, ports and macro outputs as common inputs. The logic between the
+changed registers and the nets that the routed top already has is mapped onto the spare types alone and placed on the
+spares of the islands nearest to the nets that it joins. Dont_touch is cleared only on the spares and tie nets used.
+No cell is added, removed, moved or resized and no flavour is swapped, so hold and slew are fixed with spare buffers
+and wire alone.
+
+A used spare flip-flop takes the clock of its register in the patched netlist. Every new register of revision 1 is
+on the free-running core clock, so its spare is clocked from a leaf net of the register tree that already clocks
+registers which the new register reads or feeds, and its island is chosen from that leaf. An ICG output, the H tree
+that feeds the tiles and an SRAM clock tap are never used, because their arrivals differ from the register leaves' by
+30 to 170 ps. The spare is stitched into a chain between two flip-flops of the same leaf, so that the new links do not
+part in the clock tree, where the placement estimate of hold reads up to 18.8 ps optimistic (run 18). Each chain's length and inversion on revision 1 follow from the list of used spare flip-flops: a chain
+that takes ``k`` of them is ``k`` flip-flops longer and inverts ``k`` more times, since a spare drives the next link
+from its ``QN``.
+
+Spares are chosen among those whose pins the router can reach past the wires already there. Only the nets whose pins
+changed are routed again. Every other net's wires are held as special wiring in a scratch session read from the DEF,
+the changed nets are routed there, and their wiring is spliced back into the patched database. Fill stays where it
+is. An antenna on a patch net is repaired by moving its wire up a layer near the gate, never by a diode, which would
+be a new cell. The whole top is then extracted and timed again at SS and FF in both modes, since the new wires change
+the load of the nets that they join, and hold and slew are repaired with spare buffers and wire alone.
+
+Revision 1 has its own sign-off configuration, signoff/tse_top_rev1.toml, over the top's limits. It signs off the
+patched RTL, bench and synthesized netlist with the routed revision 1, and its ``[frozen]`` table holds the base
+layers, ports, pins, pin order, outline, placement and clock tree of release 1.2, with the used spare flip-flops
+excepted from the clock tree, and lets only the metal and via layers that the change measurably uses differ. The
+project checks run on both revisions. On revision 1 the scan shift check expects each chain's length and inversion
+from the list of used spare flip-flops, and the spare check counts the used spares against that list and the rest
+against the tables of the spare cells section.
 
 Verification and sign-off
 -------------------------

@@ -97,7 +97,7 @@ ir-maps:
 	mkdir -p $(ir_outlines)
 	openroad -python -no_splash -exit scripts/ir_outlines.py -- --odb $(CHECK_TILE_ODB) --config signoff/tse_tile.toml \
 		--out $(ir_outlines)/tse_tile.txt
-	openroad -python -no_splash -exit scripts/ir_outlines.py -- --odb $(CHECK_TOP_ODB) --config signoff/tse_top.toml \
+	openroad -python -no_splash -exit scripts/ir_outlines.py -- --odb $(CHECK_TOP_ODB) --config signoff/tse_top.common.toml \
 		--grid $(TOP_BUILD)/floorplan/grid.tcl --out $(ir_outlines)/tse_top.txt
 	python3 scripts/ir_map.py --voltages $(IR_TILE)/VDD.voltage.csv --outlines $(ir_outlines)/tse_tile.txt \
 		--title "$(IR_RUN)" --scale 0.6 --pixel 0.54 --png $(IR_MAPS)/tse_tile_ir_vdd.png

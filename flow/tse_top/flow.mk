@@ -44,14 +44,14 @@ top-floorplan: top-synth $(top_plan)
 top-place: top-floorplan
 	$(TOP_MAKE) place
 
-# sign-off feed points of both levels, read off the floorplanned top, for the [power] tables of signoff/tse_top.toml
+# sign-off feed points of both levels, read off the floorplanned top, for the [power] tables of signoff/tse_top.common.toml
 # and signoff/tse_tile.toml; the target fails when the committed tables differ
 top-power-sources:
 	TOP_BUILD=$(top_build) openroad -python -no_splash -exit flow/tse_top/bump_sources.py \
 		$(top_build)/results/2_floorplan.odb > $(top_build)/reports/top_sources.toml
 	openroad -python -no_splash -exit flow/tse_top/tile_sources.py \
 		$(top_build)/results/2_floorplan.odb > $(top_build)/reports/tile_sources.toml
-	python3 scripts/power_sources.py signoff/tse_top.toml $(top_build)/reports/top_sources.toml
+	python3 scripts/power_sources.py signoff/tse_top.common.toml $(top_build)/reports/top_sources.toml
 	python3 scripts/power_sources.py signoff/tse_tile.toml $(top_build)/reports/tile_sources.toml
 
 # later stages start from the saved database of the stage before, so each restarts alone
