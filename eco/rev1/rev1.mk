@@ -1,0 +1,18 @@
+REV1_BUILD ?= build/rev1
+REV1_TOP_BUILD ?= build/tse_top_rev1
+rev1_tree = $(REV1_BUILD)/tree
+
+.PHONY: rev1-tree rev1-synth
+
+# a copy of the tree with the revision 1 patch applied, and its design file as seen from the project's root
+rev1-tree:
+	rm -rf $(rev1_tree)
+	mkdir -p $(rev1_tree)
+	rsync -a --exclude /build --exclude /.git ./ $(rev1_tree)/
+	cd $(rev1_tree) && patch -p1 --quiet --no-backup-if-mismatch < $(CURDIR)/eco/rev1/rev1.patch
+	python3 eco/rev1/design_json.py --tree $(rev1_tree) --out $(REV1_BUILD)/tse_top.json
+
+# the patched RTL through the base's own synthesis
+rev1-synth: rev1-tree
+	$(MAKE) --no-print-directory -C $(rev1_tree) top-synth TOP_BUILD=$(abspath $(REV1_TOP_BUILD)) \
+		TILE_VIEWS=$(abspath $(TILE_VIEWS)) TOP_CORES=$(TOP_CORES)
