@@ -411,3 +411,195 @@ The first placements changed the floorplan, and the change was reviewed in the s
        with setup at SS +16.6 ps and hold at FF +9.0 ps. Run 25 (release 1.2): its slew ECO (3 splits, 13 nets) routed
        from 332 markers to 0, and a hold ECO trial of 24 buffers on its routed top from 55 to 0, with setup at SS
        +19.5 ps and hold at FF +7.9 ps.
+
+Revision 1
+----------
+
+Revision 1 adds the ``notify`` bit of ``RUN`` and the status beat's ``revision`` field as a metal-only change of
+release 1.2's top. Its plan was reviewed once before the specification was written (rows E1 to E6), and the
+specification and plan once more before the RTL, by a reviewer who had only the requirements, the plan and the
+interface (rows N1 to N11). Rows M1 to M5 give the mutants of the revision 0 RTL that survive the bench, with the
+reason why no behaviour that the interface defines tells them apart from the design. A "covered by" entry marked
+"not yet run" names the test or run that is to cover the row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A used spare flip-flop's clock pin joins a leaf net, so that net is routed again. The release flow's ECO routing
+       takes the non-default rule off every kept clock wire, removes and places fill again, and lets the router move
+       neighbours and clock trunks; in run 25's hold ECO trial one port net that it routed again lost 7.0 ps of hold
+       against +8.5 ps at FF. The frozen layers and base layers then differ, or hold fails.
+     - serious
+     - Only the nets whose pins changed are routed, every other wire held as special wiring in a scratch session
+       from the DEF and the new wiring spliced back; fill stays; the frozen layers are those measured on the result;
+       the whole top is timed again at both corners.
+     - The revision 1 sign-off (frozen with base layers kept, slack at SS and FF) and flat timing on the release run
+       (not yet run).
+   * - E2
+     - A notify tag carried beside the requantizer's end tag needs registers behind the stage clock gates. A spare
+       flip-flop on a free-running leaf then loads in every cycle where the netlist's register holds, so equivalence
+       fails; on another gate's branch the tag moves with the wrong stage.
+     - serious
+     - A used spare flip-flop takes the clock of its register in the patched netlist. The notify state is carried in
+       four flags at the output bank, written at a strip's start, which needs 8 flip-flops on the free-running clock
+       against 16 through the requantizer (plan, revision 1).
+     - equiv and rtl on the revision 1 configuration; bench cases with notify strips back to back under output
+       back-pressure (not yet run).
+   * - E3
+     - The change needs 6 to 17 core clock flip-flops, all on the top's core chains, so a check that expects one more
+       flip-flop and one more inversion fails a correct database. A spare stitched next to a flip-flop of another leaf
+       makes a link whose clock paths part high in the tree, the class that the estimate reads up to 18.8 ps
+       optimistic (run 18) against a 12 ps margin.
+     - serious
+     - Each chain's length and inversion on revision 1 follow from the change's list of used spare flip-flops
+       (scan shift check with ``--base`` and ``--added``); a spare is stitched between two flip-flops of the leaf
+       that clocks it.
+     - Scan shift through every chain of revision 1 and hold at FF in shift mode, sign-off and flat, on the release
+       run (not yet run).
+   * - E4
+     - Strip A with notify ends its issue at cycle c, a short queued strip B completes by about c + 17, and A's last
+       result beat leaves at about c + 34. With fields sampled when sent, A's notify beat counts B, and with
+       ``m_axis_tready`` low more later strips are counted.
+     - serious
+     - The interface says that a notify beat names its strip by its place directly after that strip's packet, and
+       that its count and span can include up to four later strips; revision 0's count is unchanged.
+     - Bench cases: a notify strip followed by a short strip, and notify strips under back-pressure, against the
+       model (not yet run).
+   * - E5
+     - ``[frozen]`` has one ``reason`` key, so a reason for each ``except`` entry cannot be written.
+     - minor
+     - The reasons for every excepted name go in ``frozen.reason``.
+     - ``signoff validate`` of the revision 1 configuration (not yet run).
+   * - E6
+     - Better mutant tests in the main bench move the mutant scores, which the plan held equal to run 25's with every
+       other figure, and the patch's bench changes conflict if they are written first.
+     - minor
+     - Revision 0 keeps every layout, timing and power figure of run 25; tests for mutants land in the main bench
+       before the patch's bench changes. No such test was found (rows M1 to M5), so the scores stay as run 25's.
+     - The release run's record against run 25 (not yet run).
+   * - N1
+     - The notify flags rest on a strip credit and strip ends that revision 0's plan and interface never stated. Read
+       without them, strips with 32-beat packets under back-pressure could start eight deep, and the fifth start would
+       overwrite the first strip's flag.
+     - serious
+     - Revision 0 has them in its RTL: the output queue keeps four strip ends, and a strip starts only while fewer
+       than four started strips have a last word still unread. The plan's drain and output credit section and the
+       interface's computation section now say so, and a wait for that credit never counts towards dropping an input
+       packet.
+     - Bench case with four notify strips under back-pressure (not yet run).
+   * - N2
+     - If a stream reset's discard skipped the words of a cut packet, the strip's last-word read, the credit return
+       and the notify request would never come, every later strip would read the flag of the one before it, and after
+       four cut strips none would start again.
+     - serious
+     - The bank reads a discarded packet's words from the queue in order and drops them, as revision 0 already does;
+       the interface's resets table and the plan now say so.
+     - Bench case with four notify strips cut by stream resets in a row (not yet run).
+   * - N3
+     - The cases had no single reference point: a packet "begun" at the bank or at the port gives different outcomes
+       when a stream reset flushes the output FIFO, a STATUS write during a discard could give one beat or two, a beat
+       held in the output register fitted two rows, and overlapping resets were not ranked. After a stream reset the
+       host could give a notify beat to the strip before its own.
+     - serious
+     - The interface defines a packet open in the core (first to last beat into the output FIFO) and open at the
+       port, gives each reset case by them, ranks the core reset over the stream reset, and says that a status beat
+       after a stream reset and before the first complete packet names no strip, with the host's procedure after a
+       stream reset.
+     - Bench cases for each reset row of the interface's notify table (not yet run).
+   * - N4
+     - A BIST start accepted in the cycle when a strip's last word is read could lose that word and its notify beat.
+     - moderate
+     - The output queue counts as empty only with no word on its way to the output FIFO and no status beat waiting,
+       which revision 0's start condition already checks; the interface now says so.
+     - Bench case: a BIST start request while a notify beat waits, refused (not yet run).
+   * - N5
+     - "Nearest leaf" could hang a spare flip-flop on an SRAM clock tap in the output queue's pin channel (about 30 ps
+       early at FF), on the H's east branch buffer (about 170 ps early at SS) or on a gated FIFO leaf.
+     - moderate
+     - One rule in the plan's spare cells and revision 1 sections: a leaf net of the register's own branch that
+       already clocks registers which it reads or feeds, never a clock gate output of another branch, the H or an SRAM
+       tap, with the island chosen from that leaf.
+     - The change's list of used spare flip-flops with their leaves, and hold at FF on the release run (not yet run).
+   * - N6
+     - With every other wire held, a chosen spare's pin may have no access, and a long patch net may need antenna
+       repair, where a diode would be a new cell.
+     - moderate
+     - Spares are chosen among those whose pins the router reaches; an antenna is repaired by moving wire up a layer;
+       the revision 1 sign-off runs routing, antenna, DRC and LVS.
+     - The revision 1 sign-off on the release run (not yet run).
+   * - N7
+     - The plan named no bench run for revision 1, the spare check would fail on used spares by construction, and the
+       scan check counted spare flip-flops out.
+     - moderate
+     - The spare check takes the change's list of used spares (``--used``), the scan shift check compares each chain
+       with the base (``--base``, ``--added``), and the plan names the revision 1 sign-off configuration.
+     - ``make spare-check`` on revision 1, and once on a database whose list leaves a used spare out, which must fail
+       (not yet run).
+   * - N8
+     - "Up to four later strips while the output stream is held back" implied none without back-pressure, but a
+       16-cycle strip completes before the notify beat of the strip ahead of it.
+     - minor
+     - A strip completes at its last MAC issue (interface, computation); the notify section counts one or two later
+       strips without back-pressure and up to four with it.
+     - Bench case: a notify strip followed by a short strip (not yet run).
+   * - N9
+     - The plan's clock gates section named no requantizer gates, so the 16-flip-flop alternative's argument had no
+       basis in the plan.
+     - minor
+     - The section now lists the requantizer's input, product, partial-product and sum stage gates, which revision 0
+       has.
+     - Reading of the RTL against the section.
+   * - N10
+     - A notify beat clears the error flags when sent, and a stream reset may then flush it, losing an ``err_desc``.
+     - minor
+     - The interface says so, and the host's procedure after a stream reset writes STATUS.
+     - Bench case with an illegal notify RUN (not yet run).
+   * - N11
+     - ``IDCODE`` is the same in both revisions, and "a RUN without notify gives revision 0's output" overlooked the
+       revision field.
+     - minor
+     - ``IDCODE`` stays as it is, since software reads the revision from a status beat; the sentence names the
+       revision field as the exception.
+     - ``+test=tap`` on revision 1 (not yet run).
+   * - M1
+     - Mutant top 11: a stream reset loads ``m_axis_tuser`` with 1 in place of 0.
+     - none
+     - No test: the value differs only while ``m_axis_tvalid`` is low, when the interface gives the stream outputs no
+       meaning, and every rise of valid reloads ``m_axis_tuser``.
+     - All twelve bench entries with the mutant on gave the same outputs while valid was high (a probe simulation
+       outside the repository).
+   * - M2
+     - Mutant top 30: tile 1's BIST address bit 5 inverted at every access.
+     - none
+     - No test: the map is one to one and its descending order is the reverse of its ascending one, so the run is
+       still March C- with the same checkerboard; the interface fixes no address order and leaves the memories'
+       contents undefined after a run.
+     - ``bist`` and ``bist_fault``, and planted coupling and stuck-at faults in tile 1, each caught with and without
+       the mutant (a probe simulation outside the repository).
+   * - M3
+     - Mutant top 108: tile 3's March engine raises done 3 cycles after its start in place of 5,125.
+     - none
+     - No test: the top's done waits for its own engine and all four tiles, and tiles 0 to 2 have the same start and
+       length, so done still rises at 5,127 cycles; a tile's ``bist_done`` is no top port.
+     - ``bist``, which checks busy and done against the interface's figures.
+   * - M4
+     - Mutant tile 7: activation buffer 0 is read in every cycle that BIST does not own it.
+     - none
+     - No test: no operand register loads the extra reads, and a read changes nothing, so only power differs.
+     - All twelve bench entries with the mutant on gave the same outputs (a probe simulation outside the repository).
+   * - M5
+     - Mutant tile 103: the tile's ``bist_done`` register loses its reset and stays high for one cycle into a reset
+       that starts within the last five cycles of a run.
+     - none
+     - No test at the top's ports: the tile's reset trails the top's by two cycles, and the top reads the tiles'
+       done only while a run is in progress. A bench of the tile's own ports would see it, but such a bench does not
+       count at a release.
+     - A core reset at 17 offsets across the end of a BIST run gave the same outputs at every top port (a probe
+       simulation outside the repository).

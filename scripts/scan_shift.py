@@ -219,7 +219,8 @@ def trace_chains(module_name, modules, log):
                 raise CheckFailed(f"{module_name} chain {start}: {inst.name}.{inner['end']} is open")
         if len(clocks) != 1:
             raise CheckFailed(f"{module_name} chain {start} mixes clocks {sorted(clocks)}")
-        found[start] = {"end": expected_end, "length": length, "inverted": inverted, "clock": clocks.pop()}
+        found[start] = {"end": expected_end, "length": length, "inverted": inverted, "clock": clocks.pop(),
+                        "members": visited}
     scan_cells = sum(1 for inst in module.instances if kind_of(inst.cell) == "scan")
     plain = sum(1 for inst in module.instances if kind_of(inst.cell) == "flop")
     log(f"{module_name}: {scan_cells} scan flip-flops, {plain} without scan, "
@@ -229,6 +230,37 @@ def trace_chains(module_name, modules, log):
         log(f"  {start} -> {chain['end']}: {chain['length']} flip-flops, "
             f"{'inverting' if chain['inverted'] else 'non-inverting'}, clock port {chain['clock']}")
     return found
+
+
+def compare_with_base(chains, base, added, log):
+    """each chain holds its base chain's flip-flops and blocks and the listed spares that joined it, and its length
+    and inversion grow by their count"""
+    joined = set()
+    for start, chain in chains.items():
+        if start not in base:
+            raise CheckFailed(f"chain {start} is not in the base netlist")
+        before = base[start]
+        lost = before["members"] - chain["members"]
+        new = chain["members"] - before["members"]
+        if lost:
+            raise CheckFailed(f"chain {start} lost {sorted(lost)[:3]} of the base chain")
+        unlisted = sorted(name for name in new if name not in added)
+        if unlisted:
+            raise CheckFailed(f"chain {start} holds flip-flops that neither the base chain nor the list has: "
+                              f"{unlisted[:3]}")
+        count = len(new)
+        if chain["length"] != before["length"] + count or chain["inverted"] != before["inverted"] ^ (count & 1):
+            raise CheckFailed(f"chain {start}: {chain['length']} flip-flops, inversion {chain['inverted']}, where the "
+                              f"base's {before['length']} and {before['inverted']} with {count} added give "
+                              f"{before['length'] + count} and {before['inverted'] ^ (count & 1)}")
+        joined |= new
+        log(f"  {start}: {before['length']} + {count} flip-flops, inversion {before['inverted']} -> "
+            f"{chain['inverted']}")
+    missing = sorted(set(added) - joined)
+    if missing:
+        raise CheckFailed(f"listed spare flip-flops on no chain: {missing[:3]}")
+    if len(base) != len(chains):
+        raise CheckFailed(f"{len(chains)} chains against the base's {len(base)}")
 
 
 def sdc_clocks(sdc, mode):
@@ -389,6 +421,9 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--margin", type=int, default=300, help="cycles shifted beyond the longest chain")
     parser.add_argument("--timeout", type=int, default=5400)
+    parser.add_argument("--base", action="append", default=[],
+                        help="netlists of the design before a metal-only change, in the order of --netlist")
+    parser.add_argument("--added", help="spare flip-flops that the change stitched into the chains, one a line")
     args = parser.parse_args()
 
     work = Path(args.work).resolve()
@@ -418,6 +453,26 @@ def main():
             raise CheckFailed(f"no module {args.top} in {[str(path) for path in netlists]}")
 
         chains = trace_chains(args.top, modules, log)
+        if args.base or args.added:
+            if not (args.base and args.added):
+                raise CheckFailed("--base and --added go together")
+            base_paths = []
+            (work / "base").mkdir(exist_ok=True)
+            for item in args.base:
+                path = Path(item).resolve()
+                if not path.is_file():
+                    raise CheckFailed(f"missing base netlist {path}")
+                base_paths.append(odb_to_verilog(path, work / "base") if path.suffix == ".odb" else path)
+            try:
+                base_modules = read_modules(base_paths)
+                added = {line.split()[0] for line in Path(args.added).read_text().splitlines()
+                         if line.strip() and not line.startswith("#")}
+            except (NetlistError, OSError) as error:
+                raise CheckFailed(f"base netlist or list of added flip-flops unreadable: {error}")
+            if not added:
+                raise CheckFailed(f"{args.added} lists no flip-flop")
+            log("against the base netlist:")
+            compare_with_base(chains, trace_chains(args.top, base_modules, lambda line: None), added, log)
         clocks = sdc_clocks(sdc, args.mode)
         log(f"{args.mode} clocks: " + ", ".join(f"{port} {period:g} ps" for port, (period, _, _) in clocks.items()))
         for start, chain in chains.items():

@@ -117,7 +117,19 @@ def centre(block, inst):
     return (box.xMin() + box.xMax()) / 2 / dbu, (box.yMin() + box.yMax()) / 2 / dbu
 
 
-def check(report, block, mix, places, reach):
+def used_spares(path):
+    """spares that a metal-only change has wired in, one name a line, the first field of each line"""
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise Failed(f"cannot read {path}: {error}")
+    names = [line.split()[0] for line in lines if line.strip() and not line.startswith("#")]
+    if not names:
+        raise Failed(f"{path} lists no spare")
+    return set(names)
+
+
+def check(report, block, mix, places, reach, used=None):
     if block.getName() != LEVELS[report.level]:
         raise Failed(f"the database holds {block.getName()}, not {LEVELS[report.level]}")
     spares = {}
@@ -132,6 +144,11 @@ def check(report, block, mix, places, reach):
         island, kind, serial = match.groups()
         spares[inst.getName()] = (int(island), "tie" if serial == "tie" else kind, inst)
     report.item("names", not strays, f"{len(spares)} spare cells, {len(strays)} named outside the pattern {strays[:3]}")
+    used = used or set()
+    unknown = sorted(name for name in used if name not in spares or spares[name][1] == "tie")
+    report.item("used list", not unknown, f"{len(used)} used spares listed, {len(unknown)} of them no spare gate or "
+                f"flip-flop {unknown[:3]}")
+    used_kinds = {(spares[name][0], spares[name][1]) for name in used if name in spares}
 
     # counts by type and island
     found = Counter((island, kind) for island, kind, inst in spares.values())
@@ -158,9 +175,30 @@ def check(report, block, mix, places, reach):
     report.item("places", not astray, f"every spare within {PLACE_TOLERANCE_UM} um of its island's place "
                 f"{astray[:3]}")
 
+    # used spares drive a net, and their inputs are wired in
+    unused = []
+    for name in sorted(used):
+        if name not in spares:
+            continue
+        island, kind, inst = spares[name]
+        outputs = [iterm.getNet() for iterm in inst.getITerms() if iterm.isOutputSignal()]
+        if not any(net is not None and (net.getBTermCount() or len(net.getITerms()) > 1) for net in outputs):
+            unused.append(f"{name} drives nothing")
+        inputs = [iterm for iterm in inst.getITerms() if iterm.isInputSignal()]
+        tied = [iterm.getMTerm().getName() for iterm in inputs
+                if iterm.getNet() is None or iterm.getNet().getName().startswith(f"spare_{island}_")]
+        if len(tied) == len(inputs):
+            unused.append(f"{name} has every input tied")
+    if used:
+        counts = Counter(spares[name][1] for name in used if name in spares)
+        report.item("used spares", not unused, f"{', '.join(f'{count} {kind}' for kind, count in sorted(counts.items()))} "
+                    f"in islands {sorted({spares[name][0] for name in used if name in spares})} {unused[:3]}")
+
     # inputs tied, outputs open
     loose = []
     for name, (island, kind, inst) in sorted(spares.items()):
+        if name in used:
+            continue
         master = inst.getMaster().getName()
         for iterm in inst.getITerms():
             pin = iterm.getMTerm().getName()
@@ -171,7 +209,8 @@ def check(report, block, mix, places, reach):
                         not other.getInst().getName().startswith(f"spare_{island}_") or not other.isInputSignal()
                         for other in loads):
                     loose.append(f"{name}/{pin} reaches more than its island's spare inputs")
-                if not inst.isDoNotTouch() or net is None or not net.isDoNotTouch():
+                if (island, kind) not in used_kinds and (
+                        not inst.isDoNotTouch() or net is None or not net.isDoNotTouch()):
                     loose.append(f"{name} or its net is not dont_touch")
             elif iterm.isInputSignal():
                 driver = net.getFirstOutput() if net is not None else None
@@ -210,12 +249,14 @@ def main():
     parser.add_argument("--odb", required=True)
     parser.add_argument("--level", required=True, choices=sorted(LEVELS))
     parser.add_argument("--plan", default="doc/plan.rst")
+    parser.add_argument("--used", help="spares that a metal-only change has wired in")
     args = parser.parse_args([a for a in sys.argv[1:] if a != "--"])
 
     report = Report(args.level)
     try:
         mix, places, reach = plan_tables(args.plan, args.level)
-        check(report, load(args.odb), mix, places, reach)
+        used = used_spares(args.used) if args.used else None
+        check(report, load(args.odb), mix, places, reach, used)
     except Failed as error:
         print(f"FAIL spares {args.level}: {error}")
         sys.exit(1)

@@ -72,8 +72,10 @@ change no function and no RTL.
   (``input_beat[95]`` from +8.1 to +20.1 ps).
   Slack stayed met; the stage in the flow, at its 5 ps margin, had nothing to do in run 25.
 - Surviving mutants: at the top 11 (the reset value of ``m_axis_tuser``), 30 (one tile's March address bit
-  inverted, which reads and writes alike) and 108 (one tile's engine done early, which the top's own engine masks);
-  in the tile 7 and 103 (run 14). The bench's BIST fault test took the other BIST survivors.
+  inverted, which reads and writes alike) and 108 (tile 3's engine done early, which the top's done masks, since it
+  waits for the top's own engine and tiles 0 to 2 as well); in the tile 7 (extra activation buffer reads) and 103
+  (the tile's ``bist_done`` losing its reset). No behaviour that the interface defines tells any of them apart from
+  the design, so none has a test; the design review's rows M1 to M5 give each reason.
 - The rtl check is not a full proof at the top: 8 of 22,007 compare points (the output FIFO's bit 129) rest on
   20,000 random cycles; in the tile, 51 of 7,003 (column sums of the array) do.
 - Timing and power rest on the SRAMs' typical-only Liberty and, at the top, on the tile's timing model (flat timing
