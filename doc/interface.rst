@@ -379,15 +379,17 @@ Notify beats
 
 In revision 1 a strip whose ``RUN`` write has ``notify`` set is followed in the output by a status beat of its own,
 its notify beat. The notify beat is sent directly after the strip's last result beat, with no other beat between them.
-It is a status beat in every other respect: its fields are sampled when it is sent, and the error flags that it reports
-are then cleared. A strip's last result beat leaves some 35 core cycles after its last MAC issue, or later under
-back-pressure, so a notify beat's strip count and span can already include one or more strips issued after its own, up
-to four of them. A notify beat therefore names its strip by its place in the output alone, directly after that strip's
-result packet. A ``RUN`` without ``notify`` gives the output of revision 0, apart from the ``revision`` field.
-``IDCODE`` is the same in both revisions, and software reads the revision from a status beat.
+It is a status beat in every other respect: its fields are sampled when it is sent, and the error flags that it
+reports are then cleared. A status beat is sent, and sampled, in the cycle after the beat before it has entered the
+output FIFO, or at once when the output is idle. A strip's last result beat leaves some 35 core cycles after its last
+MAC issue, or later under back-pressure, so a notify beat's strip count and span can already include one or more
+strips issued after its own, up to four of them. A notify beat therefore names its strip by its place in the output
+alone, directly after that strip's result packet. A ``RUN`` without ``notify`` gives the output of revision 0, apart
+from the ``revision`` field. ``IDCODE`` is the same in both revisions, and software reads the revision from a status
+beat.
 
 A packet is open in the core from the cycle its first beat enters the output FIFO until its last beat does, and open
-at the port from the first beat that ``m_axis_tvalid`` presents until the beat with ``m_axis_tlast`` is taken. The
+at the port from the first beat that ``m_axis_tvalid`` presents until the beat with ``m_axis_tlast`` is presented. The
 cases in which a notify beat meets another rule have these outcomes:
 
 .. list-table::
@@ -420,7 +422,8 @@ cases in which a notify beat meets another rule have these outcomes:
      - beats still in the FIFO or the output register are flushed; the notify beat is flushed with them if it has
        entered the FIFO, and is otherwise sent as the first beat after the stream reset
    * - both resets together
-     - the core reset's outcome holds
+     - no notify beat and nothing more of the strip is sent, and the beats in the output FIFO and the output
+       register are flushed; at most one abort beat follows, as the order of the two resets gives it
    * - a BIST start request while a notify beat waits to be sent
      - the request is refused, because the output queue is not empty until the beat has entered the output FIFO
    * - a ``notify`` strip after a BIST

@@ -2012,6 +2012,31 @@ The last five runs share two bench entries (``+test=reset_idle_packet,packet_ord
 ``+test=trst_parked,bist_abort,trst_release``), because the sign-off bench takes at most twelve runs. Each test starts
 from its own power-up, and a failing test stops its entry.
 
+The bench of revision 1, in its patch, reads its cases from the directory that ``+cases=`` names, expects the
+``revision`` field in every status beat, and joins six more runs to six of the entries above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it shows
+   * - ``notify_order``
+     - a notify beat directly after its strip's last result beat, one beat for a ``STATUS`` write that waits while the
+       packet is open and two for one that waits ahead of it, two notify strips in a row, an illegal notify ``RUN``
+       dropped, error flags reported and cleared, and a short strip behind it counted
+   * - ``notify_stall``
+     - notify beats behind a held output counting exactly four later strips, and a fifth held by the strip credit
+   * - ``notify_core_reset``
+     - notify packets and beats at each place of a core reset in the interface's table, and both resets together
+   * - ``notify_stream_reset``
+     - notify packets and beats at each place of a stream reset, and four notify strips cut in a row followed by a
+       fifth that needs their credit
+   * - ``notify_bist``
+     - a BIST start refused while a notify beat waits, then a run, a plain strip and a notify strip
+   * - ``notify_reset_access``
+     - a packet in the first cycle after each functional reset ends, and ``IDCODE`` from the first TCK edge after a
+       test reset
+
 Sign-off is the installed ``signoff`` command, configured for each level over the locked limits. The project's own
 scripts cover a scan shift through every chain of both levels on the final netlists, a four-state simulation in which no
 control output is unknown after reset, flat timing across the hierarchy, and the floorplan and scan targets (utilization

@@ -16,3 +16,17 @@ rev1-tree:
 rev1-synth: rev1-tree
 	$(MAKE) --no-print-directory -C $(rev1_tree) top-synth TOP_BUILD=$(abspath $(REV1_TOP_BUILD)) \
 		TILE_VIEWS=$(abspath $(TILE_VIEWS)) TOP_CORES=$(TOP_CORES)
+
+.PHONY: rev1-cases-check rev1-four-state
+
+# the patched model gives revision 0's cases exactly as the base tree keeps them, and revision 1's as the patch has them
+rev1-cases-check: rev1-tree
+	rm -rf $(REV1_BUILD)/cases_0 $(REV1_BUILD)/cases_1
+	cd $(rev1_tree) && python3 model/gen_cases.py --revision 0 --out $(abspath $(REV1_BUILD))/cases_0 >/dev/null
+	cd $(rev1_tree) && python3 model/gen_cases.py --revision 1 --out $(abspath $(REV1_BUILD))/cases_1 >/dev/null
+	python3 eco/rev1/compare_cases.py tests/cases $(REV1_BUILD)/cases_0
+	python3 eco/rev1/compare_cases.py $(rev1_tree)/tests/cases $(REV1_BUILD)/cases_1
+
+# the four-state reset simulation of the patched RTL
+rev1-four-state: rev1-tree
+	$(MAKE) --no-print-directory -C $(rev1_tree) four-state SIM_WORK=$(abspath $(REV1_BUILD))/sim
