@@ -1,0 +1,77 @@
+# usage: openroad -python -exit wire_check.py BASE_ODB RESULT_ODB CHANGED_NETS
+#   lists every net whose wires or vias differ and the layers where they differ, and every cell that differs;
+#   fails if a net outside CHANGED_NETS differs or any cell does
+import os
+import sys
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import odb
+import wires
+
+base_odb, result_odb, changed_list = sys.argv[1:4]
+with open(changed_list) as listing:
+    changed = {line.split()[0] for line in listing if line.strip()}
+
+
+def load(path):
+    db = odb.dbDatabase.create()
+    odb.read_db(db, path)
+    return db
+
+
+def layers_of(shape_name, db):
+    layer = db.getTech().findLayer(shape_name)
+    if layer is not None:
+        return [shape_name]
+    via = db.getTech().findVia(shape_name) or db.getChip().getBlock().findVia(shape_name)
+    bottom, top, cuts = wires.via_layers(via)
+    return cuts or [f"{bottom.getName()}-{top.getName()}"]
+
+
+base_db = load(base_odb)
+result_db = load(result_odb)
+base = base_db.getChip().getBlock()
+result = result_db.getChip().getBlock()
+
+# nets
+names = {net.getName() for net in base.getNets()} | {net.getName() for net in result.getNets()}
+failed = []
+rows = []
+for name in sorted(names):
+    before = base.findNet(name)
+    after = result.findNet(name)
+    old = wires.net_shapes(before) if before is not None else wires.collections.Counter()
+    new = wires.net_shapes(after) if after is not None else wires.collections.Counter()
+    if old == new and before is not None and after is not None:
+        continue
+    layers = set()
+    for shape in (old - new) + (new - old):
+        layers.update(layers_of(shape[0], base_db if shape in old else result_db))
+    status = "added" if before is None else "removed" if after is None else "changed"
+    if name not in changed:
+        status = status.upper()
+        failed.append(name)
+    kept = sum((old & new).values())
+    counts = f"{kept} of {sum(old.values())} shapes kept, {sum((new - old).values())} new"
+    rows.append((name, status, " ".join(sorted(layers)), counts))
+
+# cells, fill included
+cells = 0
+for inst in base.getInsts():
+    other = result.findInst(inst.getName())
+    if (other is None or other.getMaster().getName() != inst.getMaster().getName()
+            or other.getLocation() != inst.getLocation() or other.getOrient() != inst.getOrient()):
+        rows.append((inst.getName(), "CELL", "", "differs"))
+        failed.append(inst.getName())
+    cells += 1
+if len(result.getInsts()) != cells:
+    rows.append(("cells", f"{cells} in the base, {len(result.getInsts())} in the result", ""))
+    failed.append("cells")
+
+for row in rows:
+    print("\t".join(row))
+touched = sorted({layer for row in rows if row[0] in changed for layer in row[2].split()})
+print(f"wire_check: {len(names)} nets, {len(rows)} differ, layers of the changed nets: {' '.join(touched)}")
+if failed:
+    print(f"wire_check: FAIL, {len(failed)} outside the change: {' '.join(failed[:20])}")
+    sys.exit(1)
+print("wire_check: pass")
