@@ -51,20 +51,23 @@ for net in block.getNets():
     held += 1
 step(f"held {held} nets as special wiring, {shapes} shapes")
 
-# changed nets lose their wires, unless they only gained pins and keep them
-kept = []
+# Changed nets lose their wires. In branch mode a net that only gained pins gets its wire back after global
+# routing, because the global router skips a net that has a wire and the detailed router then leaves its new pins open.
+kept = {}
 for name, kind in changed.items():
     net = block.findNet(name)
     if mode == "branch" and kind == "gained":
-        kept.append(name)
-    elif net.getWire() is not None:
+        kept[name] = wires.decode(net.getWire())
+    if net.getWire() is not None:
         odb.dbWire_destroy(net.getWire())
-print("hold_route: kept wires of", " ".join(kept) or "no net")
 
 design.evalTclString("set_thread_count 4")
 design.evalTclString("set_global_routing_layer_adjustment M2-M7 0.25")
 design.evalTclString("set_routing_layers -signal M2-M7 -clock M4-M7")
 design.evalTclString("global_route -allow_congestion -verbose")
+for name, steps in kept.items():
+    wires.write_wire(block.findNet(name), steps)
+print("hold_route: kept wires of", " ".join(kept) or "no net")
 step("global route")
 
 design.evalTclString(f"detailed_route -output_drc {out_dir}/route_drc.rpt -or_seed 1 -droute_end_iter 64 "
@@ -79,6 +82,5 @@ with open(f"{out_dir}/hold_route.tsv", "w") as report:
         report.write(f"step\t{name}\t{seconds:.1f}\n")
     for name in sorted(changed):
         net = block.findNet(name)
-        length = sum(max(where[2] - where[0], where[3] - where[1]) for layer, where in
-                     wires.shapes(net.getWire()) if len(where) == 4) if net.getWire() else 0
-        report.write(f"net\t{name}\t{changed[name]}\t{'kept' if name in kept else 'routed'}\t{length}\n")
+        length = design.getNetRoutedLength(net) / block.getDbUnitsPerMicron() if net.getWire() else 0
+        report.write(f"net\t{name}\t{changed[name]}\t{'kept' if name in kept else 'routed'}\t{length:.2f}\n")

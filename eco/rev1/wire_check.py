@@ -67,11 +67,19 @@ if len(result.getInsts()) != cells:
     rows.append(("cells", f"{cells} in the base, {len(result.getInsts())} in the result", ""))
     failed.append("cells")
 
+# open pins of the changed nets
+for name in sorted(changed):
+    net = result.findNet(name)
+    opens = wires.open_pins(net) if net is not None else []
+    if opens:
+        rows.append((name, "OPEN", "", " ".join(opens)))
+        failed.append(name)
+
 for row in rows:
     print("\t".join(row))
 touched = sorted({layer for row in rows if row[0] in changed for layer in row[2].split()})
 print(f"wire_check: {len(names)} nets, {len(rows)} differ, layers of the changed nets: {' '.join(touched)}")
 if failed:
-    print(f"wire_check: FAIL, {len(failed)} outside the change: {' '.join(failed[:20])}")
+    print(f"wire_check: FAIL on {len(failed)} nets or cells: {' '.join(failed[:20])}")
     sys.exit(1)
 print("wire_check: pass")

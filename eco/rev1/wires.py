@@ -138,3 +138,141 @@ def make_special(net):
     odb.dbWire_destroy(wire)
     net.setSpecial()
     return count
+
+
+def same_via(one, other):
+    def boxes(via):
+        return sorted((box.getTechLayer().getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax())
+                      for box in via.getBoxes())
+    return boxes(one) == boxes(other)
+
+
+def block_via(block, via):
+    """the block's via of this name and shape, copied in from another block if it has none"""
+    found = block.findVia(via.getName())
+    if found is not None and same_via(found, via):
+        return found
+    name = via.getName()
+    while block.findVia(name) is not None:
+        name += "_eco"
+    copy = odb.dbVia_create(block, name)
+    if via.hasParams():
+        copy.setViaParams(via.getViaParams())
+    else:
+        tech = block.getDb().getTech()
+        for box in via.getBoxes():
+            odb.dbBox_create(copy, tech.findLayer(box.getTechLayer().getName()),
+                             box.xMin(), box.yMin(), box.xMax(), box.yMax())
+    print(f"wires: block via {via.getName()} copied as {name}")
+    return copy
+
+
+def write_wire(net, steps):
+    """a decoded wire, possibly of another database, as the net's new wire; layers, vias and pins go by name"""
+    if net.getWire() is not None:
+        odb.dbWire_destroy(net.getWire())
+    if not steps:
+        return
+    block = net.getBlock()
+    tech = block.getDb().getTech()
+    encoder = odb.dbWireEncoder()
+    encoder.begin(odb.dbWire_create(net))
+    junctions = {}
+    for step in steps:
+        kind = step[0]
+        if kind == "path":
+            encoder.newPath(tech.findLayer(step[1].getName()), step[2])
+        elif kind == "junction":
+            encoder.newPath(junctions[step[3]], step[2])
+        elif kind == "short":
+            encoder.newPathShort(junctions[step[3]], tech.findLayer(step[1].getName()), step[2])
+        elif kind == "vwire":
+            encoder.newPathVirtualWire(junctions[step[3]], tech.findLayer(step[1].getName()), step[2])
+        elif kind == "point":
+            _, x, y, ext, junction = step
+            junctions[junction] = encoder.addPoint(x, y) if ext is None else encoder.addPoint(x, y, ext)
+        elif kind == "tech_via":
+            junctions[step[2]] = encoder.addTechVia(tech.findVia(step[1].getName()))
+        elif kind == "via":
+            junctions[step[2]] = encoder.addVia(block_via(block, step[1]))
+        elif kind == "rect":
+            encoder.addRect(*step[1:])
+        elif kind == "iterm":
+            iterm = step[1]
+            encoder.addITerm(block.findInst(iterm.getInst().getName()).findITerm(iterm.getMTerm().getName()))
+        elif kind == "bterm":
+            encoder.addBTerm(block.findBTerm(step[1].getName()))
+        elif kind == "rule":
+            raise SystemExit(f"wires: {net.getName()} carries a non-default rule, which is not copied")
+    encoder.end()
+
+
+def boxes(net):
+    """(layer name, rect) of every wire, via and pin shape of a net; the indices that each via and pin join as one
+    conductor; and the pin of each pin shape"""
+    block = net.getBlock()
+    tech = block.getDb().getTech()
+    result = []
+    joined = []
+    pins = []
+    wire = net.getWire()
+    for name, where in (shapes(wire) if wire is not None else []):
+        if len(where) == 4:
+            result.append((name, where))
+            continue
+        via = tech.findVia(name) or block.findVia(name)
+        joined.append(list(range(len(result), len(result) + len(via.getBoxes()))))
+        for box in via.getBoxes():
+            result.append((box.getTechLayer().getName(),
+                           (where[0] + box.xMin(), where[1] + box.yMin(), where[0] + box.xMax(), where[1] + box.yMax())))
+    for iterm in net.getITerms():
+        name = iterm.getInst().getName() + "/" + iterm.getMTerm().getName()
+        start = len(result)
+        for layer, rect in iterm.getGeometries():
+            pins.append((len(result), name))
+            result.append((layer.getName(), (rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax())))
+        joined.append(list(range(start, len(result))))
+    for bterm in net.getBTerms():
+        start = len(result)
+        for bpin in bterm.getBPins():
+            for box in bpin.getBoxes():
+                pins.append((len(result), bterm.getName()))
+                result.append((box.getTechLayer().getName(), (box.xMin(), box.yMin(), box.xMax(), box.yMax())))
+        joined.append(list(range(start, len(result))))
+    return result, joined, pins
+
+
+def open_pins(net):
+    """pins that the net's wires leave apart from its largest connected group"""
+    shapes_, joined, pins = boxes(net)
+    parent = list(range(len(shapes_)))
+
+    def root(i):
+        while parent[i] != i:
+            parent[i] = parent[parent[i]]
+            i = parent[i]
+        return i
+
+    for members in joined:
+        for i in members[1:]:
+            parent[root(i)] = root(members[0])
+    by_layer = collections.defaultdict(list)
+    for i, (layer, rect) in enumerate(shapes_):
+        by_layer[layer].append(i)
+    for members in by_layer.values():
+        members.sort(key=lambda i: shapes_[i][1][0])
+        for position, i in enumerate(members):
+            a = shapes_[i][1]
+            for j in members[position + 1:]:
+                b = shapes_[j][1]
+                if b[0] > a[2]:
+                    break
+                if b[1] <= a[3] and a[1] <= b[3]:
+                    parent[root(i)] = root(j)
+    groups = collections.defaultdict(set)
+    for i, name in pins:
+        groups[root(i)].add(name)
+    if len(groups) < 2:
+        return []
+    main = max(groups.values(), key=len)
+    return sorted({name for _, name in pins} - main)
