@@ -20,11 +20,12 @@ read_sdc $::env(PROJECT_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(CLOCK_SPEF)
 
+report_worst_slack -max
 set net $::env(CLOCK_NET)
 report_net -digits 3 $net
 foreach pin [get_pins -of_objects [get_nets $net]] {
   if {[get_property $pin direction] eq "input"} {
-    set path [sta::vertex_worst_arrival_path [sta::pin_load_vertex $pin] max]
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
     puts [format "arrival %s %.2f" [get_full_name $pin] [sta::time_sta_ui [$path arrival]]]
   }
 }

@@ -1,5 +1,7 @@
 # usage: openroad -python -exit hold_route.py PATCHED_DEF CHANGED_NETS TILE_LEF OUT_DIR [whole|branch]
-#   whole: every changed net is routed again from nothing; branch: nets that only gained pins keep their wires
+#   whole: every changed net is routed again from nothing
+#   branch: a net that only gained pins keeps its wires, and a branch net NAME_eco_branch joins its new pins to its
+#   nearest old pin, for the splice to add to its wires
 #   writes OUT_DIR/routed.odb, OUT_DIR/route_drc.rpt and OUT_DIR/hold_route.tsv
 import os
 import sys
@@ -13,13 +15,13 @@ patched_def, changed_list, tile_lef, out_dir = sys.argv[1:5]
 mode = sys.argv[5] if len(sys.argv) > 5 else "whole"
 platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7")
 started = time.time()
-steps = []
+timings = []
 
 
 def step(name):
     global started
     now = time.time()
-    steps.append((name, now - started))
+    timings.append((name, now - started))
     print(f"hold_route: {name} {now - started:.1f} s", flush=True)
     started = now
 
@@ -38,36 +40,56 @@ step("read")
 changed = {}
 with open(changed_list) as listing:
     for line in listing:
-        name, kind = line.split()
-        changed[name] = kind
+        name, kind, *pins = line.split()
+        changed[name] = (kind, pins)
 
-# held nets
+
+def center(iterm):
+    box = iterm.getBBox()
+    return ((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
+
+
+# The router leaves a net that has wires as it is, with or without guides, so a kept net's new pins go to a branch
+# net of their own with the nearest old pin. Its wires meet the kept wires only on that pin, where the router sees a
+# short between the two nets, which the splice joins into one.
+branches = {}
+if mode == "branch":
+    for name, (kind, pins) in changed.items():
+        if kind != "gained":
+            continue
+        net = block.findNet(name)
+        new = [block.findInst(pin.rsplit("/", 1)[0]).findITerm(pin.rsplit("/", 1)[1]) for pin in pins]
+        old = [iterm for iterm in net.getITerms() if iterm not in new]
+        anchor = min(old, key=lambda iterm: min(abs(center(iterm)[0] - center(pin)[0]) +
+                                                abs(center(iterm)[1] - center(pin)[1]) for pin in new))
+        branch = odb.dbNet_create(block, f"{name}_eco_branch")
+        branch.setSigType(net.getSigType())
+        for iterm in new + [anchor]:
+            iterm.disconnect()
+            iterm.connect(branch)
+        branches[name] = branch.getName()
+
+# held nets, the kept ones among them
 held = 0
 shapes = 0
 for net in block.getNets():
-    if net.getName() in changed or net.isSpecial():
+    if net.getName() in changed and net.getName() not in branches or net.isSpecial():
+        continue
+    if net.getName() in set(branches.values()):
         continue
     shapes += wires.make_special(net)
     held += 1
 step(f"held {held} nets as special wiring, {shapes} shapes")
 
-# Changed nets lose their wires. In branch mode a net that only gained pins gets its wire back after global
-# routing, because the global router skips a net that has a wire and the detailed router then leaves its new pins open.
-kept = {}
-for name, kind in changed.items():
+for name in changed:
     net = block.findNet(name)
-    if mode == "branch" and kind == "gained":
-        kept[name] = wires.decode(net.getWire())
-    if net.getWire() is not None:
+    if name not in branches and net.getWire() is not None:
         odb.dbWire_destroy(net.getWire())
 
 design.evalTclString("set_thread_count 4")
 design.evalTclString("set_global_routing_layer_adjustment M2-M7 0.25")
 design.evalTclString("set_routing_layers -signal M2-M7 -clock M4-M7")
 design.evalTclString("global_route -allow_congestion -verbose")
-for name, steps in kept.items():
-    wires.write_wire(block.findNet(name), steps)
-print("hold_route: kept wires of", " ".join(kept) or "no net")
 step("global route")
 
 design.evalTclString(f"detailed_route -output_drc {out_dir}/route_drc.rpt -or_seed 1 -droute_end_iter 64 "
@@ -78,9 +100,9 @@ design.writeDb(f"{out_dir}/routed.odb")
 step("write")
 
 with open(f"{out_dir}/hold_route.tsv", "w") as report:
-    for name, seconds in steps:
+    for name, seconds in timings:
         report.write(f"step\t{name}\t{seconds:.1f}\n")
     for name in sorted(changed):
-        net = block.findNet(name)
+        net = block.findNet(branches.get(name, name))
         length = design.getNetRoutedLength(net) / block.getDbUnitsPerMicron() if net.getWire() else 0
-        report.write(f"net\t{name}\t{changed[name]}\t{'kept' if name in kept else 'routed'}\t{length:.2f}\n")
+        report.write(f"net\t{name}\t{changed[name][0]}\t{'branch' if name in branches else 'routed'}\t{length:.2f}\n")

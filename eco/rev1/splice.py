@@ -1,5 +1,6 @@
 # usage: openroad -python -exit splice.py PATCHED_ODB ROUTED_ODB CHANGED_NETS OUT_ODB
-#   the changed nets' wires of ROUTED_ODB replace theirs in PATCHED_ODB; nothing else of PATCHED_ODB is written to
+#   the changed nets' wires of ROUTED_ODB replace theirs in PATCHED_ODB, or join them where ROUTED_ODB holds a branch
+#   net NAME_eco_branch; nothing else of PATCHED_ODB is written to
 import os
 import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -18,6 +19,13 @@ with open(changed_list) as listing:
     names = [line.split()[0] for line in listing if line.strip()]
 
 for name in names:
+    branch = source.findNet(f"{name}_eco_branch")
+    if branch is not None:
+        kept = wires.decode(target.findNet(name).getWire())
+        steps = wires.decode(branch.getWire())
+        wires.write_wire(target.findNet(name), kept, steps)
+        print(f"splice: {name} kept {len(kept)} steps, branch of {len(steps)}")
+        continue
     wire = source.findNet(name).getWire()
     steps = wires.decode(wire) if wire is not None else []
     wires.write_wire(target.findNet(name), steps)

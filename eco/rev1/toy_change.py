@@ -1,5 +1,6 @@
 # usage: openroad -python -exit toy_change.py BASE_ODB OUT_DIR
-#   writes OUT_DIR/patched.odb, OUT_DIR/patched.def and OUT_DIR/changed_nets.tsv (net, then new, gained or changed)
+#   writes OUT_DIR/patched.odb, OUT_DIR/patched.def and OUT_DIR/changed_nets.tsv: a line a net whose pins changed,
+#   with new, gained (pins added only, which follow) or changed
 import sys
 import odb
 from openroad import Design, Tech
@@ -62,6 +63,7 @@ for inst in (flop, inverter, nand):
     inst.setDoNotTouch(False)
 
 touched = {}
+added = {}
 
 
 def attach(inst, pin, net):
@@ -72,6 +74,7 @@ def attach(inst, pin, net):
         iterm.disconnect()
     iterm.connect(net)
     touched.setdefault(net.getName(), "gained")
+    added.setdefault(net.getName(), []).append(f"{inst.getName()}/{pin}")
 
 
 def new_net(name):
@@ -104,9 +107,9 @@ print(f"spare {flop.getName()} between {earlier.getName()} and {later.getName()}
 with open(f"{out_dir}/changed_nets.tsv", "w") as listing:
     for name in sorted(touched):
         net = block.findNet(name)
-        pins = net.getITermCount() + net.getBTermCount()
-        print(f"{name}\t{touched[name]}\t{pins}")
-        listing.write(f"{name}\t{touched[name]}\n")
+        print(f"{name}\t{touched[name]}\t{net.getITermCount() + net.getBTermCount()} pins")
+        new_pins = added[name] if touched[name] == "gained" else []
+        listing.write("\t".join([name, touched[name]] + new_pins) + "\n")
 
 design.writeDb(f"{out_dir}/patched.odb")
 design.evalTclString(f"write_def {out_dir}/patched.def")

@@ -167,43 +167,44 @@ def block_via(block, via):
     return copy
 
 
-def write_wire(net, steps):
-    """a decoded wire, possibly of another database, as the net's new wire; layers, vias and pins go by name"""
+def write_wire(net, *parts):
+    """decoded wires, possibly of another database, as the net's new wire; layers, vias and pins go by name"""
     if net.getWire() is not None:
         odb.dbWire_destroy(net.getWire())
-    if not steps:
+    if not any(parts):
         return
     block = net.getBlock()
     tech = block.getDb().getTech()
     encoder = odb.dbWireEncoder()
     encoder.begin(odb.dbWire_create(net))
-    junctions = {}
-    for step in steps:
-        kind = step[0]
-        if kind == "path":
-            encoder.newPath(tech.findLayer(step[1].getName()), step[2])
-        elif kind == "junction":
-            encoder.newPath(junctions[step[3]], step[2])
-        elif kind == "short":
-            encoder.newPathShort(junctions[step[3]], tech.findLayer(step[1].getName()), step[2])
-        elif kind == "vwire":
-            encoder.newPathVirtualWire(junctions[step[3]], tech.findLayer(step[1].getName()), step[2])
-        elif kind == "point":
-            _, x, y, ext, junction = step
-            junctions[junction] = encoder.addPoint(x, y) if ext is None else encoder.addPoint(x, y, ext)
-        elif kind == "tech_via":
-            junctions[step[2]] = encoder.addTechVia(tech.findVia(step[1].getName()))
-        elif kind == "via":
-            junctions[step[2]] = encoder.addVia(block_via(block, step[1]))
-        elif kind == "rect":
-            encoder.addRect(*step[1:])
-        elif kind == "iterm":
-            iterm = step[1]
-            encoder.addITerm(block.findInst(iterm.getInst().getName()).findITerm(iterm.getMTerm().getName()))
-        elif kind == "bterm":
-            encoder.addBTerm(block.findBTerm(step[1].getName()))
-        elif kind == "rule":
-            raise SystemExit(f"wires: {net.getName()} carries a non-default rule, which is not copied")
+    for steps in parts:
+        junctions = {}
+        for step in steps:
+            kind = step[0]
+            if kind == "path":
+                encoder.newPath(tech.findLayer(step[1].getName()), step[2])
+            elif kind == "junction":
+                encoder.newPath(junctions[step[3]], step[2])
+            elif kind == "short":
+                encoder.newPathShort(junctions[step[3]], tech.findLayer(step[1].getName()), step[2])
+            elif kind == "vwire":
+                encoder.newPathVirtualWire(junctions[step[3]], tech.findLayer(step[1].getName()), step[2])
+            elif kind == "point":
+                _, x, y, ext, junction = step
+                junctions[junction] = encoder.addPoint(x, y) if ext is None else encoder.addPoint(x, y, ext)
+            elif kind == "tech_via":
+                junctions[step[2]] = encoder.addTechVia(tech.findVia(step[1].getName()))
+            elif kind == "via":
+                junctions[step[2]] = encoder.addVia(block_via(block, step[1]))
+            elif kind == "rect":
+                encoder.addRect(*step[1:])
+            elif kind == "iterm":
+                iterm = step[1]
+                encoder.addITerm(block.findInst(iterm.getInst().getName()).findITerm(iterm.getMTerm().getName()))
+            elif kind == "bterm":
+                encoder.addBTerm(block.findBTerm(step[1].getName()))
+            elif kind == "rule":
+                raise SystemExit(f"wires: {net.getName()} carries a non-default rule, which is not copied")
     encoder.end()
 
 
