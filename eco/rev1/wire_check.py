@@ -48,7 +48,7 @@ for name in sorted(names):
         layers.update(layers_of(shape[0], base_db if shape in old else result_db))
     status = "added" if before is None else "removed" if after is None else "changed"
     if name not in changed:
-        status = status.upper()
+        status = {"changed": "MOVED"}.get(status, status.upper())
         failed.append(name)
     kept = sum((old & new).values())
     counts = f"{kept} of {sum(old.values())} shapes kept, {sum((new - old).values())} new"
