@@ -1,8 +1,9 @@
-# usage: openroad -python -exit hold_route.py PATCHED_DEF CHANGED_NETS TILE_LEF OUT_DIR [whole|branch]
+# usage: openroad -python -exit hold_route.py PATCHED_DEF CHANGED_NETS TILE_LEF OUT_DIR [whole|branch [AVOID]]
 #   whole: every changed net is routed again from nothing
 #   branch: a net that only gained pins keeps its wires, and a branch net NAME_eco_branch joins its new pins to its
 #   nearest old pin, for the splice to add to its wires
-#   writes OUT_DIR/routed.odb, OUT_DIR/route_drc.rpt and OUT_DIR/hold_route.tsv
+#   AVOID: lines "layer x1 y1 x2 y2" (um, as new_markers.py writes them) that the changed nets must keep out of
+#   writes OUT_DIR/routed.odb, OUT_DIR/route_drc.rpt and OUT_DIR/hold_route.tsv, with the box around the change
 import os
 import sys
 import time
@@ -13,6 +14,7 @@ from openroad import Design, Tech
 
 patched_def, changed_list, tile_lef, out_dir = sys.argv[1:5]
 mode = sys.argv[5] if len(sys.argv) > 5 else "whole"
+avoid = sys.argv[6] if len(sys.argv) > 6 else None
 platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7")
 started = time.time()
 timings = []
@@ -86,6 +88,19 @@ for name in changed:
     if name not in branches and net.getWire() is not None:
         odb.dbWire_destroy(net.getWire())
 
+# The router does not hold its new wires to the corner spacing of a special neighbour, which its own checker then
+# finds on the spliced database, so such a marker becomes an obstruction for a second route.
+dbu = block.getDbUnitsPerMicron()
+if avoid:
+    with open(avoid) as listing:
+        for line in listing:
+            layer, *corners = line.split()[:5]
+            x1, y1, x2, y2 = (round(float(value) * dbu) for value in corners)
+            pitch = block.getDb().getTech().findLayer(layer).getPitch()
+            odb.dbObstruction_create(block, block.getDb().getTech().findLayer(layer),
+                                     x1 - pitch // 2, y1 - pitch // 2, x2 + pitch // 2, y2 + pitch // 2)
+            print(f"hold_route: {layer} kept clear at {' '.join(corners)}")
+
 design.evalTclString("set_thread_count 4")
 design.evalTclString("set_global_routing_layer_adjustment M2-M7 0.25")
 design.evalTclString("set_routing_layers -signal M2-M7 -clock M4-M7")
@@ -99,7 +114,13 @@ step("detailed route")
 design.writeDb(f"{out_dir}/routed.odb")
 step("write")
 
+routed = [branches.get(name, name) for name in changed]
+boxes = [iterm.getBBox() for name in routed for iterm in block.findNet(name).getITerms()]
+margin = 5 * dbu
+area = [min(box.xMin() for box in boxes) - margin, min(box.yMin() for box in boxes) - margin,
+        max(box.xMax() for box in boxes) + margin, max(box.yMax() for box in boxes) + margin]
 with open(f"{out_dir}/hold_route.tsv", "w") as report:
+    report.write("box\t" + " ".join(f"{value / dbu:.3f}" for value in area) + "\n")
     for name, seconds in timings:
         report.write(f"step\t{name}\t{seconds:.1f}\n")
     for name in sorted(changed):
