@@ -457,3 +457,17 @@ figure does not exist at that stage.
      -
      -
      - `25 <25_release.rst>`_
+   * - 26
+     - tse_top
+     - metal-only ECO routing trial on a copy of run 25's routed top: a toy spare change of 11 nets routed alone
+       against the rest held as special wiring and spliced back; branch mode kept every old wire (31.1 um routed),
+       0 router markers and 0 new checker markers after a second route, no other net or cell changed, stock finish
+       and GDS merge passed
+     - +19.5
+     - 0
+     - +7.5 (FF, final report)
+     - 0
+     - 0 new
+     - 59,594 die
+     - 35,622 (own)
+     - `26 <26_eco_routing_trial.rst>`_
