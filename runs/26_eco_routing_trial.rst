@@ -92,9 +92,9 @@ Results
    * - shapes kept on the scan enable
      - 23 of 272 (first route)
      - 272 of 272, and 3 new
-   * - layers that changed
-     - M2 to M5, V1 to V4
-     - M2 to M5, V1 to V4
+   * - layers that changed (M1 in the pads of new V1 vias only)
+     - M1 to M5, V1 to V4
+     - M1 to M5, V1 to V4
    * - router markers at the end
      - 0
      - 0
@@ -166,6 +166,10 @@ FF, as run 25's, every supply shape connected, and the GDS merge found no orphan
      - 253 s
    * - 6_report and GDS merge
      - 194 to 218 s
+
+Two runs of route.sh gave the same database, net for net. The wire check fails as it should on a copy of the result
+in which one held net, ``u_requant/_07034_``, was moved by one track: it names that net (``MOVED``, M1 to M3, V1 and
+V2) and exits with an error.
 
 Not run: the sign-off command and its [frozen] check, KLayout DRC and LVS on the GDS, the spare check (three spares of
 island 18 are now in use) and the scan shift check, whose chain 4 or 5 now holds one flip-flop more.

@@ -52,8 +52,8 @@ def center(iterm):
 
 
 # The router leaves a net that has wires as it is, with or without guides, so a kept net's new pins go to a branch
-# net of their own with the nearest old pin. Its wires meet the kept wires only on that pin, where the router sees a
-# short between the two nets, which the splice joins into one.
+# net of their own with the nearest old pin. The branch meets the kept wires only on that pin, and the splice joins
+# the two into one net.
 branches = {}
 if mode == "branch":
     for name, (kind, pins) in changed.items():
@@ -72,12 +72,11 @@ if mode == "branch":
         branches[name] = branch.getName()
 
 # held nets, the kept ones among them
+routed = [branches.get(name, name) for name in changed]
 held = 0
 shapes = 0
 for net in block.getNets():
-    if net.getName() in changed and net.getName() not in branches or net.isSpecial():
-        continue
-    if net.getName() in set(branches.values()):
+    if net.isSpecial() or net.getName() in routed:
         continue
     shapes += wires.make_special(net)
     held += 1
@@ -114,7 +113,6 @@ step("detailed route")
 design.writeDb(f"{out_dir}/routed.odb")
 step("write")
 
-routed = [branches.get(name, name) for name in changed]
 boxes = [iterm.getBBox() for name in routed for iterm in block.findNet(name).getITerms()]
 margin = 5 * dbu
 area = [min(box.xMin() for box in boxes) - margin, min(box.yMin() for box in boxes) - margin,

@@ -21,7 +21,8 @@ with open(changed_list) as listing:
 for name in names:
     branch = source.findNet(f"{name}_eco_branch")
     if branch is not None:
-        kept = wires.decode(target.findNet(name).getWire())
+        wire = target.findNet(name).getWire()
+        kept = wires.decode(wire) if wire is not None else []
         steps = wires.decode(branch.getWire())
         wires.write_wire(target.findNet(name), kept, steps)
         print(f"splice: {name} kept {len(kept)} steps, branch of {len(steps)}")

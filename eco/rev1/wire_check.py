@@ -1,6 +1,6 @@
 # usage: openroad -python -exit wire_check.py BASE_ODB RESULT_ODB CHANGED_NETS
 #   lists every net whose wires or vias differ and the layers where they differ, and every cell that differs;
-#   fails if a net outside CHANGED_NETS differs or any cell does
+#   fails if a net outside CHANGED_NETS differs, if any cell does, or if a changed net leaves a pin open
 import os
 import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -24,7 +24,7 @@ def layers_of(shape_name, db):
         return [shape_name]
     via = db.getTech().findVia(shape_name) or db.getChip().getBlock().findVia(shape_name)
     bottom, top, cuts = wires.via_layers(via)
-    return cuts or [f"{bottom.getName()}-{top.getName()}"]
+    return [bottom.getName(), top.getName()] + cuts
 
 
 base_db = load(base_odb)
@@ -77,7 +77,8 @@ for name in sorted(changed):
 
 for row in rows:
     print("\t".join(row))
-touched = sorted({layer for row in rows if row[0] in changed for layer in row[2].split()})
+touched = sorted({layer for row in rows if row[0] in changed for layer in row[2].split()},
+                 key=lambda layer: (layer[0], int(layer[1:]) if layer[1:].isdigit() else 0))
 print(f"wire_check: {len(names)} nets, {len(rows)} differ, layers of the changed nets: {' '.join(touched)}")
 if failed:
     print(f"wire_check: FAIL on {len(failed)} nets or cells: {' '.join(failed[:20])}")
