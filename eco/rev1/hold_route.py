@@ -57,7 +57,7 @@ def center(iterm):
 branches = {}
 if mode == "branch":
     for name, (kind, pins) in changed.items():
-        if kind != "gained":
+        if kind != "gained" or any("/" not in pin for pin in pins):
             continue
         net = block.findNet(name)
         new = [block.findInst(pin.rsplit("/", 1)[0]).findITerm(pin.rsplit("/", 1)[1]) for pin in pins]
