@@ -465,8 +465,9 @@ def main():
                 base_paths.append(odb_to_verilog(path, work / "base") if path.suffix == ".odb" else path)
             try:
                 base_modules = read_modules(base_paths)
-                added = {line.split()[0] for line in Path(args.added).read_text().splitlines()
-                         if line.strip() and not line.startswith("#")}
+                rows = [line.split("\t") for line in Path(args.added).read_text().splitlines() if line.strip()]
+                column = rows[0].index("spare") if rows and "spare" in rows[0] else None
+                added = {row[column or 0].strip() for row in rows[1 if column is not None else 0:]}
             except (NetlistError, OSError) as error:
                 raise CheckFailed(f"base netlist or list of added flip-flops unreadable: {error}")
             if not added:

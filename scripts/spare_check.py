@@ -118,12 +118,13 @@ def centre(block, inst):
 
 
 def used_spares(path):
-    """spares that a metal-only change has wired in, one name a line, the first field of each line"""
+    """spares that a metal-only change has wired in: the column headed 'spare' of a table, or the first field"""
     try:
-        lines = open(path).read().splitlines()
+        rows = [line.split("\t") for line in open(path).read().splitlines() if line.strip()]
     except OSError as error:
         raise Failed(f"cannot read {path}: {error}")
-    names = [line.split()[0] for line in lines if line.strip() and not line.startswith("#")]
+    column = rows[0].index("spare") if rows and "spare" in rows[0] else None
+    names = [row[column or 0].strip() for row in rows[1 if column is not None else 0:]]
     if not names:
         raise Failed(f"{path} lists no spare")
     return set(names)
@@ -209,7 +210,8 @@ def check(report, block, mix, places, reach, used=None):
                         not other.getInst().getName().startswith(f"spare_{island}_") or not other.isInputSignal()
                         for other in loads):
                     loose.append(f"{name}/{pin} reaches more than its island's spare inputs")
-                if (island, kind) not in used_kinds and (
+                served = SPARE_NAME.match(name).group(2)
+                if (island, served) not in used_kinds and (
                         not inst.isDoNotTouch() or net is None or not net.isDoNotTouch()):
                     loose.append(f"{name} or its net is not dont_touch")
             elif iterm.isInputSignal():
