@@ -29,6 +29,7 @@ test ci:
 -include scripts/checks.mk
 -include scripts/sim_checks.mk
 -include scripts/bist.mk
+-include eco/rev1/logic.mk
 
 # hand-off views of both levels: GDS, LEF, Liberty a corner, netlist, SPEF and SDC
 views: tile-views top-views
