@@ -1,0 +1,127 @@
+# usage: openroad -python -exit hold_route.py PATCHED_DEF CHANGED_NETS TILE_LEF OUT_DIR [whole|branch [AVOID]]
+#   whole: every changed net is routed again from nothing
+#   branch: a net that only gained pins keeps its wires, and a branch net NAME_eco_branch joins its new pins to its
+#   nearest old pin, for the splice to add to its wires
+#   AVOID: lines "layer x1 y1 x2 y2" (um, as new_markers.py writes them) that the changed nets must keep out of
+#   writes OUT_DIR/routed.odb, OUT_DIR/route_drc.rpt and OUT_DIR/hold_route.tsv, with the box around the change
+import os
+import sys
+import time
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import odb
+import wires
+from openroad import Design, Tech
+
+patched_def, changed_list, tile_lef, out_dir = sys.argv[1:5]
+mode = sys.argv[5] if len(sys.argv) > 5 else "whole"
+avoid = sys.argv[6] if len(sys.argv) > 6 else None
+platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7")
+started = time.time()
+timings = []
+
+
+def step(name):
+    global started
+    now = time.time()
+    timings.append((name, now - started))
+    print(f"hold_route: {name} {now - started:.1f} s", flush=True)
+    started = now
+
+
+# the same libraries, in the same order, as the flow's database
+tech = Tech()
+for lef in ["asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "fakeram_256x64.lef",
+            "fakeram_256x128.lef", "asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef"]:
+    tech.readLef(os.path.join(platform, "lef", lef))
+tech.readLef(tile_lef)
+design = Design(tech)
+design.readDef(patched_def)
+block = design.getBlock()
+step("read")
+
+changed = {}
+with open(changed_list) as listing:
+    for line in listing:
+        name, kind, *pins = line.split()
+        changed[name] = (kind, pins)
+
+
+def center(iterm):
+    box = iterm.getBBox()
+    return ((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
+
+
+# The router leaves a net that has wires as it is, with or without guides, so a kept net's new pins go to a branch
+# net of their own with the nearest old pin. The branch meets the kept wires only on that pin, and the splice joins
+# the two into one net.
+branches = {}
+if mode == "branch":
+    for name, (kind, pins) in changed.items():
+        if kind != "gained" or any("/" not in pin for pin in pins):
+            continue
+        net = block.findNet(name)
+        new = [block.findInst(pin.rsplit("/", 1)[0]).findITerm(pin.rsplit("/", 1)[1]) for pin in pins]
+        old = [iterm for iterm in net.getITerms() if iterm not in new]
+        anchor = min(old, key=lambda iterm: min(abs(center(iterm)[0] - center(pin)[0]) +
+                                                abs(center(iterm)[1] - center(pin)[1]) for pin in new))
+        branch = odb.dbNet_create(block, f"{name}_eco_branch")
+        branch.setSigType(net.getSigType())
+        for iterm in new + [anchor]:
+            iterm.disconnect()
+            iterm.connect(branch)
+        branches[name] = branch.getName()
+
+# held nets, the kept ones among them
+routed = [branches.get(name, name) for name in changed]
+held = 0
+shapes = 0
+for net in block.getNets():
+    if net.isSpecial() or net.getName() in routed:
+        continue
+    shapes += wires.make_special(net)
+    held += 1
+step(f"held {held} nets as special wiring, {shapes} shapes")
+
+for name in changed:
+    net = block.findNet(name)
+    if name not in branches and net.getWire() is not None:
+        odb.dbWire_destroy(net.getWire())
+
+# The router does not hold its new wires to the corner spacing of a special neighbour, which its own checker then
+# finds on the spliced database, so such a marker becomes an obstruction for a second route.
+dbu = block.getDbUnitsPerMicron()
+if avoid:
+    with open(avoid) as listing:
+        for line in listing:
+            layer, *corners = line.split()[:5]
+            x1, y1, x2, y2 = (round(float(value) * dbu) for value in corners)
+            pitch = block.getDb().getTech().findLayer(layer).getPitch()
+            odb.dbObstruction_create(block, block.getDb().getTech().findLayer(layer),
+                                     x1 - pitch // 2, y1 - pitch // 2, x2 + pitch // 2, y2 + pitch // 2)
+            print(f"hold_route: {layer} kept clear at {' '.join(corners)}")
+
+design.evalTclString("set_thread_count 4")
+design.evalTclString("set_global_routing_layer_adjustment M2-M7 0.25")
+design.evalTclString("set_routing_layers -signal M2-M7 -clock M4-M7")
+design.evalTclString("global_route -allow_congestion -verbose")
+step("global route")
+
+design.evalTclString(f"detailed_route -output_drc {out_dir}/route_drc.rpt -or_seed 1 -droute_end_iter 64 "
+                     "-verbose 1")
+step("detailed route")
+
+design.writeDb(f"{out_dir}/routed.odb")
+step("write")
+
+boxes = [iterm.getBBox() for name in routed for iterm in block.findNet(name).getITerms()]
+margin = 5 * dbu
+area = [min(box.xMin() for box in boxes) - margin, min(box.yMin() for box in boxes) - margin,
+        max(box.xMax() for box in boxes) + margin, max(box.yMax() for box in boxes) + margin]
+with open(f"{out_dir}/hold_route.tsv", "w") as report:
+    report.write("box\t" + " ".join(f"{value / dbu:.3f}" for value in area) + "\n")
+    for name, seconds in timings:
+        report.write(f"step\t{name}\t{seconds:.1f}\n")
+    for name in sorted(changed):
+        net = block.findNet(branches.get(name, name))
+        length = design.getNetRoutedLength(net) / block.getDbUnitsPerMicron() if net.getWire() else 0
+        report.write(f"net\t{name}\t{changed[name][0]}\t{'branch' if name in branches else 'routed'}\t{length:.2f}\n")
