@@ -2,7 +2,7 @@ REV1_BASE ?= build/tse_top
 rev1_base = $(abspath $(REV1_BASE))
 rev1_logic = $(abspath $(REV1_BUILD))/logic
 
-.PHONY: rev1-logic rev1-equiv
+.PHONY: rev1-logic rev1-equiv rev1-slack
 
 # the new logic on the routed top's spares, from the patched netlist that rev1-synth writes
 rev1-logic:
@@ -22,3 +22,12 @@ rev1-equiv:
 		$(if $(wildcard $(REV1_BUILD)/tse_top.json),-e 's#^design = .*#design = "$(REV1_BUILD)/tse_top.json"#') \
 		signoff/tse_top.toml > $(rev1_logic)/equiv.toml
 	signoff run $(rev1_logic)/equiv.toml --only equiv --out build/signoff/rev1_equiv
+
+# setup at SS and hold at FF at the D pins that the patch drives, on placement estimates, before it is routed
+rev1-slack:
+	for corner in slow fast; do \
+		SLACK_DB=$(rev1_logic)/patched.odb SLACK_CORNER=$$corner SLACK_POINTS=$(rev1_logic)/endpoints.txt \
+			TILE_VIEWS=$(abspath $(TILE_VIEWS)) openroad -exit eco/rev1/patch_slack.tcl \
+			> $(rev1_logic)/slack_$$corner.log 2>&1 || exit 1; \
+		grep '^slack' $(rev1_logic)/slack_$$corner.log; \
+	done
