@@ -2,7 +2,7 @@ REV1_BASE ?= build/tse_top
 rev1_base = $(abspath $(REV1_BASE))
 rev1_logic = $(abspath $(REV1_BUILD))/logic
 
-.PHONY: rev1-logic rev1-equiv rev1-slack
+.PHONY: rev1-logic rev1-equiv rev1-slack rev1-link-hold
 
 # the new logic on the routed top's spares, from the patched netlist that rev1-synth writes
 rev1-logic:
@@ -31,3 +31,11 @@ rev1-slack:
 			> $(rev1_logic)/slack_$$corner.log 2>&1 || exit 1; \
 		grep '^slack' $(rev1_logic)/slack_$$corner.log; \
 	done
+
+# hold at FF on the new chain links in shift, into each new flip-flop and into the one after it
+rev1-link-hold:
+	awk -F'\t' 'NR > 1 {print $$3; print $$6}' $(rev1_logic)/spare_flops.tsv > $(rev1_logic)/links.txt
+	SLACK_DB=$(rev1_logic)/patched.odb SLACK_CORNER=fast SLACK_POINTS=$(rev1_logic)/links.txt SLACK_MODE=shift \
+		SLACK_PIN=SI TILE_VIEWS=$(abspath $(TILE_VIEWS)) openroad -exit eco/rev1/patch_slack.tcl \
+		> $(rev1_logic)/link_hold.log 2>&1
+	grep '^slack' $(rev1_logic)/link_hold.log

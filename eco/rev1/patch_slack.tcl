@@ -1,6 +1,7 @@
-# usage: SLACK_DB=ODB SLACK_CORNER=slow|fast SLACK_POINTS=FILE TILE_VIEWS=DIR openroad -exit patch_slack.tcl
-#   worst setup (slow) or hold (fast) slack at the D pin of each instance that FILE names, func mode, on
-#   placement estimates, so that a patch is compared with its base before it is routed
+# usage: SLACK_DB=ODB SLACK_CORNER=slow|fast SLACK_POINTS=FILE TILE_VIEWS=DIR [SLACK_MODE=func|shift SLACK_PIN=D|SI]
+#          openroad -exit patch_slack.tcl
+#   worst setup (slow) or hold (fast) slack at one pin of each instance that FILE names, on placement estimates,
+#   so that a patch is compared with its base before it is routed
 set platform $::env(FLOW_HOME)/platforms/asap7
 set corner_tag [dict get {slow SS fast FF} $::env(SLACK_CORNER)]
 set tile_tag [dict get {slow ss fast ff} $::env(SLACK_CORNER)]
@@ -16,7 +17,8 @@ read_liberty $::env(TILE_VIEWS)/tse_tile_${tile_tag}.lib
 read_db $::env(SLACK_DB)
 
 set project [file normalize [file dirname [info script]]/../..]
-set ::env(SIGNOFF_MODE) func
+set ::env(SIGNOFF_MODE) [expr {[info exists ::env(SLACK_MODE)] ? $::env(SLACK_MODE) : "func"}]
+set pin_name [expr {[info exists ::env(SLACK_PIN)] ? $::env(SLACK_PIN) : "D"}]
 set ::clock_tree_built 1
 read_sdc $project/constraints/tse_top.sdc
 set_propagated_clock [all_clocks]
@@ -27,7 +29,7 @@ estimate_parasitics -placement
 
 set points [open $::env(SLACK_POINTS)]
 foreach name [split [string trim [read $points]] "\n"] {
-  set pin [get_pins -quiet "[string map {[ \\[ ] \\]} [string map {\\ {}} $name]]/D"]
+  set pin [get_pins -quiet "[string map {[ \\[ ] \\]} [string map {\\ {}} $name]]/$pin_name"]
   if {$pin eq ""} {
     puts "slack $name missing"
     continue
