@@ -34,7 +34,7 @@ rev1-slack:
 
 # hold at FF on the new chain links in shift, into each new flip-flop and into the one after it
 rev1-link-hold:
-	awk -F'\t' 'NR > 1 {print $$3; print $$6}' $(rev1_logic)/spare_flops.tsv > $(rev1_logic)/links.txt
+	awk -F'\t' '!/^#/ {print $$1; print $$6}' $(rev1_logic)/spare_flops.tsv > $(rev1_logic)/links.txt
 	SLACK_DB=$(rev1_logic)/patched.odb SLACK_CORNER=fast SLACK_POINTS=$(rev1_logic)/links.txt SLACK_MODE=shift \
 		SLACK_PIN=SI TILE_VIEWS=$(abspath $(TILE_VIEWS)) openroad -exit eco/rev1/patch_slack.tcl \
 		> $(rev1_logic)/link_hold.log 2>&1
