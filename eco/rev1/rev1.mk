@@ -31,33 +31,21 @@ rev1-cases-check: rev1-tree
 rev1-four-state: rev1-tree
 	$(MAKE) --no-print-directory -C $(rev1_tree) four-state SIM_WORK=$(abspath $(REV1_BUILD))/sim
 
-.PHONY: rev1-logic rev1-route rev1-final rev1-views rev1-signoff rev1-checks rev1
+.PHONY: rev1-route rev1-final rev1-views rev1-signoff
 
 rev1_top = $(abspath $(REV1_TOP_BUILD))
-rev1_eco = $(rev1_top)/eco
-base_top = $(abspath $(TOP_BUILD))
-
-# the changed registers' logic on spares of release 1.2's routed top, clocked and stitched into the chains
-rev1-logic:
-	mkdir -p $(rev1_eco)
-	openroad -python -no_splash -exit eco/rev1/logic.py --base-odb $(base_top)/results/6_final.odb \
-		--base-synth $(base_top)/results/1_synth.odb --patched-synth $(rev1_top)/results/1_synth.odb \
-		--out $(rev1_eco) > $(rev1_eco)/logic.log 2>&1 || { tail -n 20 $(rev1_eco)/logic.log; exit 1; }
-	tail -n 6 $(rev1_eco)/logic.log
+REV1_ROUTE_CORES ?= 0-3
 
 # only the nets whose pins changed are routed, every other wire held as it was
 rev1-route:
-	echo "read_db $(rev1_eco)/rev1_logic.odb; write_def $(rev1_eco)/rev1_logic.def" > $(rev1_eco)/write_def.tcl
-	openroad -no_splash -exit $(rev1_eco)/write_def.tcl > $(rev1_eco)/write_def.log 2>&1
-	openroad -python -no_splash -exit eco/rev1/changed_nets.py $(base_top)/results/6_final.odb \
-		$(rev1_eco)/rev1_logic.odb $(rev1_eco)/changed_nets.tsv > $(rev1_eco)/changed_nets.log 2>&1
-	ROUTE_CORES=$(REV1_ROUTE_CORES) bash eco/rev1/route.sh $(base_top)/results/6_final.odb $(rev1_eco)/rev1_logic.odb \
-		$(rev1_eco)/rev1_logic.def $(rev1_eco)/changed_nets.tsv $(base_top)/tile/tse_tile.lef $(rev1_eco)/route
+	ROUTE_CORES=$(REV1_ROUTE_CORES) bash eco/rev1/route.sh $(rev1_base)/results/6_final.odb \
+		$(rev1_logic)/patched.odb $(rev1_logic)/patched.def $(rev1_logic)/changed_nets.tsv \
+		$(rev1_base)/tile/tse_tile.lef $(abspath $(REV1_BUILD))/route
 
-# the stock final report and GDS merge, then the top's own reports and picture, in revision 1's build folder
+# the stock final report and GDS merge, then the top's own reports, in revision 1's build folder
 rev1-final:
-	TILE_VIEWS=$(abspath $(TILE_VIEWS)) bash eco/rev1/finish.sh $(rev1_eco)/route/6_1_fill.odb $(base_top)/results \
-		$(rev1_top)
+	TILE_VIEWS=$(abspath $(TILE_VIEWS)) bash eco/rev1/finish.sh $(abspath $(REV1_BUILD))/route/6_1_fill.odb \
+		$(rev1_base)/results $(rev1_top)
 	$(MAKE) --no-print-directory top-final-report TOP_BUILD=$(REV1_TOP_BUILD)
 
 rev1-views:
@@ -65,5 +53,3 @@ rev1-views:
 
 rev1-signoff:
 	signoff run signoff/tse_top_rev1.toml $(SIGNOFF_ARGS)
-
-REV1_ROUTE_CORES ?= 0-3
