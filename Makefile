@@ -44,14 +44,15 @@ project-checks:
 	if [ -n "$$failed" ]; then echo "project checks failed:$$failed"; exit 1; fi; \
 	echo "project checks passed"
 
-# both levels from a clean checkout to GDS and hand-off views, then the sign-off command at each level and the
-# project's own checks. every step runs, and the target fails if any did. SIGNOFF_ARGS=--record renews
-# runs/signoff.csv from this run's figures.
+# both levels from a clean checkout to GDS and hand-off views, revision 1 of the top on the routed revision 0, then
+# the sign-off command on each configuration and the project's own checks on both revisions. every step runs, and
+# the target fails if any did. SIGNOFF_ARGS=--record renews runs/signoff.csv from this run's figures.
 signoff:
 	$(MAKE) --no-print-directory tile-place tile-final tile-views
 	$(MAKE) --no-print-directory top-place top-cts top-grt top-route top-eco top-eco-slews top-eco-swaps top-eco-hold top-final top-views
+	$(MAKE) --no-print-directory rev1-synth rev1-logic rev1-route rev1-final rev1-views
 	@failed=""; \
-	for target in tile-signoff top-signoff project-checks; do \
+	for target in tile-signoff top-signoff rev1-signoff project-checks rev1-checks; do \
 		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi

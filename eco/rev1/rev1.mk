@@ -53,3 +53,36 @@ rev1-views:
 
 rev1-signoff:
 	signoff run signoff/tse_top_rev1.toml $(SIGNOFF_ARGS)
+
+.PHONY: rev1-checks rev1-spare-check-cases
+
+REV1_CHECKS_OUT ?= build/checks_rev1
+REV1_SIM_WORK ?= build/sim_checks_rev1
+rev1_results = $(REV1_TOP_BUILD)/results
+
+# the project's own checks on revision 1: every one runs, and the target fails if any did
+rev1-checks:
+	@failed=""; \
+	openroad -python -exit scripts/spare_check.py -- --odb $(rev1_results)/6_final.odb --level top \
+		--used $(rev1_logic)/spares.tsv || failed="$$failed spare-check"; \
+	TMPDIR=/tmp $(PYTHON) scripts/scan_shift.py --top tse_top --netlist $(rev1_results)/6_final.v \
+		--netlist $(SCAN_TILE_NETLIST) --base $(TOP_BUILD)/results/6_final.v --base $(SCAN_TILE_NETLIST) \
+		--added $(rev1_logic)/spare_flops.tsv --sdc constraints/tse_top.sdc --simulator $(SCAN_SIMULATOR) \
+		--work $(REV1_SIM_WORK)/scan_top || failed="$$failed scan-shift"; \
+	$(MAKE) --no-print-directory flat-timing FLAT_TOP_NETLIST=$(rev1_results)/6_final.v \
+		FLAT_TOP_SPEF=$(rev1_results)/6_final.spef CHECKS_OUT=$(REV1_CHECKS_OUT) || failed="$$failed flat-timing"; \
+	$(MAKE) --no-print-directory channel-check slvt-check CHECK_TOP_ODB=$(rev1_results)/6_final.odb \
+		|| failed="$$failed floorplan"; \
+	$(MAKE) --no-print-directory bist-netlist BIST_TOP_NETLIST=$(rev1_results)/6_final.v BIST_WORK=build/bist_rev1 \
+		|| failed="$$failed bist-netlist"; \
+	$(MAKE) --no-print-directory rev1-four-state || failed="$$failed four-state"; \
+	if [ -n "$$failed" ]; then echo "revision 1 checks failed:$$failed"; exit 1; fi; \
+	echo "revision 1 checks passed"
+
+# the spare check on revision 1 with one used flip-flop left out of the list, which must fail
+rev1-spare-check-cases:
+	mkdir -p $(REV1_CHECKS_OUT)
+	awk -F'\t' 'NR > 1 && $$2 == "flop" && dropped == "" {dropped = $$1} $$1 != dropped' $(rev1_logic)/spares.tsv \
+		> $(REV1_CHECKS_OUT)/spares_one_flop_left_out.tsv
+	! openroad -python -exit scripts/spare_check.py -- --odb $(rev1_results)/6_final.odb --level top \
+		--used $(REV1_CHECKS_OUT)/spares_one_flop_left_out.tsv
