@@ -1,8 +1,11 @@
-# usage: openroad -python -exit hold_route.py PATCHED_DEF CHANGED_NETS TILE_LEF OUT_DIR [whole|branch [AVOID]]
+# usage: openroad -python -exit hold_route.py PATCHED_DEF CHANGED_NETS TILE_LEF OUT_DIR [whole|branch [RELEASED [AVOID]]]
 #   whole: every changed net is routed again from nothing
 #   branch: a net that only gained pins keeps its wires, and a branch net NAME_eco_branch joins its new pins to its
 #   nearest old pin, for the splice to add to its wires
+#   RELEASED: lines "name kind ..." (as release.py writes them); kind whole routes a changed net again whole in branch
+#   mode, kind released routes a held net again whole
 #   AVOID: lines "layer x1 y1 x2 y2" (um, as new_markers.py writes them) that the changed nets must keep out of
+#   "-" stands for an empty list; ROUTE_END_ITER caps the detailed router's iterations (8)
 #   writes OUT_DIR/routed.odb, OUT_DIR/route_drc.rpt and OUT_DIR/hold_route.tsv, with the box around the change
 import os
 import sys
@@ -14,7 +17,9 @@ from openroad import Design, Tech
 
 patched_def, changed_list, tile_lef, out_dir = sys.argv[1:5]
 mode = sys.argv[5] if len(sys.argv) > 5 else "whole"
-avoid = sys.argv[6] if len(sys.argv) > 6 else None
+released_list = sys.argv[6] if len(sys.argv) > 6 and sys.argv[6] != "-" else None
+avoid = sys.argv[7] if len(sys.argv) > 7 and sys.argv[7] != "-" else None
+end_iteration = int(os.environ.get("ROUTE_END_ITER", "8"))
 platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7")
 started = time.time()
 timings = []
@@ -45,6 +50,15 @@ with open(changed_list) as listing:
         name, kind, *pins = line.split()
         changed[name] = (kind, pins)
 
+released = {}
+if released_list:
+    with open(released_list) as listing:
+        for line in listing:
+            if line.strip():
+                name, kind = line.split("\t")[:2]
+                released[name] = kind
+routed_again = {name for name, kind in released.items() if kind == "released"}
+
 
 def center(iterm):
     box = iterm.getBBox()
@@ -57,7 +71,7 @@ def center(iterm):
 branches = {}
 if mode == "branch":
     for name, (kind, pins) in changed.items():
-        if kind != "gained" or any("/" not in pin for pin in pins):
+        if kind != "gained" or any("/" not in pin for pin in pins) or name in released:
             continue
         net = block.findNet(name)
         new = [block.findInst(pin.rsplit("/", 1)[0]).findITerm(pin.rsplit("/", 1)[1]) for pin in pins]
@@ -72,7 +86,7 @@ if mode == "branch":
         branches[name] = branch.getName()
 
 # held nets, the kept ones among them
-routed = [branches.get(name, name) for name in changed]
+routed = [branches.get(name, name) for name in changed] + sorted(routed_again)
 held = 0
 shapes = 0
 for net in block.getNets():
@@ -82,9 +96,12 @@ for net in block.getNets():
     held += 1
 step(f"held {held} nets as special wiring, {shapes} shapes")
 
-for name in changed:
+dbu = block.getDbUnitsPerMicron()
+old_length = {}
+for name in list(changed) + sorted(routed_again):
     net = block.findNet(name)
     if name not in branches and net.getWire() is not None:
+        old_length[name] = design.getNetRoutedLength(net) / dbu
         odb.dbWire_destroy(net.getWire())
 
 # The router does not hold its new wires to the corner spacing of a special neighbour, which its own checker then
@@ -106,7 +123,9 @@ design.evalTclString("set_routing_layers -signal M2-M7 -clock M4-M7")
 design.evalTclString("global_route -allow_congestion -verbose")
 step("global route")
 
-design.evalTclString(f"detailed_route -output_drc {out_dir}/route_drc.rpt -or_seed 1 -droute_end_iter 64 "
+# The iterations are capped because a marker against held wiring never clears: by the eighth the count has stopped
+# falling, and each stubborn tiles iteration after it takes one and a half minutes on the whole top.
+design.evalTclString(f"detailed_route -output_drc {out_dir}/route_drc.rpt -or_seed 1 -droute_end_iter {end_iteration} "
                      "-verbose 1")
 step("detailed route")
 
@@ -121,7 +140,9 @@ with open(f"{out_dir}/hold_route.tsv", "w") as report:
     report.write("box\t" + " ".join(f"{value / dbu:.3f}" for value in area) + "\n")
     for name, seconds in timings:
         report.write(f"step\t{name}\t{seconds:.1f}\n")
-    for name in sorted(changed):
+    for name in sorted(changed) + sorted(routed_again):
         net = block.findNet(branches.get(name, name))
-        length = design.getNetRoutedLength(net) / block.getDbUnitsPerMicron() if net.getWire() else 0
-        report.write(f"net\t{name}\t{changed[name][0]}\t{'branch' if name in branches else 'routed'}\t{length:.2f}\n")
+        length = design.getNetRoutedLength(net) / dbu if net.getWire() else 0
+        kind = changed[name][0] if name in changed else "released"
+        how = "branch" if name in branches else "routed"
+        report.write(f"net\t{name}\t{kind}\t{how}\t{length:.2f}\t{old_length.get(name, 0):.2f}\n")
