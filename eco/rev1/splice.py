@@ -1,6 +1,6 @@
-# usage: openroad -python -exit splice.py PATCHED_ODB ROUTED_ODB CHANGED_NETS OUT_ODB
-#   the changed nets' wires of ROUTED_ODB replace theirs in PATCHED_ODB, or join them where ROUTED_ODB holds a branch
-#   net NAME_eco_branch; nothing else of PATCHED_ODB is written to
+# usage: openroad -python -exit splice.py PATCHED_ODB ROUTED_ODB CHANGED_NETS OUT_ODB [RELEASED]
+#   the changed and released nets' wires of ROUTED_ODB replace theirs in PATCHED_ODB, or join them where ROUTED_ODB
+#   holds a branch net NAME_eco_branch; nothing else of PATCHED_ODB is written to
 import os
 import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -8,6 +8,7 @@ import odb
 import wires
 
 patched_odb, routed_odb, changed_list, out_odb = sys.argv[1:5]
+released_list = sys.argv[5] if len(sys.argv) > 5 else None
 target_db = odb.dbDatabase.create()
 odb.read_db(target_db, patched_odb)
 source_db = odb.dbDatabase.create()
@@ -17,6 +18,10 @@ source = source_db.getChip().getBlock()
 
 with open(changed_list) as listing:
     names = [line.split()[0] for line in listing if line.strip()]
+if released_list:
+    with open(released_list) as listing:
+        names += [line.split("\t")[0] for line in listing
+                  if line.strip() and line.split("\t")[1] == "released"]
 
 for name in names:
     branch = source.findNet(f"{name}_eco_branch")

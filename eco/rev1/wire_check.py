@@ -1,6 +1,7 @@
-# usage: openroad -python -exit wire_check.py BASE_ODB RESULT_ODB CHANGED_NETS
+# usage: openroad -python -exit wire_check.py BASE_ODB RESULT_ODB CHANGED_NETS [RELEASED]
 #   lists every net whose wires or vias differ and the layers where they differ, and every cell that differs;
-#   fails if a net outside CHANGED_NETS differs, if any cell does, or if a changed net leaves a pin open
+#   fails if a net outside CHANGED_NETS and the released nets of RELEASED differs, if any cell does, or if a changed
+#   or released net leaves a pin open
 import os
 import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -10,6 +11,10 @@ import wires
 base_odb, result_odb, changed_list = sys.argv[1:4]
 with open(changed_list) as listing:
     changed = {line.split()[0] for line in listing if line.strip()}
+released = set()
+if len(sys.argv) > 4:
+    with open(sys.argv[4]) as listing:
+        released = {line.split("\t")[0] for line in listing if line.strip() and line.split("\t")[1] == "released"}
 
 
 def load(path):
@@ -47,7 +52,9 @@ for name in sorted(names):
     for shape in (old - new) + (new - old):
         layers.update(layers_of(shape[0], base_db if shape in old else result_db))
     status = "added" if before is None else "removed" if after is None else "changed"
-    if name not in changed:
+    if name in released:
+        status = "released"
+    elif name not in changed:
         status = {"changed": "MOVED"}.get(status, status.upper())
         failed.append(name)
     kept = sum((old & new).values())
@@ -68,7 +75,7 @@ if len(result.getInsts()) != cells:
     failed.append("cells")
 
 # open pins of the changed nets
-for name in sorted(changed):
+for name in sorted(changed | released):
     net = result.findNet(name)
     opens = wires.open_pins(net) if net is not None else []
     if opens:
@@ -77,9 +84,16 @@ for name in sorted(changed):
 
 for row in rows:
     print("\t".join(row))
-touched = sorted({layer for row in rows if row[0] in changed for layer in row[2].split()},
-                 key=lambda layer: (layer[0], int(layer[1:]) if layer[1:].isdigit() else 0))
-print(f"wire_check: {len(names)} nets, {len(rows)} differ, layers of the changed nets: {' '.join(touched)}")
+
+
+def layers_of_rows(group):
+    return " ".join(sorted({layer for row in rows if row[0] in group for layer in row[2].split()},
+                           key=lambda layer: (layer[0], int(layer[1:]) if layer[1:].isdigit() else 0)))
+
+
+print(f"wire_check: {len(names)} nets, {len(rows)} differ, layers of the changed nets: {layers_of_rows(changed)}")
+if released:
+    print(f"wire_check: {len(released)} released nets, their layers: {layers_of_rows(released)}")
 if failed:
     print(f"wire_check: FAIL on {len(failed)} nets or cells: {' '.join(failed[:20])}")
     sys.exit(1)
