@@ -1949,7 +1949,11 @@ from its ``QN``.
 Spares are chosen among those whose pins the router can reach past the wires already there. Only the nets whose pins
 changed are routed again. Every other net's wires are held as special wiring in a scratch session read from the DEF,
 the changed nets are routed there, and their wiring is spliced back into the patched database. Fill stays where it
-is. An antenna on a patch net is repaired by moving its wire up a layer near the gate, never by a diode, which would
+is. Held wiring cannot move, so a marker that it takes part in is cleared by routing one more net in the next route.
+A net that only gained pins first moves its branch to another old pin and is then routed whole. Otherwise the held
+neighbour is released and routed again whole, a signal net before a clock net, and never a supply net, a net with a
+non-default rule or a net with wires on M6 or above. The released nets and their layers are listed with the result,
+because the ``[frozen]`` table must allow those layers and the timing of revision 1 must include them. An antenna on a patch net is repaired by moving its wire up a layer near the gate, never by a diode, which would
 be a new cell. The whole top is then extracted and timed again at SS and FF in both modes, since the new wires change
 the load of the nets that they join, and hold and slew are repaired with spare buffers and wire alone.
 

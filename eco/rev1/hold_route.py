@@ -2,8 +2,9 @@
 #   whole: every changed net is routed again from nothing
 #   branch: a net that only gained pins keeps its wires, and a branch net NAME_eco_branch joins its new pins to its
 #   nearest old pin, for the splice to add to its wires
-#   RELEASED: lines "name kind ..." (as release.py writes them); kind whole routes a changed net again whole in branch
-#   mode, kind released routes a held net again whole
+#   RELEASED: lines "name kind ..." (as release.py writes them); kind anchor moves a branch off the old pin named last
+#   on the line, kind whole routes a changed net again whole in branch mode, kind released routes a held net again
+#   whole
 #   AVOID: lines "layer x1 y1 x2 y2" (um, as new_markers.py writes them) that the changed nets must keep out of
 #   "-" stands for an empty list; ROUTE_END_ITER caps the detailed router's iterations (8)
 #   writes OUT_DIR/routed.odb, OUT_DIR/route_drc.rpt and OUT_DIR/hold_route.tsv, with the box around the change
@@ -51,11 +52,16 @@ with open(changed_list) as listing:
         changed[name] = (kind, pins)
 
 released = {}
+used_anchors = {}
 if released_list:
     with open(released_list) as listing:
         for line in listing:
-            if line.strip():
-                name, kind = line.split("\t")[:2]
+            if not line.strip():
+                continue
+            name, kind, *rest = line.rstrip("\n").split("\t")
+            if kind == "anchor":
+                used_anchors.setdefault(name, set()).add(rest[-1])
+            else:
                 released[name] = kind
 routed_again = {name for name, kind in released.items() if kind == "released"}
 
@@ -69,13 +75,15 @@ def center(iterm):
 # net of their own with the nearest old pin. The branch meets the kept wires only on that pin, and the splice joins
 # the two into one net.
 branches = {}
+anchors = {}
 if mode == "branch":
     for name, (kind, pins) in changed.items():
         if kind != "gained" or any("/" not in pin for pin in pins) or name in released:
             continue
         net = block.findNet(name)
         new = [block.findInst(pin.rsplit("/", 1)[0]).findITerm(pin.rsplit("/", 1)[1]) for pin in pins]
-        old = [iterm for iterm in net.getITerms() if iterm not in new]
+        old = [iterm for iterm in net.getITerms() if iterm not in new
+               and f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}" not in used_anchors.get(name, ())]
         anchor = min(old, key=lambda iterm: min(abs(center(iterm)[0] - center(pin)[0]) +
                                                 abs(center(iterm)[1] - center(pin)[1]) for pin in new))
         branch = odb.dbNet_create(block, f"{name}_eco_branch")
@@ -84,6 +92,7 @@ if mode == "branch":
             iterm.disconnect()
             iterm.connect(branch)
         branches[name] = branch.getName()
+        anchors[name] = f"{anchor.getInst().getName()}/{anchor.getMTerm().getName()}"
 
 # held nets, the kept ones among them
 routed = [branches.get(name, name) for name in changed] + sorted(routed_again)
@@ -144,5 +153,5 @@ with open(f"{out_dir}/hold_route.tsv", "w") as report:
         net = block.findNet(branches.get(name, name))
         length = design.getNetRoutedLength(net) / dbu if net.getWire() else 0
         kind = changed[name][0] if name in changed else "released"
-        how = "branch" if name in branches else "routed"
+        how = f"branch from {anchors[name]}" if name in branches else "routed"
         report.write(f"net\t{name}\t{kind}\t{how}\t{length:.2f}\t{old_length.get(name, 0):.2f}\n")

@@ -1,7 +1,8 @@
-# usage: openroad -python -exit release.py ROUTED_ODB ROUTE_DRC CHANGED_NETS RELEASED
+# usage: openroad -python -exit release.py ROUTED_ODB MARKERS CHANGED_NETS RELEASED [AVOID]
 #   for each marker that the router left, the nets and pins that it meets and the net to route again, appended to
-#   RELEASED as "name kind marker": whole for a changed net that leaves branch mode, released for a held net;
-#   prints one line a marker and fails if a marker has no net that may be routed again
+#   RELEASED as "name kind type marker": anchor for a branch that moves to another old pin (which follows), whole for
+#   a changed net that leaves branch mode, released for a held net; MARKERS is the router's report or new_markers.py's
+#   list; a marker with no net that may be routed again goes to AVOID, as new_markers.py writes it
 import collections
 import os
 import re
@@ -10,23 +11,29 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import odb
 import wires
 
-routed_odb, route_drc, changed_list, released_list = sys.argv[1:5]
+routed_odb, marker_list, changed_list, released_list = sys.argv[1:5]
+avoid_list = sys.argv[5] if len(sys.argv) > 5 else None
 db = odb.dbDatabase.create()
 odb.read_db(db, routed_odb)
 block = db.getChip().getBlock()
 dbu = block.getDbUnitsPerMicron()
 
 with open(changed_list) as listing:
-    changed = {line.split()[0] for line in listing if line.strip()}
+    changed = {line.split()[0]: set(line.split()[2:]) for line in listing if line.strip()}
 released = {}
+moved = collections.Counter()
 if os.path.exists(released_list):
     with open(released_list) as listing:
         for line in listing:
             if line.strip():
                 name, kind = line.split("\t")[:2]
-                released[name] = kind
+                if kind == "anchor":
+                    moved[name] += 1
+                else:
+                    released[name] = kind
 
 suffix = "_eco_branch"
+anchor_moves = 2
 top_signal_layer = 5
 
 
@@ -68,13 +75,22 @@ def pins_near(box, margin):
 
 
 pattern = re.compile(r"violation type: (.*)\n\s*srcs: (.*)\n\s*bbox = \((\S+), (\S+)\) - \((\S+), (\S+)\) on Layer (\S+)")
-with open(route_drc) as report:
-    markers = pattern.findall(report.read())
+with open(marker_list) as report:
+    text = report.read()
+markers = pattern.findall(text)
+if not markers:
+    for line in text.splitlines():
+        layer, *corners, kind = line.split()[:6]
+        nets = " ".join(f"net:{name}" for name in line.split()[6:])
+        markers.append((kind.replace("_", " "), nets, *corners, layer))
 
-# Where a branch meets wiring, its net is routed whole first, since that changes no held net. A branch of a clock
-# net releases its held neighbour instead, because the whole net would be a different tree.
+# Where a branch meets wiring, it moves to another old pin up to twice, since that changes no held net. Nearly every
+# such marker is at the old pin, which the kept wires reach already. After that the held neighbour is released, and
+# the net is routed whole only where none may be: routed whole, a net of many pins meets held wiring at its other
+# pins and draws more releases. A branch of a clock net releases its neighbour first, because the whole net would be
+# a different tree.
 added = collections.OrderedDict()
-stuck = 0
+avoided = []
 for kind, sources, *corners, layer in markers:
     box = [round(float(value) * dbu) for value in corners]
     names = [source.split(":", 1)[1] for source in sources.split() if source.startswith("net:")]
@@ -83,8 +99,8 @@ for kind, sources, *corners, layer in markers:
     choice = None
     reasons = []
     for name in parents:
-        if block.findNet(name).getSigType() != "CLOCK" or not held:
-            choice = (name, "whole")
+        if moved[name] < anchor_moves and (block.findNet(name).getSigType() != "CLOCK" or not held):
+            choice = (name, "anchor")
     if choice is None:
         candidates = []
         for name in held:
@@ -96,22 +112,30 @@ for kind, sources, *corners, layer in markers:
         candidates.sort(key=lambda name: block.findNet(name).getSigType() == "CLOCK")
         if candidates:
             choice = (candidates[0], "released")
+    if choice is None and parents:
+        choice = (parents[0], "whole")
     where = f"{layer} {' '.join(corners)}"
     pins = " ".join(pins_near(box, 20))
-    if choice is None and not held:
-        print(f"release: {kind} at {where} between routed nets {' '.join(names)}, pins {pins}")
-        continue
     if choice is None:
-        stuck += 1
-        print(f"release: {kind} at {where} between {' '.join(names)}, pins {pins}: nothing to route again "
+        avoided.append(f"{where} {kind.replace(' ', '_')} {' '.join(names)}")
+        print(f"release: {kind} at {where} between {' '.join(names)}, pins {pins}: nothing to route again, kept clear "
               f"{' '.join(reasons)}")
         continue
     name, how = choice
     print(f"release: {kind} at {where} between {' '.join(names)}, pins {pins}: {name} {how}")
     added.setdefault(name, (how, f"{kind.replace(' ', '_')} {where}"))
 
+def anchor_of(name):
+    branch = block.findNet(name + suffix)
+    pins = {f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}" for iterm in branch.getITerms()}
+    return sorted(pins - changed[name])[0]
+
+
 with open(released_list, "a") as listing:
     for name, (how, marker) in added.items():
-        listing.write(f"{name}\t{how}\t{block.findNet(name).getSigType()}\t{marker}\n")
-print(f"release: {len(markers)} markers, {len(added)} nets to route again, {stuck} markers with none")
-sys.exit(1 if stuck else 0)
+        pin = f"\t{anchor_of(name)}" if how == "anchor" else ""
+        listing.write(f"{name}\t{how}\t{block.findNet(name).getSigType()}\t{marker}{pin}\n")
+if avoid_list:
+    with open(avoid_list, "a") as listing:
+        listing.writelines(line + "\n" for line in avoided)
+print(f"release: {len(markers)} markers, {len(added)} nets to route again, {len(avoided)} kept clear")
