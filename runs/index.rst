@@ -471,3 +471,16 @@ figure does not exist at that stage.
      - 59,594 die
      - 35,622 (own)
      - `26 <26_eco_routing_trial.rst>`_
+   * - 27
+     - tse_top
+     - metal-only ECO routing of revision 1 (191 changed nets on 104 spares) on run 25's top: the first route stopped
+       at 13 markers against held wiring; with moved branches and 13 released signal nets the sixth route reached 0
+       router markers and passed the wire check, 3 new checker markers (corner spacing) remain; not timed
+     - -
+     - -
+     - -
+     - 0
+     - 3 new
+     - 59,594 die
+     - 35,622 (own)
+     - `27 <27_eco_routing_rev1.rst>`_
