@@ -1,18 +1,8 @@
 # usage: CLOCK_DB=ODB CLOCK_SPEF=SPEF CLOCK_NET=NET CLOCK_CORNER=slow|fast TILE_VIEWS=DIR PROJECT_SDC=SDC \
 #          openroad -exit clock_report.tcl
 #   capacitance of one clock net and the clock arrival at each of its sinks, func mode, one corner a session
-set platform $::env(FLOW_HOME)/platforms/asap7
-set corner_tag [dict get {slow SS fast FF} $::env(CLOCK_CORNER)]
-set tile_tag [dict get {slow ss fast ff} $::env(CLOCK_CORNER)]
-foreach vt {LVT RVT SLVT} {
-  foreach group {AO INVBUF OA SEQ SIMPLE} {
-    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner_tag}_nldm_*.lib*]] 0]
-  }
-}
-read_liberty $platform/lib/NLDM/fakeram_256x64.lib
-read_liberty $platform/lib/NLDM/fakeram_256x128.lib
-read_liberty $::env(TILE_VIEWS)/tse_tile_${tile_tag}.lib
-read_db $::env(CLOCK_DB)
+source [file dirname [info script]]/read_views.tcl
+read_top_views $::env(CLOCK_CORNER) $::env(TILE_VIEWS) $::env(CLOCK_DB)
 
 set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1

@@ -2,19 +2,9 @@
 #          openroad -exit patch_slack.tcl
 #   worst setup (slow) or hold (fast) slack at one pin of each instance that FILE names, on placement estimates,
 #   so that a patch is compared with its base before it is routed
-set platform $::env(FLOW_HOME)/platforms/asap7
-set corner_tag [dict get {slow SS fast FF} $::env(SLACK_CORNER)]
-set tile_tag [dict get {slow ss fast ff} $::env(SLACK_CORNER)]
+source [file dirname [info script]]/read_views.tcl
 set check [dict get {slow max fast min} $::env(SLACK_CORNER)]
-foreach vt {LVT RVT SLVT} {
-  foreach group {AO INVBUF OA SEQ SIMPLE} {
-    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner_tag}_nldm_*.lib*]] 0]
-  }
-}
-read_liberty $platform/lib/NLDM/fakeram_256x64.lib
-read_liberty $platform/lib/NLDM/fakeram_256x128.lib
-read_liberty $::env(TILE_VIEWS)/tse_tile_${tile_tag}.lib
-read_db $::env(SLACK_DB)
+read_top_views $::env(SLACK_CORNER) $::env(TILE_VIEWS) $::env(SLACK_DB)
 
 set project [file normalize [file dirname [info script]]/../..]
 set ::env(SIGNOFF_MODE) [expr {[info exists ::env(SLACK_MODE)] ? $::env(SLACK_MODE) : "func"}]
