@@ -86,3 +86,16 @@ rev1-spare-check-cases:
 		> $(REV1_CHECKS_OUT)/spares_one_flop_left_out.tsv
 	! openroad -python -exit scripts/spare_check.py -- --odb $(rev1_results)/6_final.odb --level top \
 		--used $(REV1_CHECKS_OUT)/spares_one_flop_left_out.tsv
+
+.PHONY: rev1-route-image
+
+# the routed revision 1 with the spare islands outlined in white and the spares that the change uses in red
+rev1-route-image:
+	IMAGE_DB=$(rev1_results)/6_final.odb IMAGE=$(rev1_top)/reports/tse_top_rev1_route_full.png IMAGE_RESOLUTION=0.25 \
+		IMAGE_MARKS=$(rev1_top)/reports/tse_top_spares.txt IMAGE_USED=$(rev1_logic)/spares.tsv \
+		IMAGE_USED_MARKS=$(rev1_top)/reports/tse_top_rev1_used.txt QT_QPA_PLATFORM=offscreen \
+		openroad -exit eco/rev1/route_image.tcl
+	convert $(rev1_top)/reports/tse_top_rev1_route_full.png -fill none -stroke white -strokewidth 3 \
+		-draw "$$(cat $(rev1_top)/reports/tse_top_spares.txt)" -stroke red -strokewidth 3 \
+		-draw "$$(cat $(rev1_top)/reports/tse_top_rev1_used.txt)" -resize 900x900 -colors 64 \
+		PNG8:runs/tse_top_rev1_route.png
