@@ -27,10 +27,72 @@ max = 0
 figure = "cells_moved"
 max = 0
 
+# the layers and names come from eco/rev1/frozen_table.py on the ECO's register list and the routing stage's wire
+# check; make rev1-checks compares them with the change as built. A listed layer is compared wire by wire and via by
+# via, so the nets that the change routed are named in except beside the spare flip-flops that joined the clock tree.
 [frozen]
 start = "$base_odb"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "V1", "V2", "V3", "V4", "V5"]
-except = ["spare_9_flop_1", "spare_10_flop_0", "spare_10_flop_1", "spare_10_flop_2", "spare_10_flop_3",
-          "spare_11_flop_0", "spare_11_flop_2", "spare_11_flop_3"]
-reason = "a metal-only change of release 1.2's routed top: every cell stays where it was placed, fill too, and only the metal and via layers that the routed change uses may differ. The eight spare flip-flops that hold revision 1's new registers (the ECO's registers.tsv) leave their tie for a leaf of the register clock tree, so they join its sinks; the tree's cells and places stay as they were"
+except = [
+  "spare_9_flop_1",
+  "spare_10_flop_0",
+  "spare_10_flop_1",
+  "spare_10_flop_2",
+  "spare_10_flop_3",
+  "spare_11_flop_0",
+  "spare_11_flop_2",
+  "spare_11_flop_3",
+  "eco_*",
+  "clknet_leaf_145_core_clk_regs",
+  "clknet_leaf_168_core_clk_regs",
+  "clknet_leaf_174_core_clk_regs",
+  "clknet_leaf_48_core_clk_regs",
+  "net5463",
+  "net5499",
+  "net5500",
+  "net5504",
+  "net5505",
+  "net6278",
+  "spare_10_aoi_tie_net",
+  "spare_10_flop_tie_net",
+  "spare_10_inverter_tie_net",
+  "spare_10_nand_tie_net",
+  "spare_10_nor_tie_net",
+  "spare_10_oai_tie_net",
+  "spare_11_aoi_tie_net",
+  "spare_11_flop_tie_net",
+  "spare_11_inverter_tie_net",
+  "spare_11_nand_tie_net",
+  "spare_11_nor_tie_net",
+  "spare_8_xor_tie_net",
+  "spare_9_aoi_tie_net",
+  "spare_9_flop_tie_net",
+  "spare_9_inverter_tie_net",
+  "spare_9_nand_tie_net",
+  "status_beat\\[89\\]",
+  "u_out_bank/_0004_",
+  "u_out_bank/_0052_",
+  "u_out_bank/_0505_",
+  "u_out_bank/_0634_",
+  "u_out_bank/_0635_",
+  "u_out_bank/_0916_",
+  "u_out_bank/_0965_",
+  "u_out_bank/_1079_",
+  "u_out_bank/net4091",
+  "u_out_bank/net5540",
+  "u_pkt_decode/_0033_",
+  "u_requant/_00099_",
+  "u_requant/_00283_",
+  "u_sequencer/_00661_",
+  "u_sequencer/_00939_",
+  "u_sequencer/_00940_",
+  "u_sequencer/_04553_",
+  "u_sequencer/net3866",
+  "u_sequencer/net4071",
+  "u_sequencer/net4080",
+  "u_sequencer/net4984",
+  "u_sequencer/net4995",
+  "u_sequencer/net6121",
+]
+reason = "a metal-only change of release 1.2's routed top: every cell stays where it was placed, fill too, and only the metal and via layers that the routed change uses may differ, and on them only the nets that it routed (new nets are named eco_*). The eight spare flip-flops that hold revision 1's new registers leave their tie for a leaf of the register clock tree, so they join its sinks, while the tree's cells and places stay as they were"

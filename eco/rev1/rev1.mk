@@ -63,6 +63,8 @@ rev1_results = $(REV1_TOP_BUILD)/results
 # the project's own checks on revision 1: every one runs, and the target fails if any did
 rev1-checks:
 	@failed=""; \
+	python3 eco/rev1/frozen_table.py --registers $(rev1_logic)/registers.tsv \
+		--wires $(REV1_BUILD)/route/wire_check.txt --check signoff/tse_top_rev1.toml || failed="$$failed frozen-table"; \
 	openroad -python -exit scripts/spare_check.py -- --odb $(rev1_results)/6_final.odb --level top \
 		--used $(rev1_logic)/spares.tsv || failed="$$failed spare-check"; \
 	TMPDIR=/tmp $(PYTHON) scripts/scan_shift.py --top tse_top --netlist $(rev1_results)/6_final.v \

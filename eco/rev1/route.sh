@@ -83,7 +83,7 @@ if [ -z "$final" ]; then
   echo "route.sh: the router left markers in every round"
   exit 1
 fi
-cp "$out"/$final/6_1_fill.odb "$out"/6_1_fill.odb
+for file in 6_1_fill.odb wire_check.txt new_markers.txt; do cp "$out"/$final/$file "$out"/$file; done
 echo "route.sh: $final, $(tail -1 "$out"/$final/wire_check.txt), $(wc -l < "$out"/$final/new_markers.txt) new markers"
 grep "released nets" "$out"/$final/wire_check.txt || true
 cat "$out"/times.tsv
