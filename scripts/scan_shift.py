@@ -466,7 +466,8 @@ def main():
             try:
                 base_modules = read_modules(base_paths)
                 rows = [line.split("\t") for line in Path(args.added).read_text().splitlines() if line.strip()]
-                column = rows[0].index("spare") if rows and "spare" in rows[0] else None
+                header = [field.lstrip("# ").strip() for field in rows[0]] if rows else []
+                column = header.index("spare") if "spare" in header else None
                 added = {row[column or 0].strip() for row in rows[1 if column is not None else 0:]}
             except (NetlistError, OSError) as error:
                 raise CheckFailed(f"base netlist or list of added flip-flops unreadable: {error}")

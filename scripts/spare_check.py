@@ -123,7 +123,8 @@ def used_spares(path):
         rows = [line.split("\t") for line in open(path).read().splitlines() if line.strip()]
     except OSError as error:
         raise Failed(f"cannot read {path}: {error}")
-    column = rows[0].index("spare") if rows and "spare" in rows[0] else None
+    header = [field.lstrip("# ").strip() for field in rows[0]] if rows else []
+    column = header.index("spare") if "spare" in header else None
     names = [row[column or 0].strip() for row in rows[1 if column is not None else 0:]]
     if not names:
         raise Failed(f"{path} lists no spare")
