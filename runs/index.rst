@@ -484,3 +484,17 @@ figure does not exist at that stage.
      - 59,594 die
      - 35,622 (own)
      - `27 <27_eco_routing_rev1.rst>`_
+   * - 28
+     - tse_top
+     - revision 1 on a copy of run 25's top, a trial of every stage: logic on 48 spares, 96 changed nets and two
+       released ones routed on M1 to M6, finish and GDS; SIGNOFF FAIL on signoff/tse_top_rev1.toml, 27 passed, with
+       four corner-spacing markers (routing, drc), a [frozen] table since corrected (passes on the same database) and
+       no record row; the project checks on revision 1 passed
+     - +19.7
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 4
+     - 59,594 die
+     - 35,622 (own)
+     - `28 <28_rev1_trial.rst>`_

@@ -76,6 +76,12 @@ change no function and no RTL.
   waits for the top's own engine and tiles 0 to 2 as well); in the tile 7 (extra activation buffer reads) and 103
   (the tile's ``bist_done`` losing its reset). No behaviour that the interface defines tells any of them apart from
   the design, so none has a test; the design review's rows M1 to M5 give each reason.
+- Revision 1 of the top (release 1.3, a metal-only change that adds the notify beat and the revision field) is not
+  released. Its specification, design review, RTL patch, bench and model are in place, and its function checks pass
+  in CI. On run 25's routed top (run 28) the ECO puts the change on 48 spares and routes 96 changed nets and two
+  released ones, but the routing stage leaves four corner-spacing markers against held wires, which the sign-off's
+  routing check fails; the one `make signoff` run that builds and signs off all three configurations has not been
+  made.
 - The rtl check is not a full proof at the top: 8 of 22,007 compare points (the output FIFO's bit 129) rest on
   20,000 random cycles; in the tile, 51 of 7,003 (column sums of the array) do.
 - Timing and power rest on the SRAMs' typical-only Liberty and, at the top, on the tile's timing model (flat timing
@@ -143,8 +149,11 @@ Python 3.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI checks: lock, design, bench, coverage and mutants at both levels; the tile through placement with its floorplan, scan shift and early sign-off checks; the four-state reset simulation; the top through placement with its floorplan check and early sign-off |
-| `make signoff` | both levels from a clean checkout to GDS and hand-off views, then `signoff run` at each level and the project checks; several hours |
+| `make test` | the CI checks: lock, design, bench, coverage and mutants at both levels and on revision 1's patched copy, with the cases of both revisions from the patched model; the tile through placement with its floorplan, scan shift and early sign-off checks; the four-state reset simulation of both revisions; the top through placement with its floorplan check and early sign-off |
+| `make signoff` | both levels from a clean checkout to GDS and hand-off views, revision 1 of the top on the routed revision 0, then `signoff run` on all three configurations and the project checks on both revisions; several hours |
+| `make rev1-tree`, `make rev1-synth` | a copy of the tree with eco/rev1/rev1.patch applied, and its RTL through the base's synthesis |
+| `make rev1-logic`, `make rev1-route`, `make rev1-final`, `make rev1-views` | revision 1's logic on spares of the routed top, routing of only the nets whose pins changed, the stock final report and GDS, and hand-off views, in `build/rev1` and `build/tse_top_rev1` |
+| `make rev1-checks`, `make rev1-spare-check-cases` | the project checks on revision 1, and the spare check seen to fail with a used flip-flop left out of the ECO's list |
 | `make views` | the hand-off views of both levels in `build/tse_tile/views` and `build/tse_top/views`: GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF a corner and SDC a mode |
 | `make bist-netlist` | the memory BIST through the TAP on the final netlists, then a planted fault in each macro's model, one a run |
 | `make ir-maps IR_RUN='run 25'` | pictures of both rails' static IR drop at both levels from the last sign-off runs, with a colour scale, the tiles, SRAMs, bump pads and feed points, and the run named in the title, into `runs/` |
