@@ -113,5 +113,9 @@ and run again on the same database.
 
 .. image:: tse_top_rev1_route.png
 
-Not measured: the slack of the paths through the used spares on the routed top by path (the figures above are the
-top's worst), and the hand-off views of revision 1. Left open: the four corner-spacing markers.
+On the extracted wires (``make rev1-spare-slack``, measured after the sign-off run on the same database), the
+worst setup path at SS through a used spare has +73.2 ps, from ``u_sequencer/queue_count_p[0]`` through
+``spare_10_inverter_4`` to ``spare_11_flop_3/D`` (notify flag 1), and the worst hold path at FF +30.1 ps, from
+``spare_10_flop_1`` (the start count's bit 0) to the scan input of ``u_sequencer/drain_delay[11]``, the link after
+it; shift mode gives the same hold path. The hand-off views of revision 1 were not written. Left open: the four
+corner-spacing markers.

@@ -12,10 +12,34 @@ set pin_name [expr {[info exists ::env(SLACK_PIN)] ? $::env(SLACK_PIN) : "D"}]
 set ::clock_tree_built 1
 read_sdc $project/constraints/tse_top.sdc
 set_propagated_clock [all_clocks]
-source $project/flow/tse_top/layer_rc.tcl
-set_wire_rc -signal -layer M3
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+if {[info exists ::env(SLACK_SPEF)]} {
+  read_spef $::env(SLACK_SPEF)
+} else {
+  source $project/flow/tse_top/layer_rc.tcl
+  set_wire_rc -signal -layer M3
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
+
+# the worst path through each used spare's output, on the routed wires
+if {[info exists ::env(SLACK_THROUGH)]} {
+  set spares [open $::env(SLACK_THROUGH)]
+  set names {}
+  foreach line [lrange [split [read $spares] "\n"] 1 end] {
+    set name [lindex [split $line "\t"] 0]
+    if {$name ne "" && [lsearch -exact $names $name] < 0} {
+      lappend names $name
+    }
+  }
+  close $spares
+  foreach name $names {
+    set output [get_pins -quiet -filter "direction == output" $name/*]
+    set path [find_timing_paths -through $output -path_delay $check]
+    puts [format "through %s %.1f %s %s" $name [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+  exit
+}
 
 set points [open $::env(SLACK_POINTS)]
 foreach name [split [string trim [read $points]] "\n"] {

@@ -101,3 +101,19 @@ rev1-route-image:
 		-draw "$$(cat $(rev1_top)/reports/tse_top_spares.txt)" -stroke red -strokewidth 3 \
 		-draw "$$(cat $(rev1_top)/reports/tse_top_rev1_used.txt)" -resize 900x900 -colors 64 \
 		PNG8:runs/tse_top_rev1_route.png
+
+.PHONY: rev1-spare-slack
+
+# the worst setup (SS) and hold (FF) path through each used spare on the routed and extracted revision 1, both modes
+rev1-spare-slack:
+	mkdir -p $(rev1_top)/reports
+	for mode in func shift; do \
+		for corner in slow fast; do \
+			SLACK_DB=$(rev1_results)/6_final.odb SLACK_SPEF=$(rev1_results)/6_final.spef SLACK_CORNER=$$corner \
+				SLACK_MODE=$$mode SLACK_THROUGH=$(rev1_logic)/spares.tsv SLACK_POINTS=/dev/null \
+				TILE_VIEWS=$(abspath $(TILE_VIEWS)) openroad -exit eco/rev1/patch_slack.tcl \
+				> $(rev1_top)/reports/spare_slack_$${mode}_$$corner.log 2>&1 || exit 1; \
+			grep '^through' $(rev1_top)/reports/spare_slack_$${mode}_$$corner.log | sort -k3 -g | head -n 1 \
+				| sed "s/^/$$mode $$corner: /"; \
+		done; \
+	done
