@@ -335,11 +335,31 @@ unclocked register pins (240 a tile's four copies and 84 at the top), which flat
 constant value.
 
 A metal-only change clears ``dont_touch`` on the tie nets that it needs and then on the spares, joins their pins to
-the signal nets in place of the ties, and routes only the nets whose pins changed. A spare flip-flop's clock joins
-the nearest leaf net of its domain's tree, its scan enable joins ``scan_en``, and it is stitched into the nearest chain
-link, which then holds one flip-flop more. The top's ECO routing (flow/tse_top/eco_reroute.tcl) takes the clock tree's
-non-default rule off the kept clock wires while it routes and restores it after, because the router reads those wires
-back without the tapering at their pins and would mark them against the rule's double spacing (run 22 record).
+the signal nets in place of the ties, and routes only the nets whose pins changed (eco/rev1/route.sh), with every
+other wire held and fill left in place. A spare flip-flop's clock joins a leaf net of its register's own clock branch
+that already clocks registers which it reads or feeds, its scan enable joins that leaf's, and it is stitched into the
+chain between two flip-flops of that leaf, which then holds one flip-flop more and inverts once more. The release
+flow's own ECO routing (flow/tse_top/eco_reroute.tcl) is not used for such a change, since it places fill again and
+lets the router move neighbouring wires.
+
+Revision 1
+----------
+
+Revision 1 of the top is made from release 1.2's routed top by a metal-only change (*Killyleagh-TSE design plan*,
+section "Revision 1"), and the tile is the same in both. Every cell of the top, fill included, stands where release
+1.2 placed it, and only wires and vias on M1 to M6 and V1 to V5 differ, on the nets that the change routed. An
+integrator who has release 1.2 in a chip takes revision 1's top GDS and replaces only those layers of the top; the
+top's LEF, pins, supply pins, outline, tile placements and the tile's views are unchanged. The netlist, the SPEF and
+the timing models of the top differ, so chip timing and equivalence are run again on them.
+
+Software tells the revisions apart by the ``revision`` field of any status beat (bits [111:104], 0 in revision 0
+and 1 in revision 1), read after a ``STATUS`` write. ``IDCODE`` is the same in both. On revision 0, ``RUN`` bit 4 is
+ignored, so software that sets it on either revision gets the notify beats where they exist.
+
+The next metal-only change starts from revision 1's routed database (build/tse_top_rev1/results/6_final.odb) in
+the same way: its patch goes on top of eco/rev1/rev1.patch, its [frozen] table starts from revision 1, and the spare
+check takes both changes' lists of used spares. Revision 1 used 48 of the top's 882 spares, in islands 8 to 11 (run
+28, a trial on run 25's top).
 
 What integration must keep
 --------------------------
