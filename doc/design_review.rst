@@ -419,7 +419,8 @@ Revision 1 adds the ``notify`` bit of ``RUN`` and the status beat's ``revision``
 release 1.2's top. Its plan was reviewed once before the specification was written (rows E1 to E6), and the
 specification and plan once more before the RTL, by a reviewer who had only the requirements, the plan and the
 interface (rows N1 to N11). Rows M1 to M5 give the mutants of the revision 0 RTL that survive the bench, with the
-reason why no behaviour that the interface defines tells them apart from the design. A "covered by" entry marked
+reason why no behaviour that the interface defines tells them apart from the design, and rows C1 to C5 the causes
+found while the change was mapped, routed and signed off. A "covered by" entry marked
 "not yet run" names the test or run that is to cover the row.
 
 .. list-table::
@@ -603,3 +604,38 @@ reason why no behaviour that the interface defines tells them apart from the des
        count at a release.
      - A core reset at 17 offsets across the end of a BIST run gave the same outputs at every top port (a probe
        simulation outside the repository).
+   * - C1
+     - The logic ECO first stitched four spare flip-flops into one chain link, so three of them forked off chain 4;
+       equivalence still passed, because scan is compared in functional mode only.
+     - serious
+     - Each new flip-flop takes a link of its own, and the ECO traces the chains again after its edit.
+     - The scan shift check with ``--base`` and ``--added`` failed the first trial (a fork after 6 flip-flops) and
+       passes run 28's database (chain 4, 2,360 + 8).
+   * - C2
+     - Random simulation signatures missed ``status_pending``'s change, which shows only under a rare condition, and
+       the first patch for it had no cells.
+     - serious
+     - Points whose patterns agree are proved, counterexamples join the patterns, and every cut and resubstitution is
+       proved before use.
+     - The ECO's own check of all 8,182 compare points and the sign-off's equiv on run 28's database.
+   * - C3
+     - With every other wire held, the first route of the changed nets stopped at 11 to 13 markers: a branch that
+       joins a net's new pins to an old pin lands on the net's own held via or across a neighbour's, and one spare
+       output lies under a tie net that still serves the island.
+     - moderate
+     - The router stops after eight iterations, and the next round moves the branch to another old pin or releases
+       the held neighbour, in up to five rounds (runs 27 and 28).
+     - Run 28: 0 router markers in the fifth round, two released signal nets, the wire check passing.
+   * - C4
+     - The detailed router does not hold corner spacing against held special wiring, so run 28 ended with four
+       corner-spacing markers on M2 and M3 that the sign-off's routing and DRC checks fail.
+     - serious
+     - Open.
+     - Run 28 (not yet fixed).
+   * - C5
+     - The sign-off compares every layer that ``[frozen]`` lists wire by wire, so a table that lists the changed
+       layers and excepts only the spare flip-flops fails on every net that the change routed.
+     - moderate
+     - eco/rev1/frozen_table.py writes the table from the change as built: the layers that it uses and, by name,
+       every net that it routed beside the spare flip-flops; rev1-checks compares it with the committed table.
+     - The frozen check on run 28's database, 19 of 19 items with the written table.
