@@ -9,6 +9,7 @@
 #   "-" stands for an empty list; ROUTE_END_ITER caps the detailed router's iterations (8)
 #   writes OUT_DIR/routed.odb, OUT_DIR/route_drc.rpt and OUT_DIR/hold_route.tsv, with the box around the change
 import os
+import re
 import sys
 import time
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -114,17 +115,81 @@ for name in list(changed) + sorted(routed_again):
         odb.dbWire_destroy(net.getWire())
 
 # The router does not hold its new wires to the corner spacing of a special neighbour, which its own checker then
-# finds on the spliced database, so such a marker becomes an obstruction for a second route.
-dbu = block.getDbUnitsPerMicron()
+# finds on the spliced database, so such a marker becomes an obstruction for the next route.
+markers = []
 if avoid:
     with open(avoid) as listing:
         for line in listing:
-            layer, *corners = line.split()[:5]
-            x1, y1, x2, y2 = (round(float(value) * dbu) for value in corners)
-            pitch = block.getDb().getTech().findLayer(layer).getPitch()
-            odb.dbObstruction_create(block, block.getDb().getTech().findLayer(layer),
-                                     x1 - pitch // 2, y1 - pitch // 2, x2 + pitch // 2, y2 + pitch // 2)
-            print(f"hold_route: {layer} kept clear at {' '.join(corners)}")
+            layer, *corners, kind = line.split()[:6]
+            markers.append((layer, [round(float(value) * dbu) for value in corners], kind))
+            print(f"hold_route: {layer} kept clear at {' '.join(corners)} ({kind})")
+
+# other markers, grown by half a pitch
+for layer, (x1, y1, x2, y2), kind in markers:
+    if kind != "Corner_Spacing":
+        half = block.getTech().findLayer(layer).getPitch() // 2
+        odb.dbObstruction_create(block, block.getTech().findLayer(layer), x1 - half, y1 - half, x2 + half, y2 + half)
+
+# A box around the marker would close the pin access nearby, as run 27 found. Instead every convex corner of held
+# wiring near a corner marker gets a square of the layer's corner spacing in its open quadrant, the space that a new
+# corner may not take. Such a square also closes the next track for that length beyond a held line end.
+with open(os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")) as lef:
+    layer_rules = re.findall(r"^LAYER (\S+)(.*?)^END \1", re.sub(r"#.*", "", lef.read()), re.S | re.M)
+corner_spacing = {}
+for name, body in layer_rules:
+    for rule in re.findall(r"CORNERSPACING ([^;]*);", body):
+        values = [round(float(value) * dbu) for value in re.findall(r"SPACING ([\d.]+)", rule)]
+        corner_spacing[name] = max(values + [corner_spacing.get(name, 0)])
+
+reach = dbu // 2
+areas = [(layer, (x1 - reach, y1 - reach, x2 + reach, y2 + reach))
+         for layer, (x1, y1, x2, y2), kind in markers if kind == "Corner_Spacing" and layer in corner_spacing]
+
+
+def in_area(layer, rect):
+    return any(layer == name and rect[0] <= area[2] and rect[2] >= area[0] and rect[1] <= area[3] and rect[3] >= area[1]
+               for name, area in areas)
+
+
+def covered(rects, x, y):
+    return any(rect[0] < x < rect[2] and rect[1] < y < rect[3] for rect in rects)
+
+
+keep_outs = 0
+for net in block.getNets() if areas else []:
+    if not net.isSpecial() or net.getSigType() in ("POWER", "GROUND"):
+        continue
+    by_layer = {}
+    for swire in net.getSWires():
+        for box in swire.getWires():
+            if box.isVia():
+                x, y = box.getViaXY()
+                via = box.getTechVia() or box.getBlockVia()
+                shapes = [(shape.getTechLayer().getName(), shape.xMin() + x, shape.yMin() + y, shape.xMax() + x,
+                           shape.yMax() + y) for shape in via.getBoxes()]
+            else:
+                shapes = [(box.getTechLayer().getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax())]
+            for layer, *rect in shapes:
+                if in_area(layer, rect):
+                    by_layer.setdefault(layer, []).append(tuple(rect))
+
+    # a convex corner has its own net in the inner quadrant only; doubled coordinates test half a unit away
+    for layer, rects in by_layer.items():
+        spacing = corner_spacing[layer]
+        doubled = [tuple(2 * value for value in rect) for rect in rects]
+        corners = {(x, y, dx, dy) for x0, y0, x1, y1 in rects
+                   for x, y, dx, dy in ((x0, y0, -1, -1), (x1, y0, 1, -1), (x0, y1, -1, 1), (x1, y1, 1, 1))}
+        for x, y, dx, dy in corners:
+            if not in_area(layer, (x, y, x, y)):
+                continue
+            if (covered(doubled, 2 * x + dx, 2 * y + dy) or covered(doubled, 2 * x + dx, 2 * y - dy)
+                    or covered(doubled, 2 * x - dx, 2 * y + dy)):
+                continue
+            square = (min(x, x + dx * spacing), min(y, y + dy * spacing),
+                      max(x, x + dx * spacing), max(y, y + dy * spacing))
+            odb.dbObstruction_create(block, block.getTech().findLayer(layer), *square)
+            keep_outs += 1
+step(f"{len(markers)} markers kept clear, {keep_outs} corner keep-outs")
 
 design.evalTclString("set_thread_count 4")
 design.evalTclString("set_global_routing_layer_adjustment M2-M7 0.25")

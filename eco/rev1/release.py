@@ -84,6 +84,8 @@ if not markers:
         nets = " ".join(f"net:{name}" for name in line.split()[6:])
         markers.append((kind.replace("_", " "), nets, *corners, layer))
 
+# A corner marker is kept clear by the held corners around it rather than by a release, since a net released for
+# it is routed whole and finds new corners.
 # Where a branch meets wiring, it moves to another old pin up to twice, since that changes no held net. Nearly every
 # such marker is at the old pin, which the kept wires reach already. After that the held neighbour is released, and
 # the net is routed whole only where none may be: routed whole, a net of many pins meets held wiring at its other
@@ -98,6 +100,9 @@ for kind, sources, *corners, layer in markers:
     held = [name for name in names if not name.endswith(suffix) and name not in changed and name not in released]
     choice = None
     reasons = []
+    if kind == "Corner Spacing":
+        parents = held = []
+        reasons.append("corner keep-outs")
     for name in parents:
         if moved[name] < anchor_moves and (block.findNet(name).getSigType() != "CLOCK" or not held):
             choice = (name, "anchor")
