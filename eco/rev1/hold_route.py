@@ -5,7 +5,8 @@
 #   RELEASED: lines "name kind ..." (as release.py writes them); kind anchor moves a branch off the old pin named last
 #   on the line, kind whole routes a changed net again whole in branch mode, kind released routes a held net again
 #   whole
-#   AVOID: lines "layer x1 y1 x2 y2" (um, as new_markers.py writes them) that the changed nets must keep out of
+#   AVOID: lines "layer x1 y1 x2 y2 type nets" (um, as new_markers.py writes them) that the changed nets must keep out
+#   of; a Corner_Spacing line keeps them off the held corners around it
 #   "-" stands for an empty list; ROUTE_END_ITER caps the detailed router's iterations (8)
 #   writes OUT_DIR/routed.odb, OUT_DIR/route_drc.rpt and OUT_DIR/hold_route.tsv, with the box around the change
 import os
