@@ -1,7 +1,7 @@
 #!/bin/bash
 # usage: eco/rev1/route.sh BASE_ODB PATCHED_ODB PATCHED_DEF CHANGED_NETS TILE_LEF OUT_DIR [branch|whole]
 #   routes the changed nets of a metal-only change and writes OUT_DIR/6_1_fill.odb; ROUTE_CORES pins the router,
-#   ROUTE_ROUNDS bounds the routes (5) and ROUTE_END_ITER the router's iterations in each (8)
+#   ROUTE_ROUNDS bounds the routes (10) and ROUTE_END_ITER the router's iterations in each (8)
 set -euo pipefail
 here=$(dirname "$(realpath "$0")")
 base=$(realpath "$1")
@@ -12,7 +12,7 @@ tile_lef=$(realpath "$5")
 out=$(realpath -m "$6")
 mode=${7:-branch}
 cores=${ROUTE_CORES:-0-3}
-rounds=${ROUTE_ROUNDS:-5}
+rounds=${ROUTE_ROUNDS:-10}
 mkdir -p "$out"
 : > "$out"/times.tsv
 : > "$out"/released.tsv
