@@ -630,8 +630,10 @@ found while the change was mapped, routed and signed off. A "covered by" entry m
      - The detailed router does not hold corner spacing against held special wiring, so run 28 ended with four
        corner-spacing markers on M2 and M3 that the sign-off's routing and DRC checks fail.
      - serious
-     - Open.
-     - Run 28 (not yet fixed).
+     - A corner-spacing marker against held wiring is kept clear by obstruction squares of the layer's corner spacing
+       at the held corners near it, and a branch that a square blocks moves to another old pin, in up to ten rounds.
+     - Run 29: 0 router markers and 0 new checker markers after nine rounds, the sign-off's routing and frozen
+       checks passing; a single run of the stage from its first round and the release run are not yet made.
    * - C5
      - The sign-off compares every layer that ``[frozen]`` lists wire by wire, so a table that lists the changed
        layers and excepts only the spare flip-flops fails on every net that the change routed.

@@ -498,3 +498,16 @@ figure does not exist at that stage.
      - 59,594 die
      - 35,622 (own)
      - `28 <28_rev1_trial.rst>`_
+   * - 29
+     - tse_top
+     - routing of run 28's 96 changed nets again with corner keep-outs at held corners: 0 router markers and 0 new
+       checker markers after nine rounds (not one run of route.sh), two released nets, wire check passing; the
+       sign-off's routing and frozen checks pass on it; not finished, timed or DRC-checked
+     - -
+     - -
+     - -
+     - 0
+     - 0 new
+     - 59,594 die
+     - 35,622 (own)
+     - `29 <29_eco_corner_spacing.rst>`_
