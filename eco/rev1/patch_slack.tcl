@@ -23,16 +23,7 @@ if {[info exists ::env(SLACK_SPEF)]} {
 
 # the worst path through each used spare's output, on the routed wires
 if {[info exists ::env(SLACK_THROUGH)]} {
-  set spares [open $::env(SLACK_THROUGH)]
-  set names {}
-  foreach line [lrange [split [read $spares] "\n"] 1 end] {
-    set name [lindex [split $line "\t"] 0]
-    if {$name ne "" && [lsearch -exact $names $name] < 0} {
-      lappend names $name
-    }
-  }
-  close $spares
-  foreach name $names {
+  foreach name [used_spares $::env(SLACK_THROUGH)] {
     set output [get_pins -quiet -filter "direction == output" $name/*]
     set path [find_timing_paths -through $output -path_delay $check]
     puts [format "through %s %.1f %s %s" $name [get_property $path slack] \

@@ -13,3 +13,17 @@ proc read_top_views {corner tile_views database} {
   read_liberty $tile_views/tse_tile_${tile_tag}.lib
   read_db $database
 }
+
+# names of the spares that a change uses, from the logic ECO's spares.tsv, each once
+proc used_spares {path} {
+  set channel [open $path]
+  set names {}
+  foreach line [lrange [split [read $channel] "\n"] 1 end] {
+    set name [lindex [split $line "\t"] 0]
+    if {$name ne "" && [lsearch -exact $names $name] < 0} {
+      lappend names $name
+    }
+  }
+  close $channel
+  return $names
+}

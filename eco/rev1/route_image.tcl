@@ -1,15 +1,8 @@
 source [file dirname [info script]]/../../flow/common/route_image.tcl
 
 # spares that the change uses, each outlined on its own
-set channel [open $::env(IMAGE_USED)]
-set used {}
-foreach line [lrange [split [read $channel] "\n"] 1 end] {
-  set name [lindex [split $line "\t"] 0]
-  if {$name ne "" && [lsearch -exact $used $name] < 0} {
-    lappend used $name
-  }
-}
-close $channel
+source [file dirname [info script]]/read_views.tcl
+set used [used_spares $::env(IMAGE_USED)]
 
 set marks {}
 foreach name $used {
