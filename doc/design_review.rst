@@ -633,7 +633,8 @@ found while the change was mapped, routed and signed off. A "covered by" entry m
      - A corner-spacing marker against held wiring is kept clear by obstruction squares of the layer's corner spacing
        at the held corners near it, and a branch that a square blocks moves to another old pin, in up to ten rounds.
      - Run 29: 0 router markers and 0 new checker markers after nine rounds, the sign-off's routing and frozen
-       checks passing; a single run of the stage from its first round and the release run are not yet made.
+       checks passing. Run 30: one run of the stage from its first round gives the same database byte for byte in
+       nine rounds. The release run's routing and DRC checks (not yet run).
    * - C5
      - The sign-off compares every layer that ``[frozen]`` lists wire by wire, so a table that lists the changed
        layers and excepts only the spare flip-flops fails on every net that the change routed.

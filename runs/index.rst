@@ -511,3 +511,16 @@ figure does not exist at that stage.
      - 59,594 die
      - 35,622 (own)
      - `29 <29_eco_corner_spacing.rst>`_
+   * - 30
+     - tse_top
+     - revision 1's ECO routing in one run of route.sh from its first round, on run 28's logic: 0 router markers
+       and 0 new checker markers in nine rounds (39 min), the same database as run 29 byte for byte, the committed
+       [frozen] table matching it
+     - -
+     - -
+     - -
+     - 0
+     - 0 new
+     - 59,594 die
+     - 35,622 (own)
+     - `30 <30_eco_route_one_run.rst>`_

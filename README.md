@@ -81,7 +81,7 @@ change no function and no RTL.
   in CI. On run 25's routed top (run 28) the ECO puts the change on 48 spares and routes 96 changed nets and two
   released ones, with 27 sign-off checks passing; its routing stage left four corner-spacing markers against held
   wires, which the routing and DRC checks fail. Keep-outs at the held corners cleared them in run 29 (the routing and
-  frozen checks pass), though not yet in one run of the stage. The one `make signoff` run that builds and signs off
+  frozen checks pass), and run 30 gave the same database in one run of the stage. The one `make signoff` run that builds and signs off
   all three configurations has not been made.
 - The rtl check is not a full proof at the top: 8 of 22,007 compare points (the output FIFO's bit 129) rest on
   20,000 random cycles; in the tile, 51 of 7,003 (column sums of the array) do.
