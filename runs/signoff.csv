@@ -29,3 +29,19 @@ tse_top,setup_slack_ns,0.019469
 tse_top,synth_cells,33823
 tse_top,timed_endpoints,28620
 tse_top,wire_length_um,335493
+tse_top_rev1,bench_mac_rows,8
+tse_top_rev1,bench_pixel_cycles,288
+tse_top_rev1,cell_area_um2,5233.18
+tse_top_rev1,core_area_um2,59594.4
+tse_top_rev1,die_area_um2,59594.4
+tse_top_rev1,excepted_endpoints,1752
+tse_top_rev1,exceptions,14
+tse_top_rev1,hold_slack_ns,0.008471
+tse_top_rev1,max_delays_ns,0.9
+tse_top_rev1,period_ns,0.909
+tse_top_rev1,pixel_cycles_at_8_rows,288
+tse_top_rev1,power_mw,207.046
+tse_top_rev1,setup_slack_ns,0.019716
+tse_top_rev1,synth_cells,33936
+tse_top_rev1,timed_endpoints,28652
+tse_top_rev1,wire_length_um,336210
