@@ -420,8 +420,7 @@ release 1.2's top. Its plan was reviewed once before the specification was writt
 specification and plan once more before the RTL, by a reviewer who had only the requirements, the plan and the
 interface (rows N1 to N11). Rows M1 to M5 give the mutants of the revision 0 RTL that survive the bench, with the
 reason why no behaviour that the interface defines tells them apart from the design, and rows C1 to C5 the causes
-found while the change was mapped, routed and signed off. A "covered by" entry marked
-"not yet run" names the test or run that is to cover the row.
+found while the change was mapped, routed and signed off. Run 31 is the release run of revision 1 (release 1.3).
 
 .. list-table::
    :header-rows: 1
@@ -441,8 +440,8 @@ found while the change was mapped, routed and signed off. A "covered by" entry m
      - Only the nets whose pins changed are routed, every other wire held as special wiring in a scratch session
        from the DEF and the new wiring spliced back; fill stays; the frozen layers are those measured on the result;
        the whole top is timed again at both corners.
-     - The revision 1 sign-off (frozen with base layers kept, slack at SS and FF) and flat timing on the release run
-       (not yet run).
+     - Run 31: the revision 1 sign-off's frozen check, 19 of 19 with base layers kept, and setup at SS +19.7 ps and
+       hold at FF +8.5 ps (``func``) and +9.6 ps (``shift``), sign-off and flat, tile inputs from +40.9 ps.
    * - E2
      - A notify tag carried beside the requantizer's end tag needs registers behind the stage clock gates. A spare
        flip-flop on a free-running leaf then loads in every cycle where the netlist's register holds, so equivalence
@@ -451,8 +450,9 @@ found while the change was mapped, routed and signed off. A "covered by" entry m
      - A used spare flip-flop takes the clock of its register in the patched netlist. The notify state is carried in
        four flags at the output bank, written at a strip's start, which needs 8 flip-flops on the free-running clock
        against 16 through the requantizer (plan, revision 1).
-     - equiv and rtl on the revision 1 configuration; bench cases with notify strips back to back under output
-       back-pressure (not yet run).
+     - Run 31: equiv and rtl on the revision 1 configuration; bench entries ``notify_order`` (two notify strips in a
+       row) and ``notify_stall`` (notify strips back to back behind ``m_axis_tready`` low) on revision 1's RTL (bench)
+       and netlists (gatesim).
    * - E3
      - The change needs 6 to 17 core clock flip-flops, all on the top's core chains, so a check that expects one more
        flip-flop and one more inversion fails a correct database. A spare stitched next to a flip-flop of another leaf
@@ -462,8 +462,8 @@ found while the change was mapped, routed and signed off. A "covered by" entry m
      - Each chain's length and inversion on revision 1 follow from the change's list of used spare flip-flops
        (scan shift check with ``--base`` and ``--added``); a spare is stitched between two flip-flops of the leaf
        that clocks it.
-     - Scan shift through every chain of revision 1 and hold at FF in shift mode, sign-off and flat, on the release
-       run (not yet run).
+     - Run 31: scan shift through every chain of revision 1 (chain 4 2,360 + 8 flip-flops, the others as the base)
+       and hold at FF in ``shift`` +9.6 ps, sign-off and flat.
    * - E4
      - Strip A with notify ends its issue at cycle c, a short queued strip B completes by about c + 17, and A's last
        result beat leaves at about c + 34. With fields sampled when sent, A's notify beat counts B, and with
@@ -471,20 +471,20 @@ found while the change was mapped, routed and signed off. A "covered by" entry m
      - serious
      - The interface says that a notify beat names its strip by its place directly after that strip's packet, and
        that its count and span can include up to four later strips; revision 0's count is unchanged.
-     - Bench cases: a notify strip followed by a short strip, and notify strips under back-pressure, against the
-       model (not yet run).
+     - Run 31: bench entries ``notify_order`` (a notify strip followed by a short strip that completes before its
+       notify beat is sent) and ``notify_stall``, against the model.
    * - E5
      - ``[frozen]`` has one ``reason`` key, so a reason for each ``except`` entry cannot be written.
      - minor
      - The reasons for every excepted name go in ``frozen.reason``.
-     - ``signoff validate`` of the revision 1 configuration (not yet run).
+     - ``signoff validate`` of the revision 1 configuration passes, and its frozen check reads the table (run 31).
    * - E6
      - Better mutant tests in the main bench move the mutant scores, which the plan held equal to run 25's with every
        other figure, and the patch's bench changes conflict if they are written first.
      - minor
      - Revision 0 keeps every layout, timing and power figure of run 25; tests for mutants land in the main bench
        before the patch's bench changes. No such test was found (rows M1 to M5), so the scores stay as run 25's.
-     - The release run's record against run 25 (not yet run).
+     - Run 31's record: revision 0's figures against run 25's.
    * - N1
      - The notify flags rest on a strip credit and strip ends that revision 0's plan and interface never stated. Read
        without them, strips with 32-beat packets under back-pressure could start eight deep, and the fifth start would
@@ -494,7 +494,8 @@ found while the change was mapped, routed and signed off. A "covered by" entry m
        than four started strips have a last word still unread. The plan's drain and output credit section and the
        interface's computation section now say so, and a wait for that credit never counts towards dropping an input
        packet.
-     - Bench case with four notify strips under back-pressure (not yet run).
+     - Run 31: bench entry ``notify_stall`` (five strips behind a stalled output; the fifth waits for the strip
+       credit, and both notify beats count four strips).
    * - N2
      - If a stream reset's discard skipped the words of a cut packet, the strip's last-word read, the credit return
        and the notify request would never come, every later strip would read the flag of the one before it, and after
@@ -502,7 +503,8 @@ found while the change was mapped, routed and signed off. A "covered by" entry m
      - serious
      - The bank reads a discarded packet's words from the queue in order and drops them, as revision 0 already does;
        the interface's resets table and the plan now say so.
-     - Bench case with four notify strips cut by stream resets in a row (not yet run).
+     - Run 31: bench entry ``notify_stream_reset``: four notify strips in a row whose packets stream resets cut while
+       open in the core, then strips that start and send their packets and notify beats.
    * - N3
      - The cases had no single reference point: a packet "begun" at the bank or at the port gives different outcomes
        when a stream reset flushes the output FIFO, a STATUS write during a discard could give one beat or two, a beat
@@ -513,13 +515,14 @@ found while the change was mapped, routed and signed off. A "covered by" entry m
        port, gives each reset case by them, ranks the core reset over the stream reset, and says that a status beat
        after a stream reset and before the first complete packet names no strip, with the host's procedure after a
        stream reset.
-     - Bench cases for each reset row of the interface's notify table (not yet run).
+     - Run 31: bench entries ``notify_core_reset``, ``notify_stream_reset`` and ``notify_reset_access``, one case or
+       more for each reset row of the interface's notify table.
    * - N4
      - A BIST start accepted in the cycle when a strip's last word is read could lose that word and its notify beat.
      - moderate
      - The output queue counts as empty only with no word on its way to the output FIFO and no status beat waiting,
        which revision 0's start condition already checks; the interface now says so.
-     - Bench case: a BIST start request while a notify beat waits, refused (not yet run).
+     - Run 31: bench entry ``notify_bist``, a BIST start request while a notify beat waits, refused.
    * - N5
      - "Nearest leaf" could hang a spare flip-flop on an SRAM clock tap in the output queue's pin channel (about 30 ps
        early at FF), on the H's east branch buffer (about 170 ps early at SS) or on a gated FIFO leaf.
@@ -527,29 +530,32 @@ found while the change was mapped, routed and signed off. A "covered by" entry m
      - One rule in the plan's spare cells and revision 1 sections: a leaf net of the register's own branch that
        already clocks registers which it reads or feeds, never a clock gate output of another branch, the H or an SRAM
        tap, with the island chosen from that leaf.
-     - The change's list of used spare flip-flops with their leaves, and hold at FF on the release run (not yet run).
+     - Run 31: the eight used spare flip-flops on ``core_clk`` leaves 48, 145, 168 and 174, each between two
+       flip-flops of its leaf; hold at FF +8.5 ps, and +30.1 ps on the worst path through a used spare.
    * - N6
      - With every other wire held, a chosen spare's pin may have no access, and a long patch net may need antenna
        repair, where a diode would be a new cell.
      - moderate
      - Spares are chosen among those whose pins the router reaches; an antenna is repaired by moving wire up a layer;
        the revision 1 sign-off runs routing, antenna, DRC and LVS.
-     - The revision 1 sign-off on the release run (not yet run).
+     - Run 31: the revision 1 sign-off's routing, DRC and LVS pass; antenna is not applicable, the kit having no
+       antenna rules.
    * - N7
      - The plan named no bench run for revision 1, the spare check would fail on used spares by construction, and the
        scan check counted spare flip-flops out.
      - moderate
      - The spare check takes the change's list of used spares (``--used``), the scan shift check compares each chain
        with the base (``--base``, ``--added``), and the plan names the revision 1 sign-off configuration.
-     - ``make spare-check`` on revision 1, and once on a database whose list leaves a used spare out, which must fail
-       (not yet run).
+     - Run 31: the spare check on revision 1 passes (48 used spares against the change's list, the rest against the
+       plan's table), and ``make rev1-spare-check-cases`` fails it on the same database with one used flip-flop left
+       out of the list.
    * - N8
      - "Up to four later strips while the output stream is held back" implied none without back-pressure, but a
        16-cycle strip completes before the notify beat of the strip ahead of it.
      - minor
      - A strip completes at its last MAC issue (interface, computation); the notify section counts one or two later
        strips without back-pressure and up to four with it.
-     - Bench case: a notify strip followed by a short strip (not yet run).
+     - Run 31: bench entry ``notify_order``, its last case.
    * - N9
      - The plan's clock gates section named no requantizer gates, so the 16-flip-flop alternative's argument had no
        basis in the plan.
@@ -561,14 +567,15 @@ found while the change was mapped, routed and signed off. A "covered by" entry m
      - A notify beat clears the error flags when sent, and a stream reset may then flush it, losing an ``err_desc``.
      - minor
      - The interface says so, and the host's procedure after a stream reset writes STATUS.
-     - Bench case with an illegal notify RUN (not yet run).
+     - Run 31: bench entry ``notify_order`` (an illegal notify ``RUN``, and errors reported by a notify beat, then
+       cleared).
    * - N11
      - ``IDCODE`` is the same in both revisions, and "a RUN without notify gives revision 0's output" overlooked the
        revision field.
      - minor
      - ``IDCODE`` stays as it is, since software reads the revision from a status beat; the sentence names the
        revision field as the exception.
-     - ``+test=tap`` on revision 1 (not yet run).
+     - Run 31: the ``tap`` entry on revision 1's RTL and netlists.
    * - M1
      - Mutant top 11: a stream reset loads ``m_axis_tuser`` with 1 in place of 0.
      - none
@@ -634,7 +641,7 @@ found while the change was mapped, routed and signed off. A "covered by" entry m
        at the held corners near it, and a branch that a square blocks moves to another old pin, in up to ten rounds.
      - Run 29: 0 router markers and 0 new checker markers after nine rounds, the sign-off's routing and frozen
        checks passing. Run 30: one run of the stage from its first round gives the same database byte for byte in
-       nine rounds. The release run's routing and DRC checks (not yet run).
+       nine rounds. Run 31: the revision 1 sign-off's routing and DRC pass.
    * - C5
      - The sign-off compares every layer that ``[frozen]`` lists wire by wire, so a table that lists the changed
        layers and excepts only the spare flip-flops fails on every net that the change routed.

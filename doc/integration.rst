@@ -345,8 +345,9 @@ lets the router move neighbouring wires.
 Revision 1
 ----------
 
-Revision 1 of the top is made from release 1.2's routed top by a metal-only change (*Killyleagh-TSE design plan*,
-section "Revision 1"), and the tile is the same in both. Every cell of the top, fill included, stands where release
+Release 1.3 is revision 1 of the top with release 1.2's tile. Revision 1 of the top is made from release 1.2's
+routed top by a metal-only change (*Killyleagh-TSE design plan*, section "Revision 1"), and the tile is the same in
+both. Every cell of the top, fill included, stands where release
 1.2 placed it, and only wires and vias on M1 to M6 and V1 to V5 differ, on the nets that the change routed. An
 integrator who has release 1.2 in a chip takes revision 1's top GDS and replaces only those layers of the top; the
 top's LEF, pins, supply pins, outline, tile placements and the tile's views are unchanged. The netlist, the SPEF and
@@ -359,7 +360,7 @@ ignored, so software that sets it on either revision gets the notify beats where
 The next metal-only change starts from revision 1's routed database (build/tse_top_rev1/results/6_final.odb) in
 the same way: its patch goes on top of eco/rev1/rev1.patch, its [frozen] table starts from revision 1, and the spare
 check takes both changes' lists of used spares. Revision 1 used 48 of the top's 882 spares, in islands 8 to 11 (run
-28, a trial on run 25's top).
+31, release 1.3).
 
 What integration must keep
 --------------------------

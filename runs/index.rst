@@ -524,3 +524,40 @@ figure does not exist at that stage.
      - 59,594 die
      - 35,622 (own)
      - `30 <30_eco_route_one_run.rst>`_
+   * - 31
+     - tse_tile
+     - ``make signoff`` from a clean checkout of ce3c3ee (release 1.3's run): the tile as run 25, SIGNOFF PASS (28
+       passed), every sign-off figure equal to run 25's
+     - +35.5
+     - 0
+     - +6.0 (FF)
+     - 0
+     - 0
+     - 9,217 die; 3,310 cells
+     - 25,404
+     - `31 <31_release.rst>`_
+   * - 31
+     - tse_top
+     - the same ``make signoff``: revision 0, databases byte for byte run 25's, SIGNOFF PASS (29 passed), project
+       checks passed
+     - +19.5
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0
+     - 59,594 die; 5,233 cells
+     - 35,622 (own)
+     - `31 <31_release.rst>`_
+   * - 31
+     - tse_top_rev1
+     - the same ``make signoff``: revision 1 on 48 spares, 98 nets routed again on M1 to M6 in nine rounds, no cell
+       added, removed or moved; SIGNOFF PASS (30 passed, frozen 19 of 19), recorded, 207.05 mW, revision 1 checks
+       passed
+     - +19.7
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0
+     - 59,594 die; 5,233 cells
+     - 35,622 (own)
+     - `31 <31_release.rst>`_

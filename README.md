@@ -12,10 +12,18 @@ The routed top of run 25, 241.49 x 246.78 um: the four tiles, the spine with the
 the high weight macro and the output queue at its east end, and the test ports' channel at the south; the spare
 cell islands are outlined in white.
 
-Release 1.2 is commit ae4d056: run 25, one `make signoff` from a clean checkout of commit c1891ed, gave SIGNOFF PASS
-at `tse_tile` (28 checks) and at `tse_top` (29 checks), with the project checks passing and the figures recorded in
-runs/signoff.csv (runs/25_release.rst), and `signoff run --release` passed at both levels on commit ae4d056, which
-records them. The figures in this file come from run 25 unless a row names another run. signoff/pending is empty.
+Release 1.3 is commit a98d840: revision 1 of the top, a metal-only change of release 1.2's top that adds the notify
+beat and the status beat's revision field, with release 1.2's tile. Run 31, one `make signoff` from a clean checkout
+of commit ce3c3ee, built the tile, the top (revision 0) and revision 1 and gave SIGNOFF PASS at `tse_tile` (28
+checks), `tse_top` (29) and `tse_top_rev1` (30), with the project checks passing on both top revisions and the
+figures recorded in runs/signoff.csv (runs/31_release.rst); `signoff run --release` passed on all three
+configurations on commit a98d840, which records them. The figures in this file come from run 31 unless a row names
+another run; revision 0's are those of run 25. signoff/pending is empty.
+
+![routed revision 1](runs/tse_top_rev1_route.png)
+
+Revision 1 of the top (run 31): the same cells and fill as revision 0, the spare islands outlined in white and the
+48 spares that the change uses in red, in islands 8 to 11 near the output bank and the sequencer.
 
 ## Targets
 
@@ -59,9 +67,28 @@ Release 1.2 set its own targets after release 1.1, measured on run 25:
 | tile clock pins against target | SS -6.4 to -2.7 ps, FF +5.6 to +6.9 ps | within 10 ps at both | SS -3.8 to -2.1 ps, FF +4.3 to +5.7 ps (met) |
 | IR, slew, capacitance, DRC, LVS, outline, SLVT, throughput | pass | pass, no figure past its limit | pass (met) |
 
+Release 1.3 set its own targets, measured on run 31 against release 1.2:
+
+| figure | 1.2, run 25 | 1.3, run 31 |
+|---|---|---|
+| tile and top of revision 0 | SIGNOFF PASS | SIGNOFF PASS; every layout, timing and power figure equal to run 25's (the run record's table); mutant scores unchanged, since no surviving mutant has a test (below) |
+| revision 1 top | none | SIGNOFF PASS on signoff/tse_top_rev1.toml, 30 checks; frozen 19 of 19 with base layers, ports, pins, pin order, outline, placement and clock tree kept |
+| cells added, removed, moved (and resized) at the top | none | 0, 0, 0 (0) |
+| spares used, by type and island | none | 48: 8 SDFHx1, 13 INVx2, 9 NAND2x1, 8 NOR2x1, 7 AOI22x1, 2 OAI22x1, 1 XOR2x2; islands 8: 1, 9: 5, 10: 26, 11: 16; the other 834 of 882 counted by the spare check against the plan's table |
+| nets routed again, layers changed | none | 98: 48 new, 48 whose pins changed, 2 held neighbours released; M1 to M6 and V1 to V5; wire 336,210 um against 335,493 |
+| setup at SS, revision 1 (sign-off and flat) | top +19.5 ps | +19.7 ps, both; worst path through a used spare +74.9 ps (``queue_count_p[0]`` through ``spare_10_inverter_4`` to notify flag 1) |
+| hold at FF, revision 1, both modes (sign-off and flat, tile inputs included) | top +8.5 ps | +8.5 ps (`func`), +9.6 ps (`shift`), sign-off and flat; tile inputs +40.9 ps and more; through a used spare +30.1 ps |
+| equiv against the patched RTL's netlist; rtl against the patched RTL | none | pass, pass (8 of 22,034 compare points on random cycles, as at revision 0) |
+| bench on revision 1's RTL and netlist, coverage, mutants | none | bench 17 of 17, gatesim 24 of 24, coverage 99.5% lines and branches, mutants 93.3% / 95.0% |
+| scan shift, four-state, BIST on revision 1's netlist | none | pass: chain 4 2,360 + 8 flip-flops, the others as revision 0; no control output unknown; 61 BIST runs, 60 planted faults each flagged alone |
+| workload power, top with its tiles, revision 1 | 207.03 mW | 207.05 mW (+0.01%) |
+| IR, slew, capacitance, DRC, LVS, antennas, outline, SLVT, throughput | pass | pass at both revisions (antenna not applicable: the kit has no antenna rules) |
+| surviving mutants | top 11, 30, 108; tile 7, 103 | each with its reason (design review rows M1 to M5): no behaviour that the interface defines tells them apart |
+
 RTL freeze: commit 648bfd6. After it, one change came from a design review: the shared March C- engine and the one
 assertion-arming block, proved equal to the frozen RTL for the tile and the top's own logic. Releases 1.1 and 1.2
-change no function and no RTL.
+change no function and no RTL. Release 1.3 changes the top's function by revision 1, whose RTL is
+eco/rev1/rev1.patch on the frozen RTL; revision 0 stays as frozen.
 
 ## What is open
 
@@ -76,13 +103,11 @@ change no function and no RTL.
   waits for the top's own engine and tiles 0 to 2 as well); in the tile 7 (extra activation buffer reads) and 103
   (the tile's ``bist_done`` losing its reset). No behaviour that the interface defines tells any of them apart from
   the design, so none has a test; the design review's rows M1 to M5 give each reason.
-- Revision 1 of the top (release 1.3, a metal-only change that adds the notify beat and the revision field) is not
-  released. Its specification, design review, RTL patch, bench and model are in place, and its function checks pass
-  in CI. On run 25's routed top (run 28) the ECO puts the change on 48 spares and routes 96 changed nets and two
-  released ones, with 27 sign-off checks passing; its routing stage left four corner-spacing markers against held
-  wires, which the routing and DRC checks fail. Keep-outs at the held corners cleared them in run 29 (the routing and
-  frozen checks pass), and run 30 gave the same database in one run of the stage. The one `make signoff` run that builds and signs off
-  all three configurations has not been made.
+- Revision 1 carries hold through the tile copies' inputs 0.5 to 0.9 ps lower than revision 0 on the same paths
+  (+40.9 against +41.4 ps at the worst copy), though no net on them was routed again; the cause was not established.
+- Revision 1's [frozen] table lists the layers that the change uses and names every net that it routed, because the
+  sign-off compares a listed layer wire by wire; M7 to M9 are held by the routing stage's own wire check, which
+  compares every net's wiring with the base on every layer, rather than by the sign-off.
 - The rtl check is not a full proof at the top: 8 of 22,007 compare points (the output FIFO's bit 129) rest on
   20,000 random cycles; in the tile, 51 of 7,003 (column sums of the array) do.
 - Timing and power rest on the SRAMs' typical-only Liberty and, at the top, on the tile's timing model (flat timing
@@ -91,6 +116,25 @@ change no function and no RTL.
 ## Releases
 
 Releases are named by commit, since the repository carries no tags.
+
+Release 1.3 is commit a98d840: revision 1 of the top with release 1.2's tile, built by run 31 from commit ce3c3ee
+(which a98d840 changes only in records and documents), with its sign-off figures recorded. `signoff run --release`
+passed on signoff/tse_tile.toml, signoff/tse_top.toml and signoff/tse_top_rev1.toml on it (run 31 record). Revision 0
+(release 1.2's tile and top) is built from the same commit by the same `make signoff`, equal to run 25 in every
+layout, timing and power figure. What changed from 1.2:
+
+- revision 1 of the top (*Killyleagh-TSE interface*, section "Notify beats"; *Killyleagh-TSE design plan*, section
+  "Revision 1"): `RUN` bit 4, `notify`, asks for a status beat directly after the strip's result packet, and status
+  beat bits [111:104] read the revision (1; 0 in revision 0). Eight new flip-flops at the output bank and the
+  sequencer carry it, on spares.
+- the change is made as a metal-only ECO of the routed top, in eco/rev1/: a patch to the RTL, bench, model and cases;
+  the patched RTL through the base's synthesis; its logic mapped onto the top's spare cells with no cell added,
+  removed, moved or resized; only the nets whose pins changed routed, every other wire held; the stock final report,
+  GDS and hand-off views; and signoff/tse_top_rev1.toml with a [frozen] table against release 1.2's top.
+- the plan and the interface now state the strip credit (at most four started strips whose last word is unread) and
+  a stream reset's discard of a cut packet from the output queue, which revision 0's RTL already had (design review
+  N1, N2).
+- the surviving mutants have no better test: no behaviour that the interface defines tells them apart (M1 to M5).
 
 Release 1.2 is commit ae4d056: the design and flow of run 25 (built from commit c1891ed, which ae4d056 changes only
 in records and documents), with its sign-off figures recorded. `signoff run signoff/tse_tile.toml --release` and
@@ -125,8 +169,8 @@ function and RTL unchanged:
 - the same stage takes setup paths under 12 ps at SS and hold paths under 5 ps at FF by flavour swaps, with no
   routing (R39, run 20 record).
 
-Release 1.0 is commit 1943585 (run 18). Releases 1.1 and 1.0 stay at their commits and build with `make signoff`
-from a checkout of them, as runs 21 and 18 did; neither was rebuilt for release 1.2.
+Release 1.0 is commit 1943585 (run 18). Releases 1.2, 1.1 and 1.0 stay at their commits and build with `make
+signoff` from a checkout of them, as runs 25, 21 and 18 did; release 1.2's design is also revision 0 of release 1.3.
 
 ## Layout of the repository
 
