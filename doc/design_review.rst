@@ -691,7 +691,8 @@ Rows H1 to H7 give the faults found and the one weakness that the search for H5'
        ``make top-eco-hold-check`` compares every endpoint's hold at FF.
      - Runs 34 to 38 and 40. Run 36: 48 nets routed and no other, the buffered endpoints +8.13 to +20.15 ps,
        ``s_axis_tdata[127]``'s register +14.88 to +14.78 ps, setup +19.5 ps, 0 markers; still open, since 20 other
-       endpoints rose by 0.5 to 1.2 ps from coupling to the new wires.
+       endpoints rose by 0.5 to 1.2 ps from coupling to the new wires. Trials 42 and 43 (keep-outs beside held wires
+       on M3 and M4, not committed): 19 still rose, by up to 0.89 ps.
    * - H3
      - The bench's ``trst_release`` rounds at -9 and -5 ns drove ``jtag_tms`` 0 at a TCK rise 9 and 5 ns after
        ``jtag_trst_n`` rose, where *Killyleagh-TSE interface* (Resets) requires 1 for 10 ns. Three other releases

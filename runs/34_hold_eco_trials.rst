@@ -1,11 +1,11 @@
 Hold ECO that routes only what it buffers
 =========================================
 
-Runs 34 to 38 and 40 are trials of the flow's hold ECO (``make top-eco-hold``) at a 10 ps margin in place of the flow's
-5 ps, on copies of run 31's revision 0 top at the stage's input (``5_7_swaps.odb``), each finished with the stock
-final report and compared with run 31's final top by ``make top-eco-hold-check``. The margin picks the same 24
-endpoints as the trial on run 25's top that release 1.3 recorded: 23 ``input_beat`` registers of the stream input
-and one weight bank scan input, between +7.5 and +10.0 ps on the stage's extraction.
+Runs 34 to 38, 40, 42 and 43 are trials of the flow's hold ECO (``make top-eco-hold``) at a 10 ps margin in place of
+the flow's 5 ps, on copies of run 31's revision 0 top at the stage's input (``5_7_swaps.odb``), each finished with
+the stock final report and compared with run 31's final top by ``make top-eco-hold-check``. The margin picks the
+same 24 endpoints as the trial on run 25's top that release 1.3 recorded: 23 ``input_beat`` registers of the stream
+input and one weight bank scan input, between +7.5 and +10.0 ps on the stage's extraction.
 
 Release 1.3's stage legalized the buffers with every cell free to move, removed and placed fill again, and routed
 the whole top again with the detailed router, which moved neighbouring wires. In run 25's trial that shortened the
@@ -121,3 +121,35 @@ them). It routed the same 48 nets and no other in one round and 147 s, with 0 ro
 a scan of the routed nets' neighbours (a script outside the repository) found no run closer than a held net's rule
 allows. Its final report and hold check give run 36's figures: setup +19.5 ps, hold at FF +10.2 ps in both modes, the
 same 20 endpoints up by 0.5 to 1.2 ps, and no endpoint more than 0.21 ps from run 36. The stage keeps run 40's form.
+
+Coupling keep-outs (runs 42 and 43)
+-----------------------------------
+
+Every coupling that moved an endpoint in run 40 is on a track next to a new wire (run 40's SPEF against run 31's,
+and the wires of both nets in run 40's database). The nets into tile 2's ``wgt_data[29]``, ``[20]`` and ``[34]``
+gained 0.20 to 0.26 fF from routed nets running 1.7 to 2.9 um beside them on M3 at the minimum spacing of 18 nm.
+The output net of ``input_beat[69]``, which feeds the eight ``word[69]`` registers and ``input_beat[72]``'s scan
+input, gained 0.18 fF from ``net5848`` beside it on M3; that of ``input_beat[75]``, a buffered register, which feeds
+the eight ``word[75]`` registers, 0.24 fF from ``net5840`` (1.46 um at 24 nm on M4) and ``net5828``. At tile 2's
+inputs the tile model's hold time falls as the input slew grows, so a slower edge counts twice (``wgt_data[29]``:
+arrival +0.62 ps, hold time -0.58 ps).
+
+Runs 42 and 43 tried to keep the new wires off those tracks. Both are trials with an option added to a scratch copy
+of eco/route/hold_route.py, not committed, on run 40's inputs, with the router pinned to cores 11 to 14 beside run
+41: on M3 and M4, within 2 um of a routed net's pin, each held signal wire got an obstruction one pitch wider on
+each side, which closes the tracks next to it.
+
+- Run 42, keep-outs as stated: the new net into ``input_beat[58]`` had no way up from the buffer and shorted on M2
+  with held nets at the register's pins, in each of three rounds (round 2 released the held scan net
+  ``u_axis_rx/_1274_``, and round 3 routed it again with the same short). Stopped there.
+- Run 43, the keep-outs cut 0.5 um either side of every routed net's pin: two rounds (70 and 66 s of routes), 0
+  router and 0 new checker markers, the same 48 nets and no other, wire check passing. Setup +19.5 ps, hold at FF
+  +10.2 ps in both modes, buffered endpoints +8.13 to +20.35 ps. The check still fails: 19 endpoints up by 0.59 to
+  0.89 ps in ``func`` (the eight ``word[75]`` and eight ``word[69]`` registers and tile 2's ``wgt_data[20]``,
+  ``[29]`` and ``[83]``), 3 in ``shift``. ``wgt_data[29]``'s coupling fell from 0.26 to 0.10 fF, but 18 of the 24
+  buffers stand in a patch of about 4 by 11 um at the stream input's registers (sites x 20.6 to 24.8 um, y 141.2 to
+  152.6 um), so the cuts around their pins leave most tracks there open, and ``net4604`` (tile 2's
+  ``wgt_data[20]``) still runs 2.34 um beside a new wire at 18 nm.
+
+The coupling comes from the buffers' own wires, on the pins and tracks that they must use among the stream input's
+registers, and every endpoint that it moves rises. The stage keeps run 40's form, and the 0.5 ps rule stays unmet.

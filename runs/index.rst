@@ -669,3 +669,27 @@ figure does not exist at that stage.
      - 59,594 die
      - 35,622 (own)
      - `40 <34_hold_eco_trials.rst>`_
+   * - 42
+     - tse_top
+     - trial: run 40 with keep-outs beside held signal wires on M3 and M4 near the routed nets (scratch option, not
+       committed): a new net shorted on M2 at a buffered register in three rounds, a held net released; stopped
+     - -
+     - -
+     - -
+     - 0
+     - 1 short
+     - 59,594 die
+     - 35,622 (own)
+     - `42 <34_hold_eco_trials.rst>`_
+   * - 43
+     - tse_top
+     - trial: run 42's keep-outs cut 0.5 um around the routed nets' pins: two rounds, 0 markers, only the 48 nets;
+       19 other endpoints still up by 0.59 to 0.89 ps (run 40: 20, up to 1.20 ps)
+     - +19.5
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 0 new
+     - 59,594 die
+     - 35,622 (own)
+     - `43 <34_hold_eco_trials.rst>`_

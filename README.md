@@ -92,16 +92,18 @@ eco/rev1/rev1.patch on the frozen RTL; revision 0 stays as frozen.
 
 ## What is open
 
-- The hold ECO now places only its buffers, each on a site that no other net's M1, V1 or M2 crosses, and routes only the
-  nets that the buffers split, with every other wire held and clock wires kept at their rule's spacing (eco/route, run
-  40). In the trial on run 31's revision 0 at a 10 ps
-  margin (run 36: 24 buffers, 48 nets routed and no other, two rounds) the buffered endpoints rose from +8.13 to +20.15
-  ps at worst, hold at FF went from +8.1 (`func`) and +9.6 ps (`shift`) to +10.2 ps, setup stayed +19.5 ps, and no
-  endpoint's hold fell by more than 0.45 ps. It is still open against its own check (`make top-eco-hold-check`): 20
-  endpoints that the ECO did not touch rose by 0.5 to 1.2 ps from coupling to the new wires (tile 2's `wgt_data[29]`,
-  whose net gained 0.26 fF), over the 0.5 ps that the check allows. Double spacing for the routed nets (runs 37, 38)
-  left markers against held wiring. The stage in `make signoff`, at its 5 ps margin, has nothing to do on run 31's
-  inputs.
+- The hold ECO now places only its buffers, each on a site that no other net's M1, V1 or M2 crosses, and routes only
+  the nets that the buffers split, with every other wire held and clock wires kept at their rule's spacing
+  (eco/route, run 40). In the trial on run 31's revision 0 at a 10 ps margin (run 36: 24 buffers, 48 nets routed and
+  no other, two rounds) the buffered endpoints rose from +8.13 to +20.15 ps at worst, hold at FF went from +8.1
+  (`func`) and +9.6 ps (`shift`) to +10.2 ps, setup stayed +19.5 ps, and no endpoint's hold fell by more than 0.45
+  ps. It is still open against its own check (`make top-eco-hold-check`): 20 endpoints that the ECO did not touch
+  rose by 0.5 to 1.2 ps from coupling to the new wires (tile 2's `wgt_data[29]`, whose net gained 0.26 fF), over the
+  0.5 ps that the check allows. Double spacing for the routed nets (runs 37, 38) left markers against held wiring;
+  keep-outs beside held wires on M3 and M4 (runs 42 and 43, a trial option not committed) took the largest move to
+  0.89 ps, with 19 endpoints still over 0.5 ps, since 18 of the 24 buffers share a few microns of the stream input's
+  registers and their wires must use the tracks there. Every endpoint that the coupling moves rises. The stage in
+  `make signoff`, at its 5 ps margin, has nothing to do on run 31's inputs.
 - Surviving mutants of the sign-off: at the top 11 (the reset value of ``m_axis_tuser``), 30 (one tile's March
   address bit inverted, which reads and writes alike) and 108 (tile 3's engine done early, which the top's done
   masks), with no behaviour that the interface defines telling them apart (design review M1 to M3); in the tile 7
