@@ -669,6 +669,42 @@ figure does not exist at that stage.
      - 59,594 die
      - 35,622 (own)
      - `40 <34_hold_eco_trials.rst>`_
+   * - 41
+     - tse_tile
+     - ``make signoff`` from a clean checkout of 6238999 (release 1.4's run): SIGNOFF PASS (28 passed), every
+       sign-off figure and the database equal to run 31's
+     - +35.5
+     - 0
+     - +6.0 (FF)
+     - 0
+     - 0
+     - 9,217 die; 3,310 cells
+     - 25,404
+     - `41 <41_release.rst>`_
+   * - 41
+     - tse_top
+     - the same ``make signoff``: revision 0 byte for byte run 31's, the hold ECO with nothing to do; SIGNOFF PASS
+       (29 passed), project checks passed
+     - +19.5
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0
+     - 59,594 die; 5,233 cells
+     - 35,622 (own)
+     - `41 <41_release.rst>`_
+   * - 41
+     - tse_top_rev1
+     - the same ``make signoff``: revision 1 byte for byte run 31's; SIGNOFF PASS (30 passed, frozen 25 of 25 with
+       M1 to M9 and V1 to V8), revision 1 checks passed
+     - +19.7
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0
+     - 59,594 die; 5,233 cells
+     - 35,622 (own)
+     - `41 <41_release.rst>`_
    * - 42
      - tse_top
      - trial: run 40 with keep-outs beside held signal wires on M3 and M4 near the routed nets (scratch option, not
