@@ -657,7 +657,8 @@ Release 1.4
 -----------
 
 Release 1.3 was read once more as a block owner's hand-off before the bench is locked for the next full-layer job.
-Rows H1 to H7 give the faults found and the one weakness that the search for H5's cause turned up.
+Rows H1 to H7 give the faults found and the one weakness that the search for H5's cause turned up; H8 is the
+run that shows them all together.
 
 .. list-table::
    :header-rows: 1
@@ -692,7 +693,8 @@ Rows H1 to H7 give the faults found and the one weakness that the search for H5'
      - Runs 34 to 38 and 40. Run 36: 48 nets routed and no other, the buffered endpoints +8.13 to +20.15 ps,
        ``s_axis_tdata[127]``'s register +14.88 to +14.78 ps, setup +19.5 ps, 0 markers; still open, since 20 other
        endpoints rose by 0.5 to 1.2 ps from coupling to the new wires. Trials 42 and 43 (keep-outs beside held wires
-       on M3 and M4, not committed): 19 still rose, by up to 0.89 ps.
+       on M3 and M4, not committed): 19 still rose, by up to 0.89 ps. Run 41: at the flow's 5 ps margin the stage
+       has nothing to do and revision 0 stays byte for byte run 31's.
    * - H3
      - The bench's ``trst_release`` rounds at -9 and -5 ns drove ``jtag_tms`` 0 at a TCK rise 9 and 5 ns after
        ``jtag_trst_n`` rose, where *Killyleagh-TSE interface* (Resets) requires 1 for 10 ns. Three other releases
@@ -743,3 +745,12 @@ Rows H1 to H7 give the faults found and the one weakness that the search for H5'
        must not change; the README lists it as open there.
      - Run 32 (the wire neighbours of the rule nets in revision 1); run 36 shows one such run in the hold ECO's
        routing (1.90 um at 24 nm), run 40 none.
+   * - H8
+     - Rows H1 to H7 change the frozen table, the hold ECO, the bench and the tree after run 31, so release 1.3's
+       figures no longer stood for the tree as it is, and nothing showed that the changes left the layout alone.
+     - moderate
+     - One ``make signoff`` from a clean checkout with an empty build folder and the threads pinned as in run 31,
+       with no resume, and ``signoff run --release`` at every configuration on the commit that records it.
+     - Run 41: SIGNOFF PASS at tse_tile, tse_top and tse_top_rev1, every database byte for byte and every sign-off
+       figure equal to run 31's (the bench's simulation time apart), frozen 25 of 25 with M1 to M9 and V1 to V8,
+       the hold ECO with nothing to do, mutant scores unchanged; the release runs on commit 8306de6.

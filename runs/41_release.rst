@@ -176,5 +176,22 @@ Timing and power rest on the SRAMs' typical-only Liberty and the tile's timing m
 The release
 -----------
 
-``signoff run --release`` runs on all three configurations on the commit that holds this record, in this run's
-build folder.
+``signoff run --release`` ran on commit 8306de6, which records this run and changes nothing after 6238999 but
+records and documents (runs 41 to 43, README, review row H2), in this run's build folder, with run 41's own sign-off
+reports kept aside first. The tile's ran alone from 19:51 to 19:54; the top's and revision 1's then ran side by side
+from 19:56 to 20:14, since their checks read the tile's sign-off:
+
+.. code-block:: text
+
+   SIGNOFF PASS tse_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS tse_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS  frozen       25 of 25 items passed, 145 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS tse_top_rev1: 31 passed; not applicable: antenna, rebuilt, faults
+
+The tile's record check passed 16 of 16 items. Every figure of the three release runs equals run 41's, the bench's
+simulation time apart.
+
+The sign-off's DRC check runs the deck on a sample of windows (125 of the top's 625, 36 of the tile's 96); no other
+draw (``--seed``) was run.

@@ -12,13 +12,14 @@ The routed top of run 25, 241.49 x 246.78 um: the four tiles, the spine with the
 the high weight macro and the output queue at its east end, and the test ports' channel at the south; the spare
 cell islands are outlined in white.
 
-Release 1.3 is commit a98d840: revision 1 of the top, a metal-only change of release 1.2's top that adds the notify
-beat and the status beat's revision field, with release 1.2's tile. Run 31, one `make signoff` from a clean checkout
-of commit ce3c3ee, built the tile, the top (revision 0) and revision 1 and gave SIGNOFF PASS at `tse_tile` (28
-checks), `tse_top` (29) and `tse_top_rev1` (30), with the project checks passing on both top revisions and the
-figures recorded in runs/signoff.csv (runs/31_release.rst); `signoff run --release` passed on all three
-configurations on commit a98d840, which records them. The figures in this file come from run 31 unless a row names
-another run; revision 0's are those of run 25. signoff/pending is empty.
+Release 1.4 is commit 8306de6: release 1.3's design, with revision 1's sign-off holding every metal and via layer,
+the flow's hold ECO routing only the nets that it buffers, and the bench's test reset rounds inside the interface's
+rule. Run 41, one `make signoff` from a clean checkout of commit 6238999, built the tile, the top (revision 0) and
+revision 1 and gave SIGNOFF PASS at `tse_tile` (28 checks), `tse_top` (29) and `tse_top_rev1` (30), with the project
+checks passing on both top revisions and every sign-off figure and database equal to run 31's (runs/41_release.rst);
+`signoff run --release` passed on all three configurations on commit 8306de6. The figures in this file come from runs
+41 and 31, which give the same, unless a row names another run; revision 0's are also those of run 25.
+signoff/pending is empty.
 
 ![routed revision 1](runs/tse_top_rev1_route.png)
 
@@ -85,6 +86,17 @@ Release 1.3 set its own targets, measured on run 31 against release 1.2:
 | IR, slew, capacitance, DRC, LVS, antennas, outline, SLVT, throughput | pass | pass at both revisions (antenna not applicable: the kit has no antenna rules) |
 | surviving mutants | top 11, 30, 108; tile 7, 103 | each with its reason (design review rows M1 to M5): no behaviour that the interface defines tells them apart |
 
+Release 1.4 set its own targets, measured on run 41 against release 1.3:
+
+| figure | 1.3, run 31 | 1.4, run 41 |
+|---|---|---|
+| tse_tile, tse_top, tse_top_rev1 | SIGNOFF PASS | SIGNOFF PASS (28, 29, 30 checks); every sign-off figure equal to run 31's at all three, the bench's simulation time apart, and every database byte for byte run 31's (met) |
+| revision 1 frozen | 19 of 19, layers M1 to M6 and V1 to V5 | 25 of 25 with M1 to M9 and V1 to V8 listed (met) |
+| hold ECO trial, unbuffered endpoints | `s_axis_tdata[127]` +14.9 to +7.9 ps | only the 48 nets whose pins changed routed; `s_axis_tdata[127]` +14.88 to +14.78 ps, none down by more than 0.45 ps, but 20 up by 0.5 to 1.2 ps from coupling to the new wires (run 40; 19 up to 0.89 ps in trial run 43): not met |
+| TRST release rounds | two outside the interface's rule | all inside it, the bench checking it (met) |
+| mutants tile 7 and tile 103 | survive | taken by the tile monitor outside the sign-off (`make tile-monitor-cases`); the sign-off's mutants check still counts them, since its bench may not reach inside the design and its mutant runs drop assertions |
+| mutant scores | tile 96.7% / 95.0%, top 93.3% / 95.0% | tile 96.7% / 95.0%, top 93.3% / 95.0%, revision 1 93.3% / 95.0% (met) |
+
 RTL freeze: commit 648bfd6. After it, one change came from a design review: the shared March C- engine and the one
 assertion-arming block, proved equal to the frozen RTL for the tile and the top's own logic. Releases 1.1 and 1.2
 change no function and no RTL. Release 1.3 changes the top's function by revision 1, whose RTL is
@@ -128,6 +140,26 @@ eco/rev1/rev1.patch on the frozen RTL; revision 0 stays as frozen.
 ## Releases
 
 Releases are named by commit, since the repository carries no tags.
+
+Release 1.4 is commit 8306de6: release 1.3's tile and both top revisions, built by run 41 from commit 6238999 (which
+8306de6 changes only in records and documents) and equal to run 31 in every database and sign-off figure.
+`signoff run --release` passed on signoff/tse_tile.toml, signoff/tse_top.toml and signoff/tse_top_rev1.toml on it
+(run 41 record). No function and no layout changes. What changed from 1.3:
+
+- revision 1's `[frozen]` table lists every metal and via layer of the top (M1 to M9, V1 to V8), so the sign-off
+  itself holds M7 to M9 and V6 to V8; `except` still names only the nets that the change routed, `eco_*` and the
+  spare flip-flops that joined the clock tree (design review H1; the integration notes say what this holds);
+- the flow's hold ECO places only its buffers, on sites chosen clear of other nets' M1, V1 and M2, with every other
+  cell locked, and routes only the nets whose pins changed with every other wire held (eco/route, shared with the
+  metal-only change); `make top-eco-hold-check` compares every endpoint's hold at FF. At its 5 ps margin it has
+  nothing to do on this design, so revision 0 is unchanged (H2, H7);
+- the bench's TRST release rounds keep `jtag_tms` at 1 for 10 ns after `jtag_trst_n` rises, as the interface's
+  section on resets requires, and the bench fails a round that does not (`make trst-rule-fault`) (H3);
+- the plan states when each tile macro is read and the value of each tile control register from its reset, and a
+  monitor bound into every tile checks both outside the sign-off (`make tile-monitor`, `make tile-monitor-cases`)
+  (H4);
+- the cause of revision 1's lower hold through the tile inputs is in the run 32 record (H5), and two scripts that
+  nothing ran are removed (H6).
 
 Release 1.3 is commit a98d840: revision 1 of the top with release 1.2's tile, built by run 31 from commit ce3c3ee
 (which a98d840 changes only in records and documents), with its sign-off figures recorded. `signoff run --release`
@@ -181,8 +213,9 @@ function and RTL unchanged:
 - the same stage takes setup paths under 12 ps at SS and hold paths under 5 ps at FF by flavour swaps, with no
   routing (R39, run 20 record).
 
-Release 1.0 is commit 1943585 (run 18). Releases 1.2, 1.1 and 1.0 stay at their commits and build with `make
-signoff` from a checkout of them, as runs 25, 21 and 18 did; release 1.2's design is also revision 0 of release 1.3.
+Release 1.0 is commit 1943585 (run 18). Releases 1.3, 1.2, 1.1 and 1.0 stay at their commits and build with `make
+signoff` from a checkout of them, as runs 31, 25, 21 and 18 did; release 1.2's design is also revision 0 of releases
+1.3 and 1.4, and release 1.3's revision 1 is release 1.4's.
 
 ## Layout of the repository
 
