@@ -28,28 +28,28 @@ Revision 1 of the top (run 31): the same cells and fill as revision 0, the spare
 
 ## Targets
 
-Figures come from the runs named. Timing rests on the SRAMs' typical-only Liberty, and at the top also on the tile's
-timing model, so every timing and power figure is an estimate.
+Figures come from the runs named; runs 25, 31 and 41 give the same figures. Timing rests on the SRAMs' typical-only
+Liberty, and at the top also on the tile's timing model, so every timing and power figure is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 27 ps setup uncertainty | 1,100 MHz, WNS >= 0 | tile +35.5 ps; top +19.5 ps (sign-off and flat) | 25 |
-| hold at FF, 8 ps uncertainty | WNS >= 0 | tile +6.0 ps; top +8.5 ps (sign-off and flat), tile inputs +41.4 ps (flat) | 25 |
-| tile clock pins at the top | within 10 ps of their target at SS and FF | -3.8 to -2.1 ps (SS), +4.3 to +5.7 ps (FF) | 25 |
-| stream ports at 800 MHz | input 550 ps, output 500 ps | constrained; the top's slack check passes them | 25 |
-| test ports | 40% of their period | constrained; slack passes at both levels, shift mode included | 25 |
-| tile utilization (cells over core less macros) | 56% routed | 55.8%, spares included; 69.9% with macros counted | 25 |
-| outline | tile 9,220 um2, top 59,600 um2 | 9,217 and 59,594 um2 | 25 |
-| channel between tiles | at most 10 um | 6.024 um | 25 |
-| static IR drop at workload power | tile 0.6%, top 1.8% (3% at 1.25 x peak) | tile 0.39% VDD, 0.43% VSS; top 1.00% VDD, 1.19% VSS | 25 |
-| slew | at most 0.32 ns | met at both levels at every corner | 25 |
-| SLVT share | at most 25% a level | tile 20.1%, top 20.5% | 25 |
-| signal layers | M1 to M6 tile, M1 to M7 top | set in the flow; both routed levels checked | 25 |
-| throughput, 3x3 layer of 64 by 64 channels | at most 302 cycles a pixel at 8 rows | 288 | 25 |
-| cells | tile about 27,000; all levels about 122,000 | logic cells (sign-off): tile 22,678, top 30,744, all levels 121,456; placed: tile 25,404, top's own 35,622, all levels 137,238, spares included | 25 |
-| bench coverage | 90% of lines and branches | top 99.5% / 99.4%, tile 100% / 100% | 25 |
-| mutants | 85% of all, 70% of control | tile 96.7% / 95.0%, top 93.3% / 95.0% | 25 |
-| workload power | none | tile 40.2 mW; the top with its tiles 207.0 mW | 25 |
+| core clock at SS, 5% OCV, 27 ps setup uncertainty | 1,100 MHz, WNS >= 0 | tile +35.5 ps; top +19.5 ps (sign-off and flat) | 25, 31, 41 |
+| hold at FF, 8 ps uncertainty | WNS >= 0 | tile +6.0 ps; top +8.5 ps (sign-off and flat), tile inputs +41.4 ps (flat) | 25, 31, 41 |
+| tile clock pins at the top | within 10 ps of their target at SS and FF | -3.8 to -2.1 ps (SS), +4.3 to +5.7 ps (FF) | 25, 31, 41 |
+| stream ports at 800 MHz | input 550 ps, output 500 ps | constrained; the top's slack check passes them | 25, 31, 41 |
+| test ports | 40% of their period | constrained; slack passes at both levels, shift mode included | 25, 31, 41 |
+| tile utilization (cells over core less macros) | 56% routed | 55.8%, spares included; 69.9% with macros counted | 25, 31, 41 |
+| outline | tile 9,220 um2, top 59,600 um2 | 9,217 and 59,594 um2 | 25, 31, 41 |
+| channel between tiles | at most 10 um | 6.024 um | 25, 31, 41 |
+| static IR drop at workload power | tile 0.6%, top 1.8% (3% at 1.25 x peak) | tile 0.39% VDD, 0.43% VSS; top 1.00% VDD, 1.19% VSS | 25, 31, 41 |
+| slew | at most 0.32 ns | met at both levels at every corner | 25, 31, 41 |
+| SLVT share | at most 25% a level | tile 20.1%, top 20.5% | 25, 31, 41 |
+| signal layers | M1 to M6 tile, M1 to M7 top | set in the flow; both routed levels checked | 25, 31, 41 |
+| throughput, 3x3 layer of 64 by 64 channels | at most 302 cycles a pixel at 8 rows | 288 | 25, 31, 41 |
+| cells | tile about 27,000; all levels about 122,000 | logic cells (sign-off): tile 22,678, top 30,744, all levels 121,456; placed: tile 25,404, top's own 35,622, all levels 137,238, spares included | 25, 31, 41 |
+| bench coverage | 90% of lines and branches | top 99.5% / 99.4%, tile 100% / 100% | 25, 31, 41 |
+| mutants | 85% of all, 70% of control | tile 96.7% / 95.0%, top 93.3% / 95.0% | 25, 31, 41 |
+| workload power | none | tile 40.2 mW; the top with its tiles 207.0 mW | 25, 31, 41 |
 
 Release 1.2 set its own targets after release 1.1, measured on run 25:
 
