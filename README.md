@@ -161,6 +161,11 @@ Release 1.4 is commit 8306de6: release 1.3's tile and both top revisions, built 
 - the cause of revision 1's lower hold through the tile inputs is in the run 32 record (H5), and two scripts that
   nothing ran are removed (H6).
 
+What stays open in release 1.4 is under "What is open" above: the hold ECO's trial still moves 20 endpoints that it
+did not buffer by more than 0.5 ps through coupling, every one of them up; the sign-off still counts tile mutants 7
+and 103 and top mutants 11, 30 and 108 as surviving; revision 1's routing keeps only the default spacing to held
+clock wires; and the rtl check rests on random cycles for 8 compare points at the top and 51 in the tile.
+
 Release 1.3 is commit a98d840: revision 1 of the top with release 1.2's tile, built by run 31 from commit ce3c3ee
 (which a98d840 changes only in records and documents), with its sign-off figures recorded. `signoff run --release`
 passed on signoff/tse_tile.toml, signoff/tse_top.toml and signoff/tse_top_rev1.toml on it (run 31 record). Revision 0
