@@ -31,6 +31,7 @@ test ci:
 -include scripts/bist.mk
 -include eco/rev1/rev1.mk
 -include eco/rev1/logic.mk
+-include flow/grade1200.mk
 
 # hand-off views of both levels: GDS, LEF, Liberty a corner, netlist, SPEF and SDC
 views: tile-views top-views

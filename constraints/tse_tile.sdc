@@ -5,11 +5,17 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 }
 
-# core_clk
+# core_clk. A speed grade's own SDC sets the functional period and the edge budget and then sources this file.
+set func_period 909
+set edge_budget 455
+if {[info exists ::tse_grade]} {
+  set func_period [dict get $::tse_grade core_period]
+  set edge_budget [dict get $::tse_grade edge_budget]
+}
 if {$mode eq "shift"} {
   set period 10000
 } else {
-  set period 909
+  set period $func_period
 }
 create_clock -name core_clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks core_clk]
@@ -50,7 +56,7 @@ set outside [at_mean_arrival core_clk]
 # tile boundary registers
 set edge_inputs [get_ports {rst_n iss_* wgt_data[*] wr_* drn_req bist_start}]
 set edge_outputs [get_ports {drn_valid drn_data[*] bist_done bist_fail[*]}]
-set_input_delay {*}$outside -max 455 $edge_inputs
+set_input_delay {*}$outside -max $edge_budget $edge_inputs
 # Hold at the edge inputs is the top's to carry, on a model that reads it within 1.2 ps of flat timing. The budget is
 # the earliest arrival that the top presents at FF, less the clock pin's error band (plan, hold repair margin).
 # The placement estimate reads these paths pessimistic, so the flow gives back all but 4 ps of its hold margin on them.
@@ -59,7 +65,7 @@ if {$mode eq "flow" && [info exists ::env(HOLD_SLACK_MARGIN)]} {
   set input_hold [expr {$input_hold + $::env(HOLD_SLACK_MARGIN) - 4}]
 }
 set_input_delay {*}$outside -min $input_hold $edge_inputs
-set_output_delay {*}$outside -max 455 $edge_outputs
+set_output_delay {*}$outside -max $edge_budget $edge_outputs
 set_output_delay {*}$outside -min 0 $edge_outputs
 
 # scan ports

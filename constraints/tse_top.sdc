@@ -3,13 +3,20 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 }
 
-# clock periods
+# clock periods and the bound on crossings and asynchronous inputs. A speed grade's own SDC sets its core period and
+# bound and then sources this file.
+set func_core_period 909
+set max_delay 900
+if {[info exists ::tse_grade]} {
+  set func_core_period [dict get $::tse_grade core_period]
+  set max_delay [dict get $::tse_grade max_delay]
+}
 if {$mode eq "shift"} {
   set core_period 10000
   set axis_period 10000
   set tck_period 10000
 } else {
-  set core_period 909
+  set core_period $func_core_period
   set axis_period 1250
   set tck_period 20000
 }
@@ -60,9 +67,9 @@ if {$mode ne "shift"} {
   set_output_delay {*}$stream_clock -min 0 $stream_outputs
 } else {
   # in shift the stream ports carry no test data, so they are bounded like asynchronous inputs
-  set_max_delay 900 -ignore_clock_latency -from $stream_inputs
+  set_max_delay $max_delay -ignore_clock_latency -from $stream_inputs
   # and the stream outputs like asynchronous outputs
-  set_max_delay 900 -ignore_clock_latency -to $stream_outputs
+  set_max_delay $max_delay -ignore_clock_latency -to $stream_outputs
 }
 
 # test access port
@@ -88,7 +95,7 @@ if {$mode ne "func"} {
 } else {
   # in functional operation the scan inputs select nothing, so they are bounded like asynchronous inputs; scan_mode
   # holds every scan_out at 0
-  set_max_delay 900 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+  set_max_delay $max_delay -ignore_clock_latency -from [get_ports {scan_in[*]}]
 }
 
 # resets
@@ -96,28 +103,28 @@ set reset_ports [get_ports {core_rst_n axis_rst_n jtag_trst_n}]
 # each reset port is asynchronous and meets reset synchronizers, so its delay is bounded below a core period
 # instead of timed against a clock. jtag_trst_n also clears the TAP's own registers directly, and rises with
 # jtag_tms at 1, which holds them in Test-Logic-Reset at whichever edge of jtag_tck sees the release.
-set_max_delay 900 -ignore_clock_latency -from $reset_ports
+set_max_delay $max_delay -ignore_clock_latency -from $reset_ports
 # the synchronizers and the TAP absorb a reset edge at any time, so no hold or removal check applies
 set_false_path -hold -from $reset_ports
 
 # stream and core crossings
 # the input FIFO's write pointer and the BIST hold acknowledge cross through tse_sync, and FIFO words are read only
 # after their pointer has crossed, so only the skew between bits matters
-set_max_delay 900 -ignore_clock_latency -from [get_clocks axis_clk] -to [get_clocks core_clk]
+set_max_delay $max_delay -ignore_clock_latency -from [get_clocks axis_clk] -to [get_clocks core_clk]
 # no hold relation exists between asynchronous clocks
 set_false_path -hold -from [get_clocks axis_clk] -to [get_clocks core_clk]
 # the output FIFO's write pointer and words, the input FIFO's read pointer and ready level and the BIST hold
 # request cross the same way
-set_max_delay 900 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks axis_clk]
+set_max_delay $max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks axis_clk]
 # no hold relation exists between asynchronous clocks
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks axis_clk]
 
 # test and core crossings
 # the BIST start level crosses into the core through tse_sync
-set_max_delay 900 -ignore_clock_latency -from [get_clocks jtag_tck] -to [get_clocks core_clk]
+set_max_delay $max_delay -ignore_clock_latency -from [get_clocks jtag_tck] -to [get_clocks core_clk]
 # no hold relation exists between asynchronous clocks
 set_false_path -hold -from [get_clocks jtag_tck] -to [get_clocks core_clk]
 # BIST status crosses through tse_sync, and the fail flags are captured only once done has crossed
-set_max_delay 900 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks jtag_tck]
+set_max_delay $max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks jtag_tck]
 # no hold relation exists between asynchronous clocks
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks jtag_tck]

@@ -6,6 +6,7 @@ FLAT_TOP_NETLIST ?= build/tse_top/results/6_final.v
 FLAT_TOP_SPEF ?= build/tse_top/results/6_final.spef
 FLAT_TILE_NETLIST ?= build/tse_tile/results/6_final.v
 FLAT_TILE_SPEF ?= build/tse_tile/results/6_final.spef
+FLAT_SDC ?= constraints/tse_top.sdc
 
 .PHONY: checks utilization-check channel-check slvt-check flat-timing check-cases spare-check spare-check-cases
 
@@ -47,7 +48,7 @@ flat-timing:
 	for mode in func shift; do \
 		for corner in slow fast; do \
 			session=$(CHECKS_OUT)/flat_timing/$${mode}_$$corner; \
-			scripts/flat_timing.sh --design tse_top --mode $$mode --corner $$corner --sdc constraints/tse_top.sdc \
+			scripts/flat_timing.sh --design tse_top --mode $$mode --corner $$corner --sdc $(FLAT_SDC) \
 				--netlist $(FLAT_TOP_NETLIST) --netlist $(FLAT_TILE_NETLIST) \
 				--spef $(FLAT_TOP_SPEF) --spef tse_tile=$(FLAT_TILE_SPEF) --out $$session >$$session.txt 2>&1 || failed=1; \
 			grep -E "^HOLD AT INPUTS|held constant|^(PASS|FAIL) flat timing" $$session.txt || tail -n 1 $$session.txt; \
@@ -95,7 +96,7 @@ ir_outlines = $(CHECKS_OUT)/ir_outlines
 ir-maps:
 	@test -n "$(IR_RUN)" || { echo "ir-maps: IR_RUN must name the sign-off run, as in IR_RUN='run 19'"; exit 1; }
 	mkdir -p $(ir_outlines)
-	openroad -python -no_splash -exit scripts/ir_outlines.py -- --odb $(CHECK_TILE_ODB) --config signoff/tse_tile.toml \
+	openroad -python -no_splash -exit scripts/ir_outlines.py -- --odb $(CHECK_TILE_ODB) --config signoff/tse_tile.common.toml \
 		--out $(ir_outlines)/tse_tile.txt
 	openroad -python -no_splash -exit scripts/ir_outlines.py -- --odb $(CHECK_TOP_ODB) --config signoff/tse_top.common.toml \
 		--grid $(TOP_BUILD)/floorplan/grid.tcl --out $(ir_outlines)/tse_top.txt

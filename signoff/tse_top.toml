@@ -2,6 +2,7 @@ include = ["signoff/tse_top.limits.toml", "signoff/tse_top.common.toml"]
 design = "designs/tse_top.json"
 
 [vars]
+top_sdc = "constraints/tse_top.sdc"
 tile_views = "build/tse_tile/views"
 top_odb = "build/tse_top/results/6_final.odb"
 top_synth = "build/tse_top/results/1_synth.v"

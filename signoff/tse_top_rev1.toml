@@ -2,6 +2,7 @@ include = ["signoff/tse_top.limits.toml", "signoff/tse_top.common.toml"]
 design = "$rev1_design"
 
 [vars]
+top_sdc = "constraints/tse_top.sdc"
 tile_views = "build/tse_tile/views"
 tile_lef = "build/tse_top/tile/tse_tile.lef"
 rev1_design = "build/rev1/tse_top.json"

@@ -1,5 +1,5 @@
-"""Write the design file of revision 1 from the patched tree's, with every path through the tree and the bench
-reading its cases there."""
+"""Write the design file of revision 1, or of another design in a patched tree, from the tree's, with every path
+through the tree and the bench reading its cases there."""
 
 import argparse
 import json
@@ -7,11 +7,12 @@ import os
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--tree", required=True, help="patched copy of the project, relative to the project's root")
+parser.add_argument("--design", default="designs/tse_top.json", help="design file in the tree")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
 tree = args.tree.rstrip("/")
-with open(os.path.join(tree, "designs", "tse_top.json")) as handle:
+with open(os.path.join(tree, args.design)) as handle:
     design = json.load(handle)
 
 

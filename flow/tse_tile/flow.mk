@@ -2,6 +2,10 @@ FLOW_HOME ?= /opt/orfs/flow
 TILE_WORK ?= build/tse_tile
 TILE_CORES ?= 4
 TILE_RTL_DIR ?= $(CURDIR)
+TILE_CONFIG ?= $(CURDIR)/flow/tse_tile/config.mk
+# the constraints that the views and reports read; a speed grade reads its own, which source these
+TILE_SDC_FILES ?= constraints/tse_tile.sdc
+tile_sdc = $(CURDIR)/$(lastword $(TILE_SDC_FILES))
 TILE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 
 # from the clock tree on, hold repair may use the kit's delay cells (HB1xp67 to HB4xp67), which the platform's *xp*
@@ -16,7 +20,7 @@ tile_results := $(tile_work)/results
 # the platform sets DONT_USE_CELLS itself, so only the command line can add DFFHQx4, which has no scan twin. SDF
 # cells stay usable so that repair can size the scan flip-flops after the swap.
 TILE_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-	DESIGN_CONFIG=$(CURDIR)/flow/tse_tile/config.mk \
+	DESIGN_CONFIG=$(TILE_CONFIG) \
 	WORK_HOME=$(tile_work) \
 	RESULTS_DIR=$(tile_results) \
 	LOG_DIR=$(tile_work)/logs \
@@ -98,11 +102,11 @@ tile-views:
 	cp $(tile_results)/6_final.v $(tile_views)/tse_tile.v
 	cp $(tile_results)/6_final.spef $(tile_views)/tse_tile.spef
 	cp $(tile_results)/6_final.gds $(tile_views)/tse_tile.gds
-	cp constraints/tse_tile.sdc $(tile_views)/tse_tile.sdc
+	cp $(TILE_SDC_FILES) $(tile_views)/
 	# the kit's extraction rules have one corner, so every corner's SPEF is the same extraction
 	for corner in ss tt ff; do cp $(tile_results)/6_final.spef $(tile_views)/tse_tile_$$corner.spef; done
 	for mode in func shift; do \
-		VIEW_DB=$(tile_results)/6_final.odb VIEW_SDC=$(CURDIR)/constraints/tse_tile.sdc VIEW_MODE=$$mode \
+		VIEW_DB=$(tile_results)/6_final.odb VIEW_SDC=$(tile_sdc) VIEW_MODE=$$mode \
 		VIEW_SPEF=$(tile_results)/6_final.spef VIEW_OUT=$(tile_views)/tse_tile_$$mode.sdc \
 		VIEW_LIBS="$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib" \
 		$(TILE_ORFS) RUN_SCRIPT=$(CURDIR)/flow/common/write_sdc.tcl RUN_LOG_NAME_STEM=7_sdc_$$mode run || exit 1; \
@@ -121,7 +125,7 @@ tile-hold-classes:
 	for mode in func shift; do \
 		for wires in extracted estimated; do \
 			SIGNOFF_MODE=$$mode TILE_MODE=$$mode $(TILE_ORFS) CORNERS=fast HOLD_DB=$(tile_results)/6_final.odb \
-				HOLD_SDC=$(CURDIR)/constraints/tse_tile.sdc \
+				HOLD_SDC=$(tile_sdc) \
 				HOLD_SPEF=$$([ $$wires = extracted ] && echo $(tile_results)/6_final.spef) HOLD_SLACK_LIMIT=80 \
 				HOLD_OUT=$(tile_work)/reports/hold/$${mode}_$$wires.tsv RUN_SCRIPT=$(CURDIR)/scripts/hold_classes.tcl \
 				RUN_LOG_NAME_STEM=6_hold_$${mode}_$$wires run > /dev/null & \
@@ -129,3 +133,8 @@ tile-hold-classes:
 	done; \
 	wait
 	python3 scripts/hold_classes.py $(tile_work)/reports/hold | tee $(tile_work)/reports/hold_classes.rst
+
+# scripts/stage_paths.tcl in the tile's flow setting, with the STAGE_* variables from the caller
+.PHONY: tile-stage-run
+tile-stage-run:
+	$(TILE_ORFS) RUN_SCRIPT=$(CURDIR)/scripts/stage_paths.tcl RUN_LOG_NAME_STEM=stages run

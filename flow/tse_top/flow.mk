@@ -1,5 +1,9 @@
 FLOW_HOME ?= /opt/orfs/flow
-TOP_CONFIG = $(CURDIR)/flow/tse_top/config.mk
+TOP_CONFIG ?= $(CURDIR)/flow/tse_top/config.mk
+# the constraints that the views and reports read; a speed grade reads its own, which source these
+TOP_SDC_FILES ?= constraints/tse_top.sdc
+top_sdc = $(CURDIR)/$(lastword $(TOP_SDC_FILES))
+TILE_SDC_FILES ?= constraints/tse_tile.sdc
 TOP_BUILD ?= build/tse_top
 top_build = $(abspath $(TOP_BUILD))
 TOP_CORES ?= 4
@@ -45,14 +49,14 @@ top-place: top-floorplan
 	$(TOP_MAKE) place
 
 # sign-off feed points of both levels, read off the floorplanned top, for the [power] tables of signoff/tse_top.common.toml
-# and signoff/tse_tile.toml; the target fails when the committed tables differ
+# and signoff/tse_tile.common.toml; the target fails when the committed tables differ
 top-power-sources:
 	TOP_BUILD=$(top_build) openroad -python -no_splash -exit flow/tse_top/bump_sources.py \
 		$(top_build)/results/2_floorplan.odb > $(top_build)/reports/top_sources.toml
 	openroad -python -no_splash -exit flow/tse_top/tile_sources.py \
 		$(top_build)/results/2_floorplan.odb > $(top_build)/reports/tile_sources.toml
 	python3 scripts/power_sources.py signoff/tse_top.common.toml $(top_build)/reports/top_sources.toml
-	python3 scripts/power_sources.py signoff/tse_tile.toml $(top_build)/reports/tile_sources.toml
+	python3 scripts/power_sources.py signoff/tse_tile.common.toml $(top_build)/reports/tile_sources.toml
 
 # later stages start from the saved database of the stage before, so each restarts alone
 top-cts:
@@ -103,7 +107,7 @@ top-tile-views:
 	mkdir -p $(TILE_VIEWS_OUT)
 	for view in slow:ss typical:tt fast:ff; do \
 		TILE_VIEW_CORNER=$${view%:*} TILE_VIEW_SUFFIX=$${view#*:} TILE_VIEW_DB=$(abspath $(TILE_DB)) \
-		TILE_VIEW_SDC=$(CURDIR)/constraints/tse_tile.sdc TILE_VIEW_DIR=$(abspath $(TILE_VIEWS_OUT)) \
+		TILE_VIEW_SDC=$(CURDIR)/$(lastword $(TILE_SDC_FILES)) TILE_VIEW_DIR=$(abspath $(TILE_VIEWS_OUT)) \
 		$(TOP_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/tse_top/tile_views.tcl RUN_LOG_NAME_STEM=tile_views_$${view#*:} \
 		|| exit 1; \
 	done
@@ -125,11 +129,11 @@ top-views:
 	done
 	cp $(top_build)/results/6_final.v $(top_views)/tse_top.v
 	cp $(top_build)/results/6_final.gds $(top_views)/tse_top.gds
-	cp constraints/tse_top.sdc $(top_views)/tse_top.sdc
+	cp $(TOP_SDC_FILES) $(top_views)/
 	# the kit's extraction rules have one corner, so every corner's SPEF is the same extraction
 	for corner in ss tt ff; do cp $(top_build)/results/6_final.spef $(top_views)/tse_top_$$corner.spef; done
 	for mode in func shift; do \
-		VIEW_DB=$(top_build)/results/6_final.odb VIEW_SDC=$(CURDIR)/constraints/tse_top.sdc VIEW_MODE=$$mode \
+		VIEW_DB=$(top_build)/results/6_final.odb VIEW_SDC=$(top_sdc) VIEW_MODE=$$mode \
 		VIEW_SPEF=$(top_build)/results/6_final.spef VIEW_OUT=$(top_views)/tse_top_$$mode.sdc \
 		VIEW_LIBS="$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib $(abspath $(TILE_VIEWS))/tse_tile_ss.lib" \
 		$(TOP_MAKE) RUN_SCRIPT=$(CURDIR)/flow/common/write_sdc.tcl RUN_LOG_NAME_STEM=7_sdc_$$mode run || exit 1; \
@@ -206,14 +210,14 @@ top-hold-classes:
 	mkdir -p $(top_build)/reports/hold
 	for mode in func shift; do \
 		for wires in extracted estimated; do \
-			SIGNOFF_MODE=$$mode $(TOP_MAKE) CORNERS=fast HOLD_DB=$(HOLD_DB) HOLD_SDC=$(CURDIR)/constraints/tse_top.sdc \
+			SIGNOFF_MODE=$$mode $(TOP_MAKE) CORNERS=fast HOLD_DB=$(HOLD_DB) HOLD_SDC=$(top_sdc) \
 				HOLD_SPEF=$$([ $$wires = extracted ] && echo $(HOLD_SPEF)) HOLD_SLACK_LIMIT=$(HOLD_SLACK_LIMIT) \
 				HOLD_OUT=$(top_build)/reports/hold/$${mode}_$$wires.tsv RUN_SCRIPT=$(CURDIR)/scripts/hold_classes.tcl \
 				RUN_LOG_NAME_STEM=6_hold_$${mode}_$$wires run > /dev/null & \
 		done; \
 	done; \
 	SIGNOFF_MODE=func $(TOP_MAKE) CORNERS=fast HOLD_DB=$(top_build)/results/5_1_grt.odb \
-		HOLD_SDC=$(CURDIR)/constraints/tse_top.sdc HOLD_SPEF= HOLD_GUIDES=$(top_build)/results/route.guide \
+		HOLD_SDC=$(top_sdc) HOLD_SPEF= HOLD_GUIDES=$(top_build)/results/route.guide \
 		HOLD_SLACK_LIMIT=$(HOLD_SLACK_LIMIT) HOLD_OUT=$(top_build)/reports/hold/func_global_route.tsv \
 		RUN_SCRIPT=$(CURDIR)/scripts/hold_classes.tcl RUN_LOG_NAME_STEM=6_hold_func_global_route run > /dev/null & \
 	wait
@@ -242,7 +246,7 @@ top-eco-hold-check:
 	pids=""; \
 	for mode in func shift; do \
 		for side in before after; do \
-			SIGNOFF_MODE=$$mode $(TOP_MAKE) CORNERS=fast HOLD_SDC=$(CURDIR)/constraints/tse_top.sdc \
+			SIGNOFF_MODE=$$mode $(TOP_MAKE) CORNERS=fast HOLD_SDC=$(top_sdc) \
 				HOLD_DB=$$([ $$side = before ] && echo $(HOLD_BEFORE_DB) || echo $(top_build)/results/6_final.odb) \
 				HOLD_SPEF=$$([ $$side = before ] && echo $(HOLD_BEFORE_SPEF) || echo $(top_build)/results/6_final.spef) \
 				HOLD_NETS=$$([ $$side = after ] && echo $(top_build)/results/5_6_hold_nets.tsv) \
@@ -264,3 +268,8 @@ top-eco-hold-check:
 			--limit $(HOLD_CHECK_LIMIT) || failed=1; \
 	done; \
 	exit $$failed
+
+# scripts/stage_paths.tcl in the top's flow setting, with the STAGE_* variables from the caller
+.PHONY: top-stage-run
+top-stage-run:
+	$(TOP_MAKE) RUN_SCRIPT=$(CURDIR)/scripts/stage_paths.tcl RUN_LOG_NAME_STEM=stages run

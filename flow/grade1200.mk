@@ -1,0 +1,99 @@
+# the 1.2 GHz grade runs the 1.1 GHz part's flow in a copy of the tree with revision 1's patch applied, on the
+# grade's own design files, constraints and configurations
+
+GRADE_BUILD ?= build/grade1200
+GRADE_TILE_WORK ?= build/tse_tile_1200
+GRADE_TOP_BUILD ?= build/tse_top_1200
+grade_tree = $(abspath $(GRADE_BUILD))/tree
+grade_tile_work = $(abspath $(GRADE_TILE_WORK))
+grade_top_build = $(abspath $(GRADE_TOP_BUILD))
+# the grade's tile views, once the grade's tile is routed
+GRADE_TILE_VIEWS ?= $(GRADE_TILE_WORK)/views
+
+.PHONY: grade-tree grade-tile-synth grade-tile-place grade-top-synth grade-top-place
+
+# the grade's tree, and its design files as seen from the project's root
+grade-tree:
+	rm -rf $(grade_tree)
+	mkdir -p $(grade_tree)
+	rsync -a --exclude /build --exclude /.git ./ $(grade_tree)/
+	cd $(grade_tree) && patch -p1 --quiet --no-backup-if-mismatch < $(CURDIR)/eco/rev1/rev1.patch
+	for level in tse_tile tse_top; do \
+		python3 eco/rev1/design_json.py --tree $(GRADE_BUILD)/tree --design designs/$${level}_1200.json \
+			--out $(GRADE_BUILD)/$${level}_1200.json || exit 1; \
+	done
+
+grade_tile_make = $(MAKE) --no-print-directory -C $(grade_tree) TILE_WORK=$(grade_tile_work) \
+	TILE_CONFIG=$(grade_tree)/flow/tse_tile_1200/config.mk TILE_CORES=$(TILE_CORES)
+
+grade_top_make = $(MAKE) --no-print-directory -C $(grade_tree) TOP_BUILD=$(grade_top_build) \
+	TOP_CONFIG=$(grade_tree)/flow/tse_top_1200/config.mk TILE_VIEWS=$(abspath $(GRADE_TILE_VIEWS)) \
+	TOP_CORES=$(TOP_CORES)
+
+# each stage runs in the tree as it stands, made first if there is none; grade-tree makes it again
+$(grade_tree)/Makefile:
+	$(MAKE) --no-print-directory grade-tree
+
+grade-tile-synth: | $(grade_tree)/Makefile
+	$(grade_tile_make) tile-synth
+
+grade-tile-place: | $(grade_tree)/Makefile
+	$(grade_tile_make) tile-place
+
+grade-top-synth: | $(grade_tree)/Makefile
+	$(grade_top_make) top-synth
+
+grade-top-place: | $(grade_tree)/Makefile
+	$(grade_top_make) top-place
+
+.PHONY: grade-limits-check grade-limits-check-cases
+
+# each grade limits file against the locked file of its level: exactly the plan's entries differ (the core period
+# in func, the crossing bound and the SRAM power for IR; the tile has no crossing bound and no 256x128 SRAM)
+grade_tile_limits_expect = --expect 'timing.clock[0].period_ns=0.833' --expect 'power.macro_mw.fakeram_256x64=4.36'
+grade_top_limits_expect = --expect 'timing.clock[0].period_ns=0.833' --expect 'timing.max_delay_ns=0.8' \
+	--expect 'power.macro_mw.fakeram_256x64=4.36' --expect 'power.macro_mw.fakeram_256x128=7.64'
+
+grade-limits-check:
+	python3 scripts/grade_limits.py --locked signoff/tse_tile.limits.toml --grade signoff/tse_tile_1200.limits.toml \
+		$(grade_tile_limits_expect)
+	python3 scripts/grade_limits.py --locked signoff/tse_top.limits.toml --grade signoff/tse_top_1200.limits.toml \
+		$(grade_top_limits_expect)
+
+# the check fails on a grade file whose period was left at 1.1 GHz, and on one that also changes a cell count
+grade-limits-check-cases:
+	mkdir -p $(GRADE_BUILD)/limits_cases
+	sed 's/^period_ns = 0.833$$/period_ns = 0.909/' signoff/tse_top_1200.limits.toml \
+		> $(GRADE_BUILD)/limits_cases/period_left.limits.toml
+	! python3 scripts/grade_limits.py --locked signoff/tse_top.limits.toml \
+		--grade $(GRADE_BUILD)/limits_cases/period_left.limits.toml $(grade_top_limits_expect)
+	sed 's/^cells = 54000$$/cells = 60000/' signoff/tse_tile_1200.limits.toml \
+		> $(GRADE_BUILD)/limits_cases/cells_changed.limits.toml
+	! python3 scripts/grade_limits.py --locked signoff/tse_tile.limits.toml \
+		--grade $(GRADE_BUILD)/limits_cases/cells_changed.limits.toml $(grade_tile_limits_expect)
+
+.PHONY: grade-tile-stages grade-top-stages
+
+# the worst setup path at SS into each stage, on a placed database (the placement estimate) or a routed one with its
+# SPEF, under the grade's constraints or under those of GRADE_STAGE_SDC
+GRADE_STAGE_PROPAGATED ?= 0
+GRADE_TILE_STAGE_DB ?= $(grade_tile_work)/results/3_place.odb
+GRADE_TILE_STAGE_SPEF ?=
+GRADE_TILE_STAGE_SDC ?= $(grade_tree)/constraints/tse_tile_1200.sdc
+GRADE_TILE_STAGE_OUT ?= $(grade_tile_work)/reports/stages.txt
+GRADE_TOP_STAGE_DB ?= $(grade_top_build)/results/3_place.odb
+GRADE_TOP_STAGE_SPEF ?=
+GRADE_TOP_STAGE_SDC ?= $(grade_tree)/constraints/tse_top_1200.sdc
+GRADE_TOP_STAGE_OUT ?= $(grade_top_build)/reports/stages.txt
+
+grade-tile-stages: | $(grade_tree)/Makefile
+	mkdir -p $(dir $(abspath $(GRADE_TILE_STAGE_OUT)))
+	STAGE_PROPAGATED=$(GRADE_STAGE_PROPAGATED) STAGE_DB=$(abspath $(GRADE_TILE_STAGE_DB)) STAGE_SPEF=$(if $(GRADE_TILE_STAGE_SPEF),$(abspath $(GRADE_TILE_STAGE_SPEF))) \
+		STAGE_SDC=$(abspath $(GRADE_TILE_STAGE_SDC)) STAGE_LIBS= STAGE_TABLE=$(CURDIR)/flow/grade1200/tile_stages.txt \
+		STAGE_OUT=$(abspath $(GRADE_TILE_STAGE_OUT)) $(grade_tile_make) tile-stage-run
+
+grade-top-stages: | $(grade_tree)/Makefile
+	mkdir -p $(dir $(abspath $(GRADE_TOP_STAGE_OUT)))
+	STAGE_PROPAGATED=$(GRADE_STAGE_PROPAGATED) STAGE_DB=$(abspath $(GRADE_TOP_STAGE_DB)) STAGE_SPEF=$(if $(GRADE_TOP_STAGE_SPEF),$(abspath $(GRADE_TOP_STAGE_SPEF))) \
+		STAGE_SDC=$(abspath $(GRADE_TOP_STAGE_SDC)) STAGE_LIBS= STAGE_TABLE=$(CURDIR)/flow/grade1200/top_stages.txt \
+		STAGE_OUT=$(abspath $(GRADE_TOP_STAGE_OUT)) $(grade_top_make) top-stage-run
