@@ -754,3 +754,139 @@ run that shows them all together.
      - Run 41: SIGNOFF PASS at tse_tile, tse_top and tse_top_rev1, every database byte for byte and every sign-off
        figure equal to run 31's (the bench's simulation time apart), frozen 25 of 25 with M1 to M9 and V1 to V8,
        the hold ECO with nothing to do, mutant scores unchanged; the release runs on commit 8306de6.
+
+The 1.2 GHz grade
+-----------------
+
+The grade's plan was read against the requirements once before design work began (G1 to G5). The grade's plan for
+its timing, with the trial's figures of run 44, was then read by one reviewer who had only the specification, the
+plan and the trial's record, before any RTL of the grade was written (T1 to T10).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - A grade change held behind an RTL parameter whose default is the frozen design: the tile is instantiated with
+       no parameter override and the bench sets none, so the grade's bench, coverage, mutants and rtl check would all
+       elaborate the frozen unit, while the flow's netlist held registers that the RTL lacks.
+     - serious
+     - The grade's tree is a copy with revision 1's patch applied (``make grade-tree``), and the grade's own files
+       stand in rtl/grade1200/, named only by designs/tse_tile_1200.json and designs/tse_top_1200.json. The one
+       grade file, rtl/grade1200/tse_top.sv, replaces a file that the patch changes and carries the patch's change,
+       which ``make grade-rtl-check`` holds (and ``grade-rtl-check-cases`` sees fail on revision 0's file).
+     - The grade's bench, coverage and mutants on its own RTL (CI, and run 50); rtl check and the 1.1 GHz
+       configurations rebuilt byte for byte on the grade's release run, not yet run.
+   * - G2
+     - Carry-save products across E3 and E4 add 512 flip-flops (3.1 points) to a tile at 55.8% against the 57.5%
+       ceiling, and double the column tree's operands in the stage that already fails.
+     - serious
+     - No such change. The trial (runs 44 to 46) placed and routed the tile at 0.833 ns: it closes with revision 1's
+       RTL and the 1.1 GHz flow, at 56.8% and +20.2 ps. Booth encoding and separate adder modules were placed and
+       refused on utilization and SLVT.
+     - Runs 44 to 46; tile utilization and setup on the grade's release run.
+   * - G3
+     - The seven-stage core reset synchronizer takes effect no sooner than 6 x 0.833 = 5.00 ns after a core reset,
+       while ``s_axis_tready`` may fall up to 5 ns after it, so a beat can be accepted after the core's reset took
+       effect; the bench counts axis edges only, so it passes.
+     - serious
+     - Eight stages in the grade (rtl/grade1200/tse_top.sv): 7 x 0.833 = 5.83 ns, 0.83 ns of margin; 8 + 2 + 1
+       cycles within the 16 of the minimum reset length.
+     - The plan's reset section; the bench's reset entries at 0.833 ns on the grade's RTL (run 50) and netlist
+       (release run, not yet run); four-state on the grade's RTL (run 50).
+   * - G4
+     - A grade limits file that is not locked and includes no locked file passes the lock check whatever it says (a
+       period left at 0.909 ns), and including the locked file cannot work, since included files cannot override
+       one another.
+     - minor
+     - Each grade limits file is a full copy, and ``make grade-limits-check`` compares it entry by entry with the
+       locked file of its level: exactly the plan's entries may differ, with the plan's values.
+       ``grade-limits-check-cases`` sees it fail on a period left at 0.909 ns and on a changed cell count.
+     - ``signoff validate`` on both files; both make targets in CI; the difference printed in the release record.
+   * - G5
+     - The SRAM read budget used the top's 65 ps tap lead, while the operand registers are in the tile, whose tap
+       leads by about 60 ps.
+     - minor
+     - 833 + 60 - 240 - 27 = 626 ps, and 615.7 ps at the earliest routed tap of run 45 (49.7 ps).
+     - Run 45: E2 from the SRAMs at +332.6 ps at SS.
+   * - T1
+     - The requantizer change rested on release 1.4's routed top timed at 0.833 ns (-56.5 ps), a design built for
+       0.909 ns. Synthesized and repaired at 0.833 ns, the trial reads +62.6 ps placed and +39.9 ps after the tree,
+       about -4 ps routed by run 41's loss of 44 ps, the same shortfall that the tile closes without RTL, and no trial
+       showed the copies closing anything.
+     - serious
+     - The top was trialled with a 50 ps repair margin (run 48, +51.8 ps after the tree) and with the scale copies
+       on their own gate (run 49, +41.6 ps against +39.9), and routed with neither (run 47). The copies gain nothing
+       and are dropped. The top keeps revision 1's RTL and the 1.1 GHz flow, which route it to +12.9 ps at SS with the
+       requantizer at +12.9 ps and the sequencer at +18.6 ps.
+     - Runs 47 to 49; the grade's release run.
+   * - T2
+     - A gated clock for the scale copies moves the skew to two gated branches that part above both gates, and adds
+       two paths captured on an early gated branch, without stating their slack; copies on the register tree would
+       halve the fanout with no new gate.
+     - moderate
+     - Moot: the copies are dropped (T1). Run 49 measured them with the gate: +41.6 ps into the byte products after
+       the tree, within 2 ps of the shared register.
+     - Run 49.
+   * - T3
+     - Separate instances were the only guard against synthesis merging the two equal scale registers.
+     - moderate
+     - Moot: the copies are dropped (T1).
+     - Run 49's netlist held 32 scale flip-flops in two instances.
+   * - T4
+     - The interface gave ``core_clk`` at 1.1 GHz only, and the plan did not say at which period the locked bench
+       runs, so the race that the eighth stage closes might never be simulated at 0.833 ns; the plan also called
+       ``s_axis_tready``'s later rise no change of port behaviour.
+     - moderate
+     - The interface states the grade's ``core_clk`` and that the cycles from a release to the rise of
+       ``s_axis_tready`` are not specified. The plan states that the sign-off adds the design file's first period
+       to every entry, so the grade's bench runs at 0.833 ns.
+     - The grade's bench (``core_reset``, ``both_resets``, ``reset_idle_packet``, ``notify_reset_access`` among its
+       entries) at 0.833 ns on the grade's RTL, run 50.
+   * - T5
+     - The counts that the change moves were not restated: reset synchronizer flip-flops, chain lengths, the basis of
+       the spare check for a full-layer grade, clock gates.
+     - minor
+     - The plan gives 16 synchronizer flip-flops (15) and no new clock gate. The grade is built full-layer from
+       revision 1's RTL, so its chains are stitched by the flow and the scan check reads their lengths from the
+       netlist, as on revision 0, and the spare check has no list of used spares.
+     - Scan shift through every chain and the spare check on the grade's release run, not yet run.
+   * - T6
+     - ``bist_end_reset`` places its resets at fixed core cycles for the seven-stage latency, and with eight stages
+       each reaches the tiles one core cycle later.
+     - minor
+     - The plan states the shift, and ``make grade-tile-monitor`` runs ``bist_end_reset`` with the tile monitor on
+       the grade's RTL.
+     - ``make grade-tile-monitor``, run 50.
+   * - T7
+     - The plan kept the 1.1 GHz repair margins in one sentence and changed the tile's setup margin to 25 ps in
+       another, from run 41 tree-step figures that it did not show.
+     - minor
+     - The tile was routed at both margins (runs 45 and 46). The 10 ps margin closes (+20.2 ps) at 56.8% and 21.7%
+       SLVT, the 25 ps margin at 57.1% and 22.8%; the grade keeps 10 ps, and the record gives run 41's tree-step
+       and extracted figures.
+     - Runs 45 and 46.
+   * - T8
+     - The 1.7 points of headroom belonged to release 1.4's routed tile, and the trial's percentages counted decap
+       but not taps, unlike the utilization band.
+     - minor
+     - The plan gives run 45's routed tile on the band's own definition (the final report): 56.8%.
+     - Run 45; the grade's release run.
+   * - T9
+     - The plan scaled the SRAM power but gave no drop for the grade, whose grid may not change.
+     - moderate
+     - Release 1.4's drops times 909 / 833: tile 0.47%, top 1.30%, within 0.6% and 1.8%.
+     - The sign-off's IR check on both grade levels at the grade's workload power, release run, not yet run.
+   * - T10
+     - The derived SRAM and tap figures were not restated for the grade; the weight bank inputs and the drain fell
+       by more than the period in the placed trial, unexplained; the top's trial read the 1.1 GHz tile's views.
+     - minor
+     - The plan gives the earliest routed tap (615.7 ps) and the top's lead range at 0.833 ns (-239 to +169 ps).
+       The falls are placement differences of paths with wide slack (weight bank inputs +81.2 ps and drain
+       +235.0 ps after the tree), not established further. The grade's top reads the grade tile's views.
+     - The grade's release run.

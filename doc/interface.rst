@@ -10,6 +10,10 @@ Two revisions of the top are specified. Revision 0 is the top of releases 1.0 to
 metal-only change and adds the notify beat and the revision field of the status beat. Text marked "revision 1" holds
 for revision 1 alone, and everything else holds for both. The tile is the same in both.
 
+The 1.2 GHz grade has revision 1's function with ``core_clk`` at 1.2 GHz (0.833 ns). Everything that holds for
+revision 1 holds for it, with figures in core cycles as given, so software cannot tell the grades apart: the
+``IDCODE`` and the status beat's ``revision`` field are revision 1's.
+
 Top ports
 ---------
 
@@ -23,7 +27,7 @@ Top ports
    * - ``core_clk``
      - in
      -
-     - core clock, 1.1 GHz
+     - core clock, 1.1 GHz, or 1.2 GHz in the 1.2 GHz grade
    * - ``core_rst_n``
      - in
      - async
@@ -510,7 +514,8 @@ accepted, and a stream reset closes it. At power-up no packet is open, so in eit
 beat is a header.
 
 ``s_axis_tready`` rises only after both the stream side and the core are out of reset, so a beat presented in the
-first cycle after a release waits and is never lost. Every reset may be asserted in any cycle, and the two functional
+first cycle after a release waits and is never lost. The number of cycles from a release to its rise is not
+specified. Every reset may be asserted in any cycle, and the two functional
 resets may overlap in any way.
 
 Because the release of ``jtag_trst_n`` is not synchronized, ``jtag_tms`` must be 1 while ``jtag_trst_n`` rises and at

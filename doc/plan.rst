@@ -2067,6 +2067,139 @@ project checks run on both revisions. On revision 1 the scan shift check expects
 from the list of used spare flip-flops, and the spare check counts the used spares against that list and the rest
 against the tables of the spare cells section.
 
+The 1.2 GHz grade
+-----------------
+
+The 1.2 GHz grade is revision 1's function with ``core_clk`` at 0.833 ns, built as a full-layer derivative on release
+1.4's outlines, macro places, pin sides, tile mirroring, channel, bump pattern, grid and spare plan. Both grades come
+from one tree. Make builds the grade's tree as it builds revision 1's, a copy of the project with eco/rev1/rev1.patch
+applied, and runs the 1.1 GHz part's flow inside it on the grade's own design files, constraints and flow
+configurations. A grade change of the RTL sits only in files of the grade's own, which only the grade's design files
+name, and a grade file that replaces a file that the patch changes carries the patch's change. The frozen RTL and the
+scripts of release 1.4 build what they built, so that ``tse_tile``, ``tse_top`` and ``tse_top_rev1`` come out byte
+for byte as before.
+
+.. list-table:: Names of the grade
+   :header-rows: 1
+
+   * - item
+     - ``tse_tile_1200``
+     - ``tse_top_1200``
+   * - sign-off configuration
+     - signoff/tse_tile_1200.toml
+     - signoff/tse_top_1200.toml
+   * - limits
+     - signoff/tse_tile_1200.limits.toml
+     - signoff/tse_top_1200.limits.toml
+   * - design file
+     - designs/tse_tile_1200.json
+     - designs/tse_top_1200.json
+   * - constraints
+     - constraints/tse_tile_1200.sdc
+     - constraints/tse_top_1200.sdc
+   * - flow configuration
+     - flow/tse_tile_1200/config.mk
+     - flow/tse_top_1200/config.mk
+   * - build folder
+     - build/tse_tile_1200
+     - build/tse_top_1200
+
+Levels, clocks, modes and port prefixes are the 1.1 GHz part's. The grade's constraints set the core period and the
+tile port budget, or the crossing bound, and then read the 1.1 GHz part's constraints, so that both grades share every
+other constraint. The grade's bench is revision 1's bench whole, with no entry, case or check changed, dropped or added.
+
+Limits and budgets
+~~~~~~~~~~~~~~~~~~
+
+Each grade limits file is a full copy of the limits file of its level and differs from it in the entries below and
+in no other. ``make grade-limits-check`` compares them entry by entry, and fails on any other difference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - entry
+     - 1.1 GHz
+     - 1.2 GHz
+     - levels
+   * - ``core_clk`` period in ``func``
+     - 0.909 ns
+     - 0.833 ns
+     - both
+   * - ``max_delay_ns``, crossings and asynchronous inputs
+     - 0.9 ns
+     - 0.8 ns
+     - top (the tile has no crossing)
+   * - SRAM power for IR, 256x64 and 256x128
+     - 4.0 and 7.0 mW
+     - 4.36 and 7.64 mW
+     - both (the tile has no 256x128)
+
+The stream ports stay at 800 MHz with input 0.55 ns and output 0.50 ns, the test ports at 40% of their clock, shift
+at 10 ns, uncertainty at 27 and 8 ps, OCV at 5%, and every other limit as at 1.1 GHz. Each tile port gets half the
+period on each side, 416 ps. Every ``set_max_delay`` on a crossing or an asynchronous input is 800 ps, below the
+grade's shortest period, for the reasons that the 1.1 GHz constraints give.
+
+The SRAM read path into the operand registers has 833 + 60 - 240 - 27 = 626 ps less the register's setup, with the
+tile's tap about 60 ps ahead of its registers, against 702 ps at 1.1 GHz. The routed trial tile of run 45 placed its
+taps 49.7 to 64.8 ps ahead at SS, which leaves 833 + 49.7 - 240 - 27 = 615.7 ps at the earliest tap. The taps' leads
+are set by hold at FF, which the period does not move, so the tile keeps its 60 ps lead and the top its 65 ps at SS
+and 28 ps at FF. The top's SRAM paths allowed any lead from about -315 to +245 ps at 1.1 GHz, and 76 ps less on each
+side, -239 to +169 ps, at 0.833 ns. The hold repair margins, the tile clock pin targets and the top's swap and hold
+ECO margins keep their 1.1 GHz derivations, since none depends on the period, and so does the setup repair margin of
+10 ps, which the routed trials confirm. The SRAMs' 0.157 ns minimum period is far below 0.833 ns.
+
+Power rises with the clock by 909 / 833 = 1.091. Release 1.4's worst static drops at workload power, 0.43% in the tile
+and 1.19% at the top (run 41), become about 0.47% and 1.30%, within the 0.6% and 1.8% that the grid was designed to.
+The grid, bumps and feed points are release 1.4's.
+
+The grade's bench is revision 1's bench, which runs the core clock at the period of the design file's first clock
+(``+period_ns``, which the sign-off adds to every entry), so every entry runs at 0.833 ns in the grade.
+
+Resets
+~~~~~~
+
+The core's reset synchronizer has eight stages in the grade. A core reset takes effect in the core no sooner than
+seven full core cycles after assertion, 7 x 0.833 = 5.83 ns, while ``s_axis_tready`` falls no later than 5 ns after
+it (its first stage resolving a cycle late), which leaves 0.83 ns. Seven stages would give 6 x 0.833 = 5.00 ns, no
+margin at all. The longest chain that a functional reset must fill is then eight core stages, a two-stage pointer
+synchronizer and an edge register, 8 + 2 + 1 cycles, about 12.5 ns with the asynchronous capture in each domain,
+within the 16 cycles of each clock (20 ns) that the interface requires. The reset synchronizers hold 16 flip-flops
+in the grade against 15. The core and the tiles leave reset one core cycle later after a release than at 1.1 GHz,
+which the interface leaves free, and the tiles still leave it two cycles after the top's units.
+
+``bist_end_reset`` places its core resets at fixed core cycles after the start request, so in the grade each reaches
+the tiles one core cycle later relative to the end of the BIST run than at 1.1 GHz. ``make grade-tile-monitor`` runs
+it with the tile monitor on the grade's RTL.
+
+Timing closure
+~~~~~~~~~~~~~~
+
+A trial of both levels at 0.833 ns from revision 1's RTL (runs 44 to 49) found the tile's three arithmetic stages and
+the top's requantizer short at placement. Every one closes with the 1.1 GHz flow, and the grade changes no RTL for
+timing.
+
+On release 1.4's routed tile timed at 0.833 ns, E3, E4 and E5 miss by 40.1, 27.5 and 40.5 ps. The grade's own tile,
+synthesized and repaired at 0.833 ns, places at -59.3 ps (E3) and reaches +5.9, +4.6 and +9.0 ps at the clock tree
+step. Routed and extracted (run 45), the sign-off reads setup +20.2 ps at SS and hold +3.7 ps at FF, with E3, E4 and
+E5 at +20.2, +33.3 and +29.3 ps, utilization 56.8% and 21.7% of the cells SLVT. Each of the three stages ends in a
+ripple chain of ``MAJ`` cells, because abc's speed script recovers area on every cone shorter than a module's
+longest path, the multiplier. Booth encoding of the multipliers would shorten E3 by about 105 ps but removes 9% of
+the tile's cells, which leaves the routed tile near 52%, below the utilization band, with a quarter of its cells
+SLVT. Separate modules for the column tree and the accumulator add give every adder its own prefix tree but add 3.5
+points at placement, past the band. A setup repair margin of 25 ps (run 46) gives +33.9 ps but 57.1% and 22.8%
+SLVT. None of the three is used.
+
+The top's requantizer and sequencer place at +62.6 and +76.7 ps and reach +39.9 and +50.5 ps at the clock tree
+step. Routed, extracted and through the flow's slew, swap and hold ECOs (run 47, on release 1.4's tile views), they
+end at +12.9 and +18.6 ps, the final report reads setup +12.9 ps at SS and hold +6.6 ps at FF, and 20.9% of the cells
+are SLVT. A copy of the pair's scale in each lane, on a clock gate of its own, gained 1.7 ps at the tree step (run
+49), and a setup repair margin of 50 ps gained 11.9 ps there (run 48); neither is used.
+
+The grade's one RTL file of its own is rtl/grade1200/tse_top.sv, revision 1's ``tse_top`` with the eight-stage
+synchronizer, which ``make grade-rtl-check`` compares with the patched file. The grade builds no spare cell into use,
+so its chains are stitched by the flow and read from the netlist as on revision 0, and the spare check has no list of
+used spares. Its clock gates are revision 1's 20.
+
 Verification and sign-off
 -------------------------
 

@@ -729,3 +729,98 @@ figure does not exist at that stage.
      - 59,594 die
      - 35,622 (own)
      - `43 <34_hold_eco_trials.rst>`_
+   * - 44
+     - tse_tile_1200
+     - trial: synthesis, placement and the clock tree step at 0.833 ns from revision 1's RTL; E3 short at placement,
+       E3 to E5 at +5.9 to +9.0 ps after the tree
+     - -59.3
+     - -219.5
+     - -
+     - -
+     - -
+     - 9,217 die; 3,230 cells
+     - 26,197
+     - `44 <44_grade_trial.rst>`_
+   * - 44
+     - tse_top_1200
+     - trial: synthesis, placement and the clock tree step at 0.833 ns on release 1.4's tile views; requantizer
+       +39.9 ps and sequencer +50.5 ps after the tree
+     - +62.6
+     - 0
+     - -
+     - -
+     - -
+     - 59,594 die
+     - 33,870 (own, placed)
+     - `44 <44_grade_trial.rst>`_
+   * - 45
+     - tse_tile_1200
+     - run 44's tile routed and finished with the grade's flow, no change; the sign-off's timing groups pass
+       (setup +20.2 ps at SS, hold +3.7 ps at FF), utilization 56.8%, SLVT 21.7%
+     - +20.2
+     - 0
+     - +3.7 (FF)
+     - 0
+     - 0
+     - 9,217 die; 3,414 cells
+     - 27,589
+     - `45 <44_grade_trial.rst>`_
+   * - 46
+     - tse_tile_1200
+     - trial: run 44's placement with a 25 ps setup repair margin, routed: +33.9 ps at 57.1% and 22.8% SLVT; not
+       taken
+     - +33.9
+     - 0
+     - +3.0 (FF)
+     - 0
+     - 0
+     - 9,217 die; 3,430 cells
+     - 27,702
+     - `46 <44_grade_trial.rst>`_
+   * - 47
+     - tse_top_1200
+     - run 44's top routed and through the flow's slew, swap and hold ECOs on release 1.4's tile views, no change:
+       requantizer +12.9 ps, sequencer +18.6 ps
+     - +12.9
+     - 0
+     - +6.6 (FF)
+     - 0
+     - -
+     - 59,594 die; 5,267 cells
+     - 35,885 (own)
+     - `47 <44_grade_trial.rst>`_
+   * - 48
+     - tse_top_1200
+     - trial: run 44's placement with a 50 ps setup repair margin, to the clock tree step: requantizer +51.8 ps
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 59,594 die
+     - 35,617 (own)
+     - `48 <44_grade_trial.rst>`_
+   * - 49
+     - tse_top_1200
+     - trial: a copy of the requantizer's scale in each lane on its own clock gate (scratch RTL), to the clock tree
+       step: requantizer +41.6 ps against +39.9; not taken
+     - +48.5
+     - 0
+     - -
+     - -
+     - -
+     - 59,594 die
+     - 33,768 (own, placed)
+     - `49 <44_grade_trial.rst>`_
+   * - 50
+     - tse_top_1200
+     - the grade's bench on its RTL with the eight-stage core reset synchronizer: bench 17 of 17 at 0.833 ns,
+       coverage 99.49% / 99.45%, mutants 93.3% / 95.0%
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `50 <44_grade_trial.rst>`_
