@@ -21,7 +21,7 @@
     "rtl/tse_out_bank.sv",
     "rtl/tse_tap.sv",
     "rtl/tse_mbist.sv",
-    "rtl/tse_top.sv"
+    "rtl/grade1200/tse_top.sv"
   ],
   "inc": [],
   "clocks": [

@@ -13,11 +13,14 @@ GRADE_TILE_VIEWS ?= $(GRADE_TILE_WORK)/views
 .PHONY: grade-tree grade-tile-synth grade-tile-place grade-top-synth grade-top-place
 
 # the grade's tree, and its design files as seen from the project's root
+# the tree is written beside and synchronized by content, so that a run inside it keeps its folder and its files
 grade-tree:
-	rm -rf $(grade_tree)
-	mkdir -p $(grade_tree)
-	rsync -a --exclude /build --exclude /.git ./ $(grade_tree)/
-	cd $(grade_tree) && patch -p1 --quiet --no-backup-if-mismatch < $(CURDIR)/eco/rev1/rev1.patch
+	rm -rf $(grade_tree).new
+	mkdir -p $(grade_tree).new $(grade_tree)
+	rsync -a --exclude /build --exclude /.git ./ $(grade_tree).new/
+	cd $(grade_tree).new && patch -p1 --quiet --no-backup-if-mismatch < $(CURDIR)/eco/rev1/rev1.patch
+	rsync -a --delete --checksum $(grade_tree).new/ $(grade_tree)/
+	rm -rf $(grade_tree).new
 	for level in tse_tile tse_top; do \
 		python3 eco/rev1/design_json.py --tree $(GRADE_BUILD)/tree --design designs/$${level}_1200.json \
 			--out $(GRADE_BUILD)/$${level}_1200.json || exit 1; \
@@ -97,3 +100,45 @@ grade-top-stages: | $(grade_tree)/Makefile
 	STAGE_PROPAGATED=$(GRADE_STAGE_PROPAGATED) STAGE_DB=$(abspath $(GRADE_TOP_STAGE_DB)) STAGE_SPEF=$(if $(GRADE_TOP_STAGE_SPEF),$(abspath $(GRADE_TOP_STAGE_SPEF))) \
 		STAGE_SDC=$(abspath $(GRADE_TOP_STAGE_SDC)) STAGE_LIBS= STAGE_TABLE=$(CURDIR)/flow/grade1200/top_stages.txt \
 		STAGE_OUT=$(abspath $(GRADE_TOP_STAGE_OUT)) $(grade_top_make) top-stage-run
+
+.PHONY: grade-top-tile-views
+
+# the grade tile's abstract and timing models from its placed database, for a top placed before the tile is routed
+GRADE_TILE_DB ?= $(GRADE_TILE_WORK)/results/3_place.odb
+GRADE_TILE_VIEWS_OUT ?= $(GRADE_BUILD)/tile_views
+
+grade-top-tile-views: | $(grade_tree)/Makefile
+	$(grade_top_make) top-tile-views TILE_DB=$(abspath $(GRADE_TILE_DB)) \
+		TILE_VIEWS_OUT=$(abspath $(GRADE_TILE_VIEWS_OUT)) \
+		TILE_SDC_FILES="constraints/tse_tile.sdc constraints/tse_tile_1200.sdc"
+
+.PHONY: grade-tile-monitor grade-four-state
+
+# the tile macro access and tile reset rules on every bench entry of the grade and on bist_end_reset, in its tree
+GRADE_TILE_MONITOR_WORK ?= $(GRADE_BUILD)/tile_monitor
+
+grade-tile-monitor: | $(grade_tree)/Makefile
+	$(MAKE) --no-print-directory -C $(grade_tree) tile-monitor TILE_MONITOR_WORK=$(abspath $(GRADE_TILE_MONITOR_WORK)) \
+		TILE_MONITOR_DESIGNS="tse_top_1200 tse_tile_1200"
+
+# the four-state reset simulation of the grade's RTL
+grade-four-state: | $(grade_tree)/Makefile
+	$(MAKE) --no-print-directory -C $(grade_tree) four-state SIM_WORK=$(abspath $(GRADE_BUILD))/sim FOUR_STATE_DESIGN=tse_top_1200
+
+.PHONY: grade-rtl-check grade-rtl-check-cases
+
+# the grade's tse_top is revision 1's with the eight-stage core reset synchronizer, and differs from it nowhere else
+grade_sync_lines = -e "u_core_reset_sync (" -e "the core's own copy takes"
+GRADE_TOP_RTL ?= rtl/grade1200/tse_top.sv
+
+grade-rtl-check: | $(grade_tree)/Makefile
+	grep -q "tse_reset_sync #(.STAGES(8)) u_core_reset_sync (" $(GRADE_TOP_RTL)
+	diff <(grep -v -F $(grade_sync_lines) $(grade_tree)/rtl/tse_top.sv) <(grep -v -F $(grade_sync_lines) $(GRADE_TOP_RTL))
+	@echo "grade rtl: $(GRADE_TOP_RTL) is revision 1's tse_top with the eight-stage core reset synchronizer"
+
+# the check fails on revision 0's tse_top with eight stages, which lacks revision 1's change
+grade-rtl-check-cases: | $(grade_tree)/Makefile
+	mkdir -p $(GRADE_BUILD)/rtl_cases
+	sed 's/#(.STAGES(7)) u_core_reset_sync/#(.STAGES(8)) u_core_reset_sync/' rtl/tse_top.sv \
+		> $(GRADE_BUILD)/rtl_cases/tse_top_revision0.sv
+	! $(MAKE) --no-print-directory grade-rtl-check GRADE_TOP_RTL=$(GRADE_BUILD)/rtl_cases/tse_top_revision0.sv

@@ -120,12 +120,58 @@ signoff_step top_macros_grid signoff/tse_top.toml -D tile_views=$tile_views -D t
     --only macros,grid --out "$ci/signoff_placed_top"
 record top_macros_grid $?
 
+# the 1.2 GHz grade: its limits against the locked files, its tree, its function on its own RTL, and both levels
+# placed for the early sign-off. Its tile is the frozen tile, whose function the 1.1 GHz steps check, so the grade
+# tile's bench, coverage and mutants run only in the grade's sign-off.
+make --no-print-directory grade-limits-check grade-limits-check-cases >"$ci/grade_limits.log" 2>&1
+record grade_limits $?
+
+make --no-print-directory grade-tree >"$ci/grade_tree.log" 2>&1
+record grade_tree $?
+
+make --no-print-directory grade-rtl-check grade-rtl-check-cases >"$ci/grade_rtl.log" 2>&1
+record grade_rtl $?
+
+make --no-print-directory grade-four-state GRADE_BUILD=build/grade1200 >"$ci/grade_four_state.log" 2>&1
+record grade_four_state $?
+
+signoff_step function_grade_top signoff/tse_top_1200.toml -j 3 --only lock,design,bench,coverage,mutants \
+    --out "$ci/signoff_function_grade_top" &
+grade_function=$!
+
+signoff_step grade_tile_design signoff/tse_tile_1200.toml --only lock,design --out "$ci/signoff_design_grade_tile"
+record grade_tile_design $?
+
+grade_tile_work=$ci/tse_tile_1200
+make --no-print-directory grade-tile-place GRADE_TILE_WORK=$grade_tile_work TILE_CORES=4 >"$ci/grade_tile_place.log" 2>&1
+record grade_tile_place $?
+
+signoff_step grade_tile_early signoff/tse_tile_1200.toml --early $grade_tile_work/results/3_place.odb \
+    --out "$ci/signoff_early_grade_tile"
+record grade_tile_early $?
+
+grade_tile_views=$ci/grade_tile_views
+make --no-print-directory grade-top-tile-views GRADE_TILE_WORK=$grade_tile_work GRADE_TILE_VIEWS_OUT=$grade_tile_views \
+    GRADE_TOP_BUILD=$ci/tse_top_1200 >"$ci/grade_top_tile_views.log" 2>&1
+record grade_top_tile_views $?
+
+make --no-print-directory grade-top-place GRADE_TILE_VIEWS=$grade_tile_views GRADE_TOP_BUILD=$ci/tse_top_1200 \
+    TOP_CORES=4 >"$ci/grade_top_place.log" 2>&1
+record grade_top_place $?
+
+signoff_step grade_top_early signoff/tse_top_1200.toml -D tile_views=$grade_tile_views \
+    -D tile_lef=$ci/tse_top_1200/tile/tse_tile.lef --early $ci/tse_top_1200/results/3_place.odb \
+    --out "$ci/signoff_early_grade_top"
+record grade_top_early $?
+
 wait $top_function
 record function_top $?
 wait $tile_function
 record function_tile $?
 wait $rev1_function
 record function_rev1 $?
+wait $grade_function
+record function_grade_top $?
 
 echo
 if [ $failed -gt 0 ]; then

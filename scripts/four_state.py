@@ -17,6 +17,7 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--skip", choices=["core", "stream", "jtag"], help="leave one reset out")
     parser.add_argument("--timeout", type=int, default=600)
+    parser.add_argument("--design", default="tse_top", help="design file whose RTL is reset")
     args = parser.parse_args()
 
     work = Path(args.work).resolve()
@@ -27,7 +28,7 @@ def main():
         return 1
 
     # the RTL's clock gate wrapper instantiates the kit's ICG cell, whose model comes from the platform
-    design = json.loads((ROOT / "designs/tse_top.json").read_text())
+    design = json.loads((ROOT / f"designs/{args.design}.json").read_text())
     sources = [ROOT / name for name in design["files"]]
     sources += [ROOT / "rtl/macro/fakeram_256x64.sv", ROOT / "rtl/macro/fakeram_256x128.sv",
                 FLOW_HOME / "platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v",

@@ -33,8 +33,10 @@ scan-shift-faults:
 		fi; \
 	done
 
+FOUR_STATE_DESIGN ?= tse_top
+
 four-state:
-	$(PYTHON) scripts/four_state.py --work $(SIM_WORK)/four_state
+	$(PYTHON) scripts/four_state.py --work $(SIM_WORK)/four_state --design $(FOUR_STATE_DESIGN)
 
 # without the core reset the check must fail
 four-state-fault:
@@ -71,7 +73,8 @@ trst-rule-fault:
 # the tile macro access and tile reset rules, checked by a monitor bound into every tile of the bench; bist_end_reset
 # is no sign-off entry, and it gives the core resets across the end of a BIST run that the tile reset rule needs
 TILE_MONITOR_WORK ?= build/tile_monitor
-tile_monitor_run = $(PYTHON) scripts/tile_monitor.py --extra "+test=bist_end_reset" --jobs 4
+TILE_MONITOR_DESIGNS ?= tse_top tse_tile
+tile_monitor_run = $(PYTHON) scripts/tile_monitor.py --extra "+test=bist_end_reset" --jobs 4 --designs $(TILE_MONITOR_DESIGNS)
 
 tile-monitor:
 	rm -rf $(TILE_MONITOR_WORK)/rtl

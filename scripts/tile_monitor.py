@@ -13,9 +13,9 @@ TILES = 4
 MACRO_MODELS = ["rtl/macro/fakeram_256x64.sv", "rtl/macro/fakeram_256x128.sv"]
 
 
-def bench_entries(extra):
+def bench_entries(designs, extra):
     entries = []
-    for name in ("tse_top", "tse_tile"):
+    for name in designs:
         design = json.loads((ROOT / f"designs/{name}.json").read_text())
         for entry in design["bench"]["plusargs"]:
             if entry not in entries:
@@ -49,6 +49,8 @@ def main():
     parser.add_argument("--rtl", default="rtl", help="RTL folder that stands in for rtl/")
     parser.add_argument("--extra", action="append", default=[], help="a bench entry that the sign-off does not run")
     parser.add_argument("--expect", help="rule that the monitor must report, for a mutated RTL copy")
+    parser.add_argument("--designs", nargs=2, default=["tse_top", "tse_tile"], metavar=("TOP", "TILE"),
+                        help="design files of the top and the tile, whose bench entries are run")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=300)
     args = parser.parse_args()
@@ -62,7 +64,7 @@ def main():
         return 1
 
     # design files from the top's list, with rtl/ taken from the copy under test
-    design = json.loads((ROOT / "designs/tse_top.json").read_text())
+    design = json.loads((ROOT / f"designs/{args.designs[0]}.json").read_text())
     period_ns = design["clocks"][0]["period_ns"]
 
     def source(name):
@@ -86,7 +88,7 @@ def main():
     if result.returncode != 0 or not binary.is_file():
         return fail(f"the bench does not build with the monitor, log {build_log}")
 
-    entries = bench_entries(args.extra)
+    entries = bench_entries(args.designs, args.extra)
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
         results = list(pool.map(lambda item: run_entry(binary, work, item[0], item[1], period_ns, args.timeout),
                                 enumerate(entries)))

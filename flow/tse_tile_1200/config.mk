@@ -6,8 +6,5 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/tse_tile_1200.sdc
 export TILE_SDC = $(PROJECT_ROOT)/constraints/tse_tile_1200.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 833
 
-# the tree step's estimate read the accumulator paths 13 ps better than the extracted tile of release 1.4, and the
-# product and column sum paths worse, so setup is repaired to 25 ps
-export SETUP_SLACK_MARGIN = 25
 # where the grade's constraints find the base that they source
 export TSE_CONSTRAINTS = $(PROJECT_ROOT)/constraints

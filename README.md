@@ -102,7 +102,31 @@ assertion-arming block, proved equal to the frozen RTL for the tile and the top'
 change no function and no RTL. Release 1.3 changes the top's function by revision 1, whose RTL is
 eco/rev1/rev1.patch on the frozen RTL; revision 0 stays as frozen.
 
+## The 1.2 GHz grade
+
+The 1.2 GHz grade is revision 1's function with `core_clk` at 0.833 ns on release 1.4's outlines, built as a
+full-layer derivative from the same tree (the plan's section "The 1.2 GHz grade"). `make grade-tree` copies the
+project with revision 1's patch applied, and the grade's make targets run the 1.1 GHz flow inside that copy on the
+grade's design files, constraints and configurations, with its own sign-off configurations
+signoff/tse_tile_1200.toml and signoff/tse_top_1200.toml over its own limits files, full copies of the locked ones
+that differ only in the core period, the crossing bound and the SRAM power for IR (`make grade-limits-check`). The
+grade changes no RTL for timing. Its one RTL file of its own, rtl/grade1200/tse_top.sv, gives the core reset
+synchronizer eight stages in place of seven (`make grade-rtl-check`), because at 0.833 ns seven stages would let the
+core's reset act no sooner than 5.00 ns while `s_axis_tready` may fall up to 5 ns after the reset.
+
+The grade is not yet signed off or released. So far (runs 44 to 50, runs/44_grade_trial.rst): the grade's bench passes at 0.833 ns on its RTL
+(17 of 17 entries), with coverage 99.49% of lines and 99.45% of branches and mutant scores 93.3% and 95.0% (the same
+survivors 11, 30 and 108 as the 1.1 GHz top), four-state and the tile monitor pass on its RTL, and the tile routed at
+0.833 ns with no change meets the sign-off's timing (setup +20.2 ps at SS, hold +3.7 ps at FF) at 56.8%
+utilization, and the top routed at 0.833 ns with no change, on release 1.4's tile views, reads +12.9 ps at SS and
++6.6 ps of hold at FF on its final report. Every timing figure is an estimate on the SRAMs' typical-only views.
+
 ## What is open
+
+- The 1.2 GHz grade has no sign-off run yet: its hand-off views, IR at its workload power, the project checks on its
+  databases and its release are still to come. The 1.1 GHz configurations have not been rebuilt since the shared
+  constraints and sign-off files took the grade's figures as parameters; the tile's placement and every mode's
+  written constraints are unchanged.
 
 - The hold ECO now places only its buffers, each on a site that no other net's M1, V1 or M2 crosses, and routes only
   the nets that the buffers split, with every other wire held and clock wires kept at their rule's spacing
@@ -244,7 +268,12 @@ Python 3.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI checks: lock, design, bench, coverage and mutants at both levels and on revision 1's patched copy, with the cases of both revisions from the patched model; the tile through placement with its floorplan, scan shift and early sign-off checks; the four-state reset simulation of both revisions; the test reset rule's failing round, and the tile monitor on every bench entry and on the two mutants that it must fail; the top through placement with its floorplan check and early sign-off |
+| `make test` | the CI checks: lock, design, bench, coverage and mutants at both levels and on revision 1's patched copy, with the cases of both revisions from the patched model; the tile through placement with its floorplan, scan shift and early sign-off checks; the four-state reset simulation of both revisions; the test reset rule's failing round, and the tile monitor on every bench entry and on the two mutants that it must fail; the top through placement with its floorplan check and early sign-off; for the 1.2 GHz grade its limits, its tree and `tse_top` file, four-state, bench, coverage and mutants on its RTL, and both levels through placement with early sign-off. The grade tile's bench, coverage and mutants are left to the grade's sign-off, because its tile RTL is the frozen tile that the 1.1 GHz steps check |
+| `make grade-tree` | the grade's tree in `build/grade1200/tree` and its design files as the sign-off reads them |
+| `make grade-tile-place`, `make grade-top-place` | the grade's levels to placement in `build/tse_tile_1200` and `build/tse_top_1200`, inside the grade's tree |
+| `make grade-tile-stages`, `make grade-top-stages` | the worst setup path at SS into each stage of a placed or routed database of the grade |
+| `make grade-limits-check`, `make grade-rtl-check` | the grade's limits against the locked files and its `tse_top` against revision 1's, each with a `-cases` target that must fail |
+| `make grade-four-state`, `make grade-tile-monitor` | the four-state reset simulation and the tile monitor on the grade's RTL |
 | `make signoff` | both levels from a clean checkout to GDS and hand-off views, revision 1 of the top on the routed revision 0, then `signoff run` on all three configurations and the project checks on both revisions; several hours |
 | `make rev1-tree`, `make rev1-synth` | a copy of the tree with eco/rev1/rev1.patch applied, and its RTL through the base's synthesis |
 | `make rev1-logic`, `make rev1-route`, `make rev1-final`, `make rev1-views` | revision 1's logic on spares of the routed top, routing of only the nets whose pins changed, the stock final report and GDS, and hand-off views, in `build/rev1` and `build/tse_top_rev1` |
