@@ -223,7 +223,7 @@ own top, repaired at 0.833 ns, stands near -4 ps by run 41's loss, as the tile d
    * - setup repair margin 50 ps (run 48)
      - +62.6 ps
      - +51.8 / +50.5 ps
-     - not finished when this was written
+     - stopped in detailed routing, to free the cores for CI
    * - a copy of the scale in each lane, on its own clock gate (run 49)
      - +48.5 ps
      - +41.6 / +45.9 ps
