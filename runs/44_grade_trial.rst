@@ -241,7 +241,8 @@ buffered one endpoint (``u_mbist/bist_fail[4]``, -1.2 ps at FF) and routed only 
    hold_wns_fast_ps 6.6
 
 with 4,728 core registers at 365.6 to 407.4 ps of latency at SS and the SRAM taps 58.9 to 64.1 ps ahead. The weight
-bank's SRAM inputs read +53.8 ps and the drain +251.2 ps. Run 47's outer make was started in a tree that ``make
+bank's SRAM inputs read +53.8 ps and the drain +251.2 ps. The picture is runs/tse_top_1200_trial_route.png, with the tiles as
+abstracts and the spare islands outlined in white. Run 47's outer make was started in a tree that ``make
 grade-tree`` then removed and wrote again; its hold ECO stopped on a relative path and the stock ``finish`` target
 began to rebuild the top from synthesis, since every source was newer. Both were stopped, and the final step ran as
 ``do-finish`` on the hold ECO's database. ``make grade-tree`` now writes beside the tree and synchronizes by content.
