@@ -241,7 +241,14 @@ buffered one endpoint (``u_mbist/bist_fail[4]``, -1.2 ps at FF) and routed only 
    hold_wns_fast_ps 6.6
 
 with 4,728 core registers at 365.6 to 407.4 ps of latency at SS and the SRAM taps 58.9 to 64.1 ps ahead. The weight
-bank's SRAM inputs read +53.8 ps and the drain +251.2 ps. The picture is runs/tse_top_1200_trial_route.png, with the tiles as
+bank's SRAM inputs read +53.8 ps and the drain +251.2 ps. The sign-off's timing groups (corners, parasitics, slack, clocks, electrical,
+constrained, exceptions) pass on it with release 1.4's tile views:
+
+.. code-block:: text
+
+   figures: period_ns=0.833 setup_slack_ns=0.012893 hold_slack_ns=0.006634 timed_endpoints=28652 exceptions=14 excepted_endpoints=1752 max_delays_ns=0.8
+
+The picture is runs/tse_top_1200_trial_route.png, with the tiles as
 abstracts and the spare islands outlined in white. Run 47's outer make was started in a tree that ``make
 grade-tree`` then removed and wrote again; its hold ECO stopped on a relative path and the stock ``finish`` target
 began to rebuild the top from synthesis, since every source was newer. Both were stopped, and the final step ran as
@@ -262,5 +269,5 @@ the larger repair margins are not used. The core reset synchronizer goes to eigh
 the only RTL change (*Killyleagh-TSE design plan*, section "The 1.2 GHz grade").
 
 Not run: the top on the grade tile's own views, power and IR of the grade, any check of the sign-off beyond the timing
-groups on run 45's tile, and the routing of runs 48 and 49. Every timing figure rests on the SRAMs' typical-only views
+groups on runs 45 and 47, and the routing of runs 48 and 49. Every timing figure rests on the SRAMs' typical-only views
 and is an estimate.

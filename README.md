@@ -118,8 +118,8 @@ The grade is not yet signed off or released. So far (runs 44 to 50, runs/44_grad
 (17 of 17 entries), with coverage 99.49% of lines and 99.45% of branches and mutant scores 93.3% and 95.0% (the same
 survivors 11, 30 and 108 as the 1.1 GHz top), four-state and the tile monitor pass on its RTL, and the tile routed at
 0.833 ns with no change meets the sign-off's timing (setup +20.2 ps at SS, hold +3.7 ps at FF) at 56.8%
-utilization, and the top routed at 0.833 ns with no change, on release 1.4's tile views, reads +12.9 ps at SS and
-+6.6 ps of hold at FF on its final report. Every timing figure is an estimate on the SRAMs' typical-only views.
+utilization, and the top routed at 0.833 ns with no change, on release 1.4's tile views, meets the sign-off's timing
+(setup +12.9 ps at SS, hold +6.6 ps at FF). Every timing figure is an estimate on the SRAMs' typical-only views.
 
 ## What is open
 
