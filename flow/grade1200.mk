@@ -142,3 +142,19 @@ grade-rtl-check-cases: | $(grade_tree)/Makefile
 	sed 's/#(.STAGES(7)) u_core_reset_sync/#(.STAGES(8)) u_core_reset_sync/' rtl/tse_top.sv \
 		> $(GRADE_BUILD)/rtl_cases/tse_top_revision0.sv
 	! $(MAKE) --no-print-directory grade-rtl-check GRADE_TOP_RTL=$(GRADE_BUILD)/rtl_cases/tse_top_revision0.sv
+
+.PHONY: grade-tile-final grade-tile-views grade-tile-signoff grade-top-signoff
+
+grade_tile_sdc_files = TILE_SDC_FILES="constraints/tse_tile.sdc constraints/tse_tile_1200.sdc"
+
+grade-tile-final: | $(grade_tree)/Makefile
+	$(grade_tile_make) tile-final
+
+grade-tile-views: | $(grade_tree)/Makefile
+	$(grade_tile_make) tile-views $(grade_tile_sdc_files)
+
+grade-tile-signoff:
+	signoff run signoff/tse_tile_1200.toml $(SIGNOFF_ARGS)
+
+grade-top-signoff:
+	signoff run signoff/tse_top_1200.toml $(SIGNOFF_ARGS)

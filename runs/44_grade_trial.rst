@@ -9,7 +9,7 @@ tile was routed. Both ran side by side at four and eight threads. The stage figu
 grade-tile-stages`` and ``make grade-top-stages`` (scripts/stage_paths.tcl), at SS in ``func``. Release 1.4's routed
 databases of run 41 were timed the same way at both periods to give the starting point and the change from each stage
 to the extracted result. Runs 45 and 46 route the tile, run 47 routes the top, runs 48 and 49 try two remedies at the
-top's tree step, and run 50 is the grade's bench on its RTL.
+top's tree step, run 50 is the grade's bench on its RTL and run 51 the whole sign-off of run 45's tile.
 
 Tile
 ----
@@ -260,6 +260,22 @@ at 0.833 ns, coverage 99.49% of lines and 99.45% of branches, mutants 93.3% and 
 108 of the 1.1 GHz top. ``make grade-four-state`` and ``make grade-tile-monitor`` (13 of 13 entries, ``bist_end_reset``
 among them) pass on the same RTL.
 
+Run 51 is the whole sign-off of run 45's tile (``signoff run signoff/tse_tile_1200.toml``), with its hand-off views
+written by ``make grade-tile-views``. Run 45's tile is what the grade's flow builds today: the tile's RTL, flow and
+settings have not changed since.
+
+.. code-block:: text
+
+   figures: bench_pixel_cycles=288 bench_mac_rows=8 synth_cells=23784 die_area_um2=9217.5 core_area_um2=8818 cell_area_um2=3369.3 wire_length_um=1.1452e+05 power_mw=43.923 period_ns=0.833 setup_slack_ns=0.020199 hold_slack_ns=0.003677 timed_endpoints=9140 exceptions=4 excepted_endpoints=0
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for tse_tile_1200: run once with --record, and commit it
+   SIGNOFF FAIL tse_tile_1200 (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every check but ``record`` passes: static IR drop 0.46% against 0.6% at the grade's SRAM power, coverage 100% of
+lines and branches, mutants 96.7% and 95.0%, gate-level simulation 24 of 24, equivalence, DRC and LVS. The record
+row is written by the release run. The project's floorplan check passes on it (utilization 56.8%, target 56.0 +- 1.5)
+and so does the SLVT check (21.7%).
+
 Outcome
 -------
 
@@ -268,6 +284,6 @@ at +12.9 ps with revision 1's RTL and release 1.4's flow. Booth encoding, separa
 the larger repair margins are not used. The core reset synchronizer goes to eight stages for the grade's reset timing,
 the only RTL change (*Killyleagh-TSE design plan*, section "The 1.2 GHz grade").
 
-Not run: the top on the grade tile's own views, power and IR of the grade, any check of the sign-off beyond the timing
-groups on runs 45 and 47, and the routing of runs 48 and 49. Every timing figure rests on the SRAMs' typical-only views
+Not run: the top on the grade tile's own views, power and IR of the grade, any check of the sign-off on the top beyond the
+timing groups of run 47, and the routing of runs 48 and 49. Every timing figure rests on the SRAMs' typical-only views
 and is an estimate.

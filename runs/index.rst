@@ -824,3 +824,15 @@ figure does not exist at that stage.
      - -
      - -
      - `50 <44_grade_trial.rst>`_
+   * - 51
+     - tse_tile_1200
+     - the whole sign-off of run 45's tile and its hand-off views: 28 checks pass (IR 0.46%, mutants 96.7% /
+       95.0%, coverage 100%); record fails until the release run writes the grade's row
+     - +20.2
+     - 0
+     - +3.7 (FF)
+     - 0
+     - 0
+     - 9,217 die; 3,369 cells
+     - 26,065
+     - `51 <44_grade_trial.rst>`_

@@ -117,8 +117,8 @@ core's reset act no sooner than 5.00 ns while `s_axis_tready` may fall up to 5 n
 The grade is not yet signed off or released. So far (runs 44 to 50, runs/44_grade_trial.rst): the grade's bench passes at 0.833 ns on its RTL
 (17 of 17 entries), with coverage 99.49% of lines and 99.45% of branches and mutant scores 93.3% and 95.0% (the same
 survivors 11, 30 and 108 as the 1.1 GHz top), four-state and the tile monitor pass on its RTL, and the tile routed at
-0.833 ns with no change meets the sign-off's timing (setup +20.2 ps at SS, hold +3.7 ps at FF) at 56.8%
-utilization, and the top routed at 0.833 ns with no change, on release 1.4's tile views, meets the sign-off's timing
+0.833 ns with no change passes every check of its sign-off but the record row, which the release run writes (run 51:
+setup +20.2 ps at SS, hold +3.7 ps at FF, IR 0.46%, 56.8% utilization), and the top routed at 0.833 ns with no change, on release 1.4's tile views, meets the sign-off's timing
 (setup +12.9 ps at SS, hold +6.6 ps at FF). Every timing figure is an estimate on the SRAMs' typical-only views.
 
 ## What is open
@@ -273,6 +273,7 @@ Python 3.
 | `make grade-tile-place`, `make grade-top-place` | the grade's levels to placement in `build/tse_tile_1200` and `build/tse_top_1200`, inside the grade's tree |
 | `make grade-tile-stages`, `make grade-top-stages` | the worst setup path at SS into each stage of a placed or routed database of the grade |
 | `make grade-limits-check`, `make grade-rtl-check` | the grade's limits against the locked files and its `tse_top` against revision 1's, each with a `-cases` target that must fail |
+| `make grade-tile-final`, `make grade-tile-views`, `make grade-tile-signoff`, `make grade-top-signoff` | the grade's tile to GDS and its hand-off views in `build/tse_tile_1200`, and the sign-off of each grade configuration |
 | `make grade-four-state`, `make grade-tile-monitor` | the four-state reset simulation and the tile monitor on the grade's RTL |
 | `make signoff` | both levels from a clean checkout to GDS and hand-off views, revision 1 of the top on the routed revision 0, then `signoff run` on all three configurations and the project checks on both revisions; several hours |
 | `make rev1-tree`, `make rev1-synth` | a copy of the tree with eco/rev1/rev1.patch applied, and its RTL through the base's synthesis |
