@@ -158,3 +158,16 @@ grade-tile-signoff:
 
 grade-top-signoff:
 	signoff run signoff/tse_top_1200.toml $(SIGNOFF_ARGS)
+
+.PHONY: grade-top-cts grade-top-grt grade-top-route grade-top-eco grade-top-eco-slews grade-top-eco-swaps
+.PHONY: grade-top-eco-hold grade-top-final grade-top-views
+
+# the top's later stages on the grade tile's views and layout, each from the saved database of the stage before
+grade_top_stage_make = $(grade_top_make) TILE_GDS=$(abspath $(GRADE_TILE_VIEWS))/tse_tile.gds
+
+grade-top-cts grade-top-grt grade-top-route grade-top-eco grade-top-eco-slews grade-top-eco-swaps grade-top-eco-hold \
+grade-top-final: grade-top-%: | $(grade_tree)/Makefile
+	$(grade_top_stage_make) top-$*
+
+grade-top-views: | $(grade_tree)/Makefile
+	$(grade_top_stage_make) top-views TOP_SDC_FILES="constraints/tse_top.sdc constraints/tse_top_1200.sdc"
