@@ -171,3 +171,75 @@ grade-top-final: grade-top-%: | $(grade_tree)/Makefile
 
 grade-top-views: | $(grade_tree)/Makefile
 	$(grade_top_stage_make) top-views TOP_SDC_FILES="constraints/tse_top.sdc constraints/tse_top_1200.sdc"
+
+.PHONY: grade-views grade-checks grade-checks-cases grade-ir-maps grade-signoff
+
+# hand-off views of both grade levels: GDS, LEF, Liberty a corner (the tile's at 0.833 ns), netlist, SPEF and SDC
+grade-views: grade-tile-views grade-top-views
+
+# the project's own checks on the grade's final databases and netlists, under the grade's constraints: every one runs,
+# and the target fails if any did
+GRADE_CHECKS_OUT ?= $(GRADE_BUILD)/checks
+grade_tile_results = $(GRADE_TILE_WORK)/results
+grade_top_results = $(GRADE_TOP_BUILD)/results
+grade_check_vars = CHECK_TILE_ODB=$(grade_tile_results)/6_final.odb CHECK_TOP_ODB=$(grade_top_results)/6_final.odb \
+	CHECKS_OUT=$(GRADE_CHECKS_OUT) TOP_BUILD=$(GRADE_TOP_BUILD) FLAT_SDC=constraints/tse_top_1200.sdc \
+	FLAT_TOP_NETLIST=$(grade_top_results)/6_final.v FLAT_TOP_SPEF=$(grade_top_results)/6_final.spef \
+	FLAT_TILE_NETLIST=$(grade_tile_results)/6_final.v FLAT_TILE_SPEF=$(grade_tile_results)/6_final.spef \
+	SCAN_TILE_NETLIST=$(grade_tile_results)/6_final.v SCAN_TOP_NETLIST=$(grade_top_results)/6_final.v \
+	SCAN_TILE_SDC=constraints/tse_tile_1200.sdc SCAN_TOP_SDC=constraints/tse_top_1200.sdc \
+	SIM_WORK=$(GRADE_BUILD)/sim_checks BIST_TOP_NETLIST=$(grade_top_results)/6_final.v \
+	BIST_TILE_NETLIST=$(grade_tile_results)/6_final.v BIST_WORK=$(GRADE_BUILD)/bist BIST_HEADING="The 1.2 GHz grade" \
+	TILE_PINS_LOG=$(GRADE_TOP_BUILD)/logs/5_7_eco_swaps_find.log
+
+grade-checks:
+	@failed=""; \
+	for target in utilization-check channel-check slvt-check flat-timing spare-check tile-pins-check \
+		scan-shift-tile scan-shift-top bist-netlist; do \
+		$(MAKE) --no-print-directory $$target $(grade_check_vars) || failed="$$failed $$target"; \
+	done; \
+	$(MAKE) --no-print-directory grade-four-state || failed="$$failed four-state"; \
+	if [ -n "$$failed" ]; then echo "grade checks failed:$$failed"; exit 1; fi; \
+	echo "grade checks passed"
+
+# the checks with a failing case of their own, on the grade's databases
+grade-checks-cases:
+	$(MAKE) --no-print-directory spare-check-cases tile-pins-check-cases $(grade_check_vars) \
+		SPARE_TILE_ODB=$(grade_tile_results)/6_final.odb
+	$(MAKE) --no-print-directory scan-shift-faults $(grade_check_vars)
+
+# pictures of both rails' static IR drop at both grade levels from their last sign-off runs, into runs/grade1200
+grade-ir-maps:
+	mkdir -p runs/grade1200
+	$(MAKE) --no-print-directory ir-maps $(grade_check_vars) IR_MAPS=runs/grade1200 \
+		IR_TILE=build/signoff/tse_tile_1200/ir IR_TOP=build/signoff/tse_top_1200/ir
+
+# the grade from a clean checkout: its tree, both levels to GDS and hand-off views, the top on the grade tile's
+# views and layout, then the sign-off command on both grade configurations and the project checks on the grade.
+# every step runs, and the target fails if any did. SIGNOFF_ARGS=--record renews runs/signoff.csv from this run.
+grade-signoff:
+	$(MAKE) --no-print-directory grade-tree
+	$(MAKE) --no-print-directory grade-tile-place grade-tile-final grade-tile-views
+	$(MAKE) --no-print-directory grade-top-place grade-top-cts grade-top-grt grade-top-route grade-top-eco \
+		grade-top-eco-slews grade-top-eco-swaps grade-top-eco-hold grade-top-final grade-top-views
+	@failed=""; \
+	for target in grade-tile-signoff grade-top-signoff grade-checks; do \
+		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make grade-signoff: failed:$$failed"; exit 1; fi
+
+.PHONY: grade-bist-doc
+
+# the grade's netlist BIST table after the 1.1 GHz part's in doc/bist_results.rst, in place of any earlier one
+grade-bist-doc:
+	test -s $(GRADE_BUILD)/bist/netlist/bist_results.rst
+	sed '/^The 1.2 GHz grade$$/,$$d' doc/bist_results.rst > $(GRADE_BUILD)/bist/bist_results_base.rst
+	cat $(GRADE_BUILD)/bist/bist_results_base.rst $(GRADE_BUILD)/bist/netlist/bist_results.rst > doc/bist_results.rst
+
+.PHONY: grade-pictures
+
+# the routed pictures of both grade levels, as the 1.1 GHz part's flow draws them, into runs/grade1200
+grade-pictures:
+	mkdir -p runs/grade1200
+	cp $(GRADE_TILE_WORK)/reports/tse_tile_route.png runs/grade1200/tse_tile_route.png
+	$(grade_top_stage_make) top-route-image TOP_ROUTE_PICTURE=$(CURDIR)/runs/grade1200/tse_top_route.png

@@ -7,6 +7,7 @@ BIST_FAULTS ?= stuck,coupling,pattern
 BIST_MACROS ?= all
 BIST_NOTE ?=
 BIST_SIMULATOR ?= verilator
+BIST_HEADING ?=
 
 .PHONY: bist-netlist bist-netlist-fault
 
@@ -14,7 +15,7 @@ BIST_SIMULATOR ?= verilator
 bist-netlist:
 	$(PYTHON) scripts/bist_netlist.py --netlist $(BIST_TOP_NETLIST) --netlist $(BIST_TILE_NETLIST) \
 		--work $(BIST_WORK)/netlist --threads $(BIST_THREADS) --simulator $(BIST_SIMULATOR) \
-		--faults $(BIST_FAULTS) --macros $(BIST_MACROS) --note "$(BIST_NOTE)"
+		--faults $(BIST_FAULTS) --macros $(BIST_MACROS) --note "$(BIST_NOTE)" --heading "$(BIST_HEADING)"
 
 # planted faults read back while no flag is expected must fail the check on its flags (status 1), and a check that
 # cannot run (status 2) fails this target too

@@ -7,10 +7,12 @@ FLAT_TOP_SPEF ?= build/tse_top/results/6_final.spef
 FLAT_TILE_NETLIST ?= build/tse_tile/results/6_final.v
 FLAT_TILE_SPEF ?= build/tse_tile/results/6_final.spef
 FLAT_SDC ?= constraints/tse_top.sdc
+TILE_PINS_LOG ?= build/tse_top/logs/5_7_eco_swaps_find.log
 
 .PHONY: checks utilization-check channel-check slvt-check flat-timing check-cases spare-check spare-check-cases
+.PHONY: tile-pins-check tile-pins-check-cases
 
-checks: utilization-check channel-check slvt-check flat-timing spare-check
+checks: utilization-check channel-check slvt-check flat-timing spare-check tile-pins-check
 
 # utilization both ways with the rest of the tile's floorplan and scan targets, on the routed tile
 utilization-check:
@@ -40,6 +42,18 @@ spare-check:
 		openroad -python -exit scripts/spare_check.py -- --odb $$odb --level $$level || failed=1; \
 	done; \
 	exit $$failed
+
+# each tile clock pin within 10 ps of its target at SS and at FF, as the routed top's swap stage last timed them
+tile-pins-check:
+	python3 scripts/tile_pins_check.py --log $(TILE_PINS_LOG)
+
+# the check fails on a copy of the log with one pin 10.4 ps late at FF, and on one without the line
+tile-pins-check-cases:
+	mkdir -p $(CHECKS_OUT)/cases
+	sed -E '/FLW-0943/s/(u_tile1 fast )[+-][0-9.]+/\1+10.4/' $(TILE_PINS_LOG) > $(CHECKS_OUT)/cases/tile_pin_late.log
+	! python3 scripts/tile_pins_check.py --log $(CHECKS_OUT)/cases/tile_pin_late.log
+	grep -v FLW-0943 $(TILE_PINS_LOG) > $(CHECKS_OUT)/cases/tile_pins_missing.log
+	! python3 scripts/tile_pins_check.py --log $(CHECKS_OUT)/cases/tile_pins_missing.log
 
 # both modes at both corners, each in its own session; every session runs before the verdict
 flat-timing:

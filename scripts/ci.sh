@@ -71,6 +71,11 @@ make --no-print-directory scan-shift-tile SCAN_TILE_NETLIST=$tile_work/results/3
     >"$ci/tile_scan_shift.log" 2>&1
 record tile_scan_shift $?
 
+# the same shift must fail on copies of the placed tile with a scan input moved and with a scan enable tied low
+make --no-print-directory scan-shift-faults SCAN_TILE_NETLIST=$tile_work/results/3_place.odb SIM_WORK=$ci/sim \
+    >"$ci/tile_scan_shift_faults.log" 2>&1
+record tile_scan_shift_faults $?
+
 make --no-print-directory four-state SIM_WORK=$ci/sim >"$ci/four_state.log" 2>&1
 record four_state $?
 

@@ -283,8 +283,13 @@ proc get_ports {args} {return [lindex $args end]}
 proc unknown {args} {return ""}
 set sdc [lindex $argv 0]
 rename source source_file
-# helpers that the SDC sources define timing commands, which are stubbed here
-proc source {args} {}
+# helpers that the SDC sources define timing commands, which are stubbed here; a speed grade's SDC sources its base
+# SDC, which is read
+proc source {path} {
+  if {[file extension $path] eq ".sdc"} {
+    uplevel #0 [list source_file $path]
+  }
+}
 source_file $sdc
 """
     environment = dict(os.environ, SIGNOFF_MODE=mode)

@@ -3,6 +3,8 @@ SIM_WORK ?= build/sim_checks
 SCAN_TILE_NETLIST ?= build/tse_tile/results/6_final.v
 SCAN_TOP_NETLIST ?= build/tse_top/results/6_final.v
 SCAN_SIMULATOR ?= icarus
+SCAN_TILE_SDC ?= constraints/tse_tile.sdc
+SCAN_TOP_SDC ?= constraints/tse_top.sdc
 SCAN_FAULT_FLOP ?= 100
 
 .PHONY: sim-checks scan-shift-tile scan-shift-top scan-shift-faults four-state four-state-fault trst-rule-fault \
@@ -13,11 +15,11 @@ sim-checks: scan-shift-tile scan-shift-top four-state
 # netlists may be Verilog or an odb, which is written out first
 scan-shift-tile:
 	TMPDIR=/tmp $(PYTHON) scripts/scan_shift.py --top tse_tile --netlist $(SCAN_TILE_NETLIST) \
-		--sdc constraints/tse_tile.sdc --simulator $(SCAN_SIMULATOR) --work $(SIM_WORK)/scan_tile
+		--sdc $(SCAN_TILE_SDC) --simulator $(SCAN_SIMULATOR) --work $(SIM_WORK)/scan_tile
 
 scan-shift-top:
 	TMPDIR=/tmp $(PYTHON) scripts/scan_shift.py --top tse_top --netlist $(SCAN_TOP_NETLIST) \
-		--netlist $(SCAN_TILE_NETLIST) --sdc constraints/tse_top.sdc --simulator $(SCAN_SIMULATOR) \
+		--netlist $(SCAN_TILE_NETLIST) --sdc $(SCAN_TOP_SDC) --simulator $(SCAN_SIMULATOR) \
 		--work $(SIM_WORK)/scan_top
 
 # each miswired copy of the tile netlist must fail: a moved scan input breaks the traced chain, a scan enable tied
@@ -28,7 +30,7 @@ scan-shift-faults:
 		$(PYTHON) scripts/scan_fault.py $(SCAN_TILE_NETLIST) $(SIM_WORK)/faults/tile_$$fault.v --fault $$fault \
 			--flop $(SCAN_FAULT_FLOP) || exit 1; \
 		if TMPDIR=/tmp $(PYTHON) scripts/scan_shift.py --top tse_tile --netlist $(SIM_WORK)/faults/tile_$$fault.v \
-			--sdc constraints/tse_tile.sdc --simulator $(SCAN_SIMULATOR) --work $(SIM_WORK)/faults/$$fault; then \
+			--sdc $(SCAN_TILE_SDC) --simulator $(SCAN_SIMULATOR) --work $(SIM_WORK)/faults/$$fault; then \
 			echo "scan shift passed a netlist with a miswired $$fault pin"; exit 1; \
 		fi; \
 	done

@@ -79,12 +79,14 @@ top-final-report:
 			RUN_SCRIPT=$(CURDIR)/flow/tse_top/final_report.tcl RUN_LOG_NAME_STEM=6_report_$$mode run || exit 1; \
 	done
 
+TOP_ROUTE_PICTURE ?= runs/tse_top_route.png
+
 top-route-image:
 	IMAGE_DB=$(top_build)/results/6_final.odb IMAGE=$(top_build)/reports/tse_top_route_full.png IMAGE_RESOLUTION=0.25 \
 		IMAGE_MARKS=$(top_build)/reports/tse_top_spares.txt QT_QPA_PLATFORM=offscreen \
 		openroad -exit flow/common/route_image.tcl
 	convert $(top_build)/reports/tse_top_route_full.png -fill none -stroke white -strokewidth 3 \
-		-draw "$$(cat $(top_build)/reports/tse_top_spares.txt)" -resize 900x900 -colors 64 PNG8:runs/tse_top_route.png
+		-draw "$$(cat $(top_build)/reports/tse_top_spares.txt)" -resize 900x900 -colors 64 PNG8:$(TOP_ROUTE_PICTURE)
 
 top-signoff:
 	signoff run signoff/tse_top.toml $(SIGNOFF_ARGS)
