@@ -780,8 +780,9 @@ plan and the trial's record, before any RTL of the grade was written (T1 to T10)
        stand in rtl/grade1200/, named only by designs/tse_tile_1200.json and designs/tse_top_1200.json. The one
        grade file, rtl/grade1200/tse_top.sv, replaces a file that the patch changes and carries the patch's change,
        which ``make grade-rtl-check`` holds (and ``grade-rtl-check-cases`` sees fail on revision 0's file).
-     - The grade's bench, coverage and mutants on its own RTL (CI, and run 50); rtl check and the 1.1 GHz
-       configurations rebuilt byte for byte on the grade's release run, not yet run.
+     - The grade's bench, coverage and mutants on its own RTL (CI, and runs 50 and 53); the rtl check at both grade
+       levels (run 53); the 1.1 GHz tile rebuilt byte for byte from the same tree (run 54); every 1.1 GHz
+       configuration rebuilt byte for byte on the grade's release run, not yet run.
    * - G2
      - Carry-save products across E3 and E4 add 512 flip-flops (3.1 points) to a tile at 55.8% against the 57.5%
        ceiling, and double the column tree's operands in the stage that already fails.
@@ -789,7 +790,7 @@ plan and the trial's record, before any RTL of the grade was written (T1 to T10)
      - No such change. The trial (runs 44 to 46) placed and routed the tile at 0.833 ns: it closes with revision 1's
        RTL and the 1.1 GHz flow, at 56.8% and +20.2 ps. Booth encoding and separate adder modules were placed and
        refused on utilization and SLVT.
-     - Runs 44 to 46; tile utilization and setup on the grade's release run.
+     - Runs 44 to 46; run 53 (56.8%, +20.2 ps, 21.7% SLVT); again on the grade's release run.
    * - G3
      - The seven-stage core reset synchronizer takes effect no sooner than 6 x 0.833 = 5.00 ns after a core reset,
        while ``s_axis_tready`` may fall up to 5 ns after it, so a beat can be accepted after the core's reset took
@@ -797,8 +798,8 @@ plan and the trial's record, before any RTL of the grade was written (T1 to T10)
      - serious
      - Eight stages in the grade (rtl/grade1200/tse_top.sv): 7 x 0.833 = 5.83 ns, 0.83 ns of margin; 8 + 2 + 1
        cycles within the 16 of the minimum reset length.
-     - The plan's reset section; the bench's reset entries at 0.833 ns on the grade's RTL (run 50) and netlist
-       (release run, not yet run); four-state on the grade's RTL (run 50).
+     - The plan's reset section; the bench's reset entries at 0.833 ns on the grade's RTL (runs 50 and 53) and its
+       netlists (gatesim 24 of 24, run 53); four-state on the grade's RTL (runs 50 and 53).
    * - G4
      - A grade limits file that is not locked and includes no locked file passes the lock check whatever it says (a
        period left at 0.909 ns), and including the locked file cannot work, since included files cannot override
@@ -807,7 +808,8 @@ plan and the trial's record, before any RTL of the grade was written (T1 to T10)
      - Each grade limits file is a full copy, and ``make grade-limits-check`` compares it entry by entry with the
        locked file of its level: exactly the plan's entries may differ, with the plan's values.
        ``grade-limits-check-cases`` sees it fail on a period left at 0.909 ns and on a changed cell count.
-     - ``signoff validate`` on both files; both make targets in CI; the difference printed in the release record.
+     - ``signoff validate`` on both files; both make targets in CI; the difference printed in run 53's record and
+       again in the release record.
    * - G5
      - The SRAM read budget used the top's 65 ps tap lead, while the operand registers are in the tile, whose tap
        leads by about 60 ps.
@@ -881,7 +883,8 @@ plan and the trial's record, before any RTL of the grade was written (T1 to T10)
      - The plan scaled the SRAM power but gave no drop for the grade, whose grid may not change.
      - moderate
      - Release 1.4's drops times 909 / 833: tile 0.47%, top 1.30%, within 0.6% and 1.8%.
-     - The sign-off's IR check on both grade levels at the grade's workload power, release run, not yet run.
+     - The sign-off's IR check on both grade levels at the grade's workload power: run 53, tile 0.46%, top 1.30%;
+       again on the release run.
    * - T10
      - The derived SRAM and tap figures were not restated for the grade; the weight bank inputs and the drain fell
        by more than the period in the placed trial, unexplained; the top's trial read the 1.1 GHz tile's views.
@@ -889,4 +892,32 @@ plan and the trial's record, before any RTL of the grade was written (T1 to T10)
      - The plan gives the earliest routed tap (615.7 ps) and the top's lead range at 0.833 ns (-239 to +169 ps).
        The falls are placement differences of paths with wide slack (weight bank inputs +81.2 ps and drain
        +235.0 ps after the tree), not established further. The grade's top reads the grade tile's views.
-     - The grade's release run.
+     - Run 52, the grade's top on the grade tile's views; the grade's release run.
+   * - S1
+     - The project's scan shift check stubbed every ``source`` in the SDC that it read for the shift clocks, so on
+       the grade's SDC, which sets the period and sources the 1.1 GHz SDC, it found no clock and failed (run 53).
+     - minor
+     - The check reads a sourced file whose name ends in ``.sdc`` and still stubs the sign-off's helper; the grade's
+       checks give it the grade's SDCs, whose shift clocks are the 1.1 GHz part's (10 ns).
+     - Scan shift on both grade levels (run 53); the 1.1 GHz SDCs give the same clocks as before;
+       ``make grade-checks-cases`` sees the grade's scan shift fail on a miswired netlist.
+   * - S2
+     - The flow's merged mode, which is neither ``func`` nor ``shift``, gives the scan inputs 40% of the functional
+       core period, 333.2 ps at 0.833 ns, so the tree step ended at -14.9 ps on ``scan_in[0]`` into tile 0's pin
+       (92 ps of slew at a pin whose model setup is 168.1 ps), and the flow's repair spent its effort there.
+     - minor
+     - None in the flow: the sign-off times the path in ``shift`` at 10 ns and bounds it by ``set_max_delay`` in
+       ``func``, and the routed top passes both. The merged mode stays as release 1.4 has it, since changing it
+       would change the 1.1 GHz databases.
+     - Run 53: setup at SS +324.9 ps in ``shift`` and +12.2 ps in ``func`` over the whole top, flat timing the same.
+   * - S3
+     - The scan shift check's failing case moved the scan input of the 100th scan flip-flop in file order, which
+       since release 1.2's spares is ``spare_1_flop_4``, whose scan input is tied, so the copy was the same circuit
+       and ``make scan-shift-faults`` could no longer see the check fail (found on the grade's tile, run 53; release
+       1.4's tile netlist gives the same). CI did not run the case.
+     - minor
+     - scripts/scan_fault.py skips spare flip-flops when it counts and refuses a change that changes nothing, and CI
+       runs ``make scan-shift-faults`` on the placed tile.
+     - ``make scan-shift-faults`` fails the check on release 1.4's tile netlist, the grade's and the placed tile of
+       run 54, with a broken chain for the moved scan input and wrong bits for the tied scan enable.
+

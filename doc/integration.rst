@@ -364,6 +364,61 @@ the same way: its patch goes on top of eco/rev1/rev1.patch, its [frozen] table s
 check takes both changes' lists of used spares. Revision 1 used 48 of the top's 882 spares, in islands 8 to 11 (run
 31, release 1.3).
 
+The 1.2 GHz grade
+-----------------
+
+The 1.2 GHz grade is revision 1's block with ``core_clk`` at 0.833 ns (*Killyleagh-TSE design plan*, section "The
+1.2 GHz grade"). It is built again on every layer from the same tree, on release 1.4's outline, pins, supply pins,
+bump pattern, grid, tile placements and macro places, so it drops into the same place in a chip: the top's LEF of
+run 52 is byte for byte release 1.4's. Everything else in these notes holds for both grades except what the table
+gives. ``make grade-views`` writes the grade's views into build/tse_tile_1200/views and build/tse_top_1200/views,
+with the same files as ``make views``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1.1 GHz (release 1.4, run 41)
+     - 1.2 GHz grade (runs 52 and 53)
+   * - ``core_clk`` in ``func``
+     - 0.909 ns
+     - 0.833 ns; ``axis_clk``, ``jtag_tck`` and every clock in ``shift`` as at 1.1 GHz
+   * - constraints
+     - constraints/tse_top.sdc
+     - constraints/tse_top_1200.sdc, which sets the period and the crossing bound and sources tse_top.sdc; both are
+       in the views
+   * - ``set_max_delay`` on crossings, resets, scan inputs in ``func`` and stream ports in ``shift``
+     - 0.9 ns
+     - 0.8 ns
+   * - core reset synchronizer
+     - 7 stages
+     - 8 stages: the core and the tiles leave reset one core cycle later after a release; a reset must still stay
+       low for 16 cycles of each clock (20 ns at the specified clocks)
+   * - port latencies in cycles
+     - as *Killyleagh-TSE interface* gives
+     - the same: no latency that the interface states moves, and every figure in core cycles holds
+   * - ``core_clk`` latency to the registers at SS
+     - 364.3 to 400.1 ps over 4,720 registers
+     - 356.2 to 409.2 ps over 4,729 registers
+   * - tile timing model
+     - ``tse_tile_*.lib`` at 0.909 ns, insertion delay 186.2 ps at SS
+     - written from the grade's tile at 0.833 ns with 416 ps port budgets, insertion delay 181.8 ps at SS; the two
+       models are not interchangeable
+   * - workload power, the top with its tiles
+     - 207.0 mW
+     - 226.1 mW (tile 43.9 mW), 1.092 times release 1.4's, as the clock
+   * - static IR drop, worst rail
+     - tile 0.43%, top 1.19%
+     - tile 0.46%, top 1.30% (limits 0.6% and 1.8%)
+   * - ``IDCODE``; status beat ``revision`` field
+     - 0x0E5E1001; 1 (revision 1)
+     - the same, so software cannot tell the grades apart
+
+A chip that takes the grade takes all of its views together: its GDS, netlists, SPEF and timing models differ from
+release 1.4's on every layer and in every cell, though its LEF does not. The tile's abstract differs from release
+1.4's only in the lower edge of its implant obstructions (0.607 against 0.481 um), which the top's flow reads. The
+1.1 GHz part's netlist is not timed at 0.833 ns, so a chip that clocks the block at 1.2 GHz takes the grade's.
+
 What integration must keep
 --------------------------
 

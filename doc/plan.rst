@@ -2200,6 +2200,14 @@ synchronizer, which ``make grade-rtl-check`` compares with the patched file. The
 so its chains are stitched by the flow and read from the netlist as on revision 0, and the spare check has no list of
 used spares. Its clock gates are revision 1's 20.
 
+The grade's top on the grade tile's own views (run 52) closes with the same flow. Its SRAM taps lead their registers
+by 60.2 to 62.7 ps at SS and 28.8 to 33.8 ps at FF, the tile clock pins lie -2.4 to -1.7 ps from their targets at SS
+and +2.5 to +2.8 ps at FF, and the sign-off reads setup +12.2 ps at SS (the requantizer) and hold +8.7 ps at FF, with
+21.0% of the top's cells SLVT (run 53). The flow's merged mode gives the scan inputs 40% of the functional period,
+333.2 ps at 0.833 ns, which leaves the path from ``scan_in[0]`` into tile 0 at -14.9 ps after the tree; neither sign-off
+mode times it so (``shift`` runs at 10 ns and ``func`` bounds it by ``set_max_delay``), so the grade keeps the merged
+mode as release 1.4 has it.
+
 Verification and sign-off
 -------------------------
 

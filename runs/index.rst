@@ -836,3 +836,28 @@ figure does not exist at that stage.
      - 9,217 die; 3,369 cells
      - 26,065
      - `51 <44_grade_trial.rst>`_
+   * - 52
+     - tse_top_1200
+     - the grade's top on the grade tile's views through every make target to its views: 0 routing violations,
+       no net over the slew limit, 7 setup swaps, no hold ECO; tile clock pins SS -2.4 to -1.7 ps, FF +2.5 to
+       +2.8 ps; LEF byte for byte release 1.4's
+     - +12.2
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0
+     - 59,594 die; 5,256 cells
+     - 35,805
+     - `52 <52_grade_closure.rst>`_
+   * - 53
+     - tse_tile_1200, tse_top_1200
+     - SIGNOFF PASS at both grade levels (28 and 29 checks, ``--record``) and ``make grade-checks`` passing: IR
+       tile 0.46%, top 1.30%; power 43.9 and 226.1 mW; flat timing +12.2 / +8.7 ps, tile inputs +42.2 ps
+     - +20.2 / +12.2
+     - 0
+     - +3.7 / +8.7 (FF)
+     - 0
+     - 0
+     - 9,217 and 59,594 die
+     - 26,065 / 35,805
+     - `53 <52_grade_closure.rst>`_

@@ -13,6 +13,20 @@ tse_tile,setup_slack_ns,0.03553
 tse_tile,synth_cells,23784
 tse_tile,timed_endpoints,9140
 tse_tile,wire_length_um,115116
+tse_tile_1200,bench_mac_rows,8
+tse_tile_1200,bench_pixel_cycles,288
+tse_tile_1200,cell_area_um2,3369.28
+tse_tile_1200,core_area_um2,8817.98
+tse_tile_1200,die_area_um2,9217.48
+tse_tile_1200,excepted_endpoints,0
+tse_tile_1200,exceptions,4
+tse_tile_1200,hold_slack_ns,0.003677
+tse_tile_1200,period_ns,0.833
+tse_tile_1200,power_mw,43.9233
+tse_tile_1200,setup_slack_ns,0.020199
+tse_tile_1200,synth_cells,23784
+tse_tile_1200,timed_endpoints,9140
+tse_tile_1200,wire_length_um,114522
 tse_top,bench_mac_rows,8
 tse_top,bench_pixel_cycles,288
 tse_top,cell_area_um2,5233.18
@@ -29,6 +43,22 @@ tse_top,setup_slack_ns,0.019469
 tse_top,synth_cells,33823
 tse_top,timed_endpoints,28620
 tse_top,wire_length_um,335493
+tse_top_1200,bench_mac_rows,8
+tse_top_1200,bench_pixel_cycles,288
+tse_top_1200,cell_area_um2,5256.41
+tse_top_1200,core_area_um2,59594.4
+tse_top_1200,die_area_um2,59594.4
+tse_top_1200,excepted_endpoints,1752
+tse_top_1200,exceptions,14
+tse_top_1200,hold_slack_ns,0.008721
+tse_top_1200,max_delays_ns,0.8
+tse_top_1200,period_ns,0.833
+tse_top_1200,pixel_cycles_at_8_rows,288
+tse_top_1200,power_mw,226.144
+tse_top_1200,setup_slack_ns,0.012221
+tse_top_1200,synth_cells,33938
+tse_top_1200,timed_endpoints,28656
+tse_top_1200,wire_length_um,336530
 tse_top_rev1,bench_mac_rows,8
 tse_top_rev1,bench_pixel_cycles,288
 tse_top_rev1,cell_area_um2,5233.18

@@ -28,28 +28,32 @@ Revision 1 of the top (run 31): the same cells and fill as revision 0, the spare
 
 ## Targets
 
-Figures come from the runs named; runs 25, 31 and 41 give the same figures. Timing rests on the SRAMs' typical-only
-Liberty, and at the top also on the tile's timing model, so every timing and power figure is an estimate.
+Each target for both grades. The 1.1 GHz figures come from runs 25, 31 and 41, which give the same; the 1.2 GHz
+grade's from runs 52 and 53 (the grade's top and the sign-off of both grade levels) on run 45's grade tile. Timing
+rests on the SRAMs' typical-only Liberty, and at the top also on the tile's timing model, so every timing and power
+figure is an estimate.
 
-| target | specification | measured | run |
+| target | specification | 1.1 GHz, release 1.4 | 1.2 GHz grade |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 27 ps setup uncertainty | 1,100 MHz, WNS >= 0 | tile +35.5 ps; top +19.5 ps (sign-off and flat) | 25, 31, 41 |
-| hold at FF, 8 ps uncertainty | WNS >= 0 | tile +6.0 ps; top +8.5 ps (sign-off and flat), tile inputs +41.4 ps (flat) | 25, 31, 41 |
-| tile clock pins at the top | within 10 ps of their target at SS and FF | -3.8 to -2.1 ps (SS), +4.3 to +5.7 ps (FF) | 25, 31, 41 |
-| stream ports at 800 MHz | input 550 ps, output 500 ps | constrained; the top's slack check passes them | 25, 31, 41 |
-| test ports | 40% of their period | constrained; slack passes at both levels, shift mode included | 25, 31, 41 |
-| tile utilization (cells over core less macros) | 56% routed | 55.8%, spares included; 69.9% with macros counted | 25, 31, 41 |
-| outline | tile 9,220 um2, top 59,600 um2 | 9,217 and 59,594 um2 | 25, 31, 41 |
-| channel between tiles | at most 10 um | 6.024 um | 25, 31, 41 |
-| static IR drop at workload power | tile 0.6%, top 1.8% (3% at 1.25 x peak) | tile 0.39% VDD, 0.43% VSS; top 1.00% VDD, 1.19% VSS | 25, 31, 41 |
-| slew | at most 0.32 ns | met at both levels at every corner | 25, 31, 41 |
-| SLVT share | at most 25% a level | tile 20.1%, top 20.5% | 25, 31, 41 |
-| signal layers | M1 to M6 tile, M1 to M7 top | set in the flow; both routed levels checked | 25, 31, 41 |
-| throughput, 3x3 layer of 64 by 64 channels | at most 302 cycles a pixel at 8 rows | 288 | 25, 31, 41 |
-| cells | tile about 27,000; all levels about 122,000 | logic cells (sign-off): tile 22,678, top 30,744, all levels 121,456; placed: tile 25,404, top's own 35,622, all levels 137,238, spares included | 25, 31, 41 |
-| bench coverage | 90% of lines and branches | top 99.5% / 99.4%, tile 100% / 100% | 25, 31, 41 |
-| mutants | 85% of all, 70% of control | tile 96.7% / 95.0%, top 93.3% / 95.0% | 25, 31, 41 |
-| workload power | none | tile 40.2 mW; the top with its tiles 207.0 mW | 25, 31, 41 |
+| core clock at SS, 5% OCV, 27 ps setup uncertainty | WNS >= 0 at 0.909 ns (1.1 GHz) and at 0.833 ns (1.2 GHz) | tile +35.5 ps; top +19.5 ps (sign-off and flat) | tile +20.2 ps; top +12.2 ps (sign-off and flat) |
+| hold at FF, 8 ps uncertainty, both modes | WNS >= 0 | tile +6.0 ps; top +8.5 ps (sign-off and flat), tile inputs +41.4 ps (flat) | tile +3.7 ps; top +8.7 ps (sign-off and flat), tile inputs +42.2 ps (flat) |
+| tile clock pins at the top | within 10 ps of their target at SS and FF | -3.8 to -2.1 ps (SS), +4.3 to +5.7 ps (FF) | -2.4 to -1.7 ps (SS), +2.5 to +2.8 ps (FF) |
+| stream ports at 800 MHz | input 550 ps, output 500 ps | constrained; the top's slack check passes them | the same |
+| test ports | 40% of their period | constrained; slack passes at both levels, shift mode included | the same |
+| crossings, resets, asynchronous inputs | `set_max_delay` below the shortest period | 0.9 ns, every one met | 0.8 ns, every one met |
+| tile utilization (cells over core less macros) | 56% routed | 55.8%, spares included | 56.8%, spares included |
+| outline | tile 9,220 um2, top 59,600 um2 | 9,217 and 59,594 um2 | the same outlines |
+| channel between tiles | at most 10 um | 6.024 um | 6.024 um |
+| static IR drop at workload power | tile 0.6%, top 1.8% (3% at 1.25 x peak) | tile 0.39% VDD, 0.43% VSS; top 1.00% VDD, 1.19% VSS | tile 0.45% VDD, 0.46% VSS; top 1.09% VDD, 1.30% VSS |
+| slew | at most 0.32 ns | met at both levels at every corner | met at both levels at every corner |
+| SLVT share | at most 25% a level | tile 20.1%, top 20.5% | tile 21.7%, top 21.0% |
+| signal layers | M1 to M6 tile, M1 to M7 top | set in the flow; both routed levels checked | the same |
+| throughput, 3x3 layer of 64 by 64 channels | at most 302 cycles a pixel at 8 rows | 288 cycles a pixel, 3.82 Mpixel/s | 288 cycles a pixel, 4.17 Mpixel/s |
+| cells | tile about 27,000; all levels about 122,000 | logic cells (sign-off): tile 22,678, top 30,744, all levels 121,456; placed: tile 25,404, top's own 35,622, spares included | logic cells (sign-off): tile 22,678, top 30,836, all levels 121,548; placed: tile 26,065, top's own 35,805, spares included |
+| bench coverage | 90% of lines and branches | top 99.5% / 99.4%, tile 100% / 100% | top 99.5% / 99.5%, tile 100% / 100% |
+| mutants | 85% of all, 70% of control | tile 96.7% / 95.0%, top 93.3% / 95.0% | tile 96.7% / 95.0%, top 93.3% / 95.0% |
+| workload power | none | tile 40.2 mW; the top with its tiles 207.0 mW | tile 43.9 mW; the top with its tiles 226.1 mW |
+| sign-off | SIGNOFF PASS | `tse_tile`, `tse_top`, `tse_top_rev1` (run 41) | `tse_tile_1200`, `tse_top_1200` (run 53) |
 
 Release 1.2 set its own targets after release 1.1, measured on run 25:
 
@@ -114,19 +118,38 @@ grade changes no RTL for timing. Its one RTL file of its own, rtl/grade1200/tse_
 synchronizer eight stages in place of seven (`make grade-rtl-check`), because at 0.833 ns seven stages would let the
 core's reset act no sooner than 5.00 ns while `s_axis_tready` may fall up to 5 ns after the reset.
 
-The grade is not yet signed off or released. So far (runs 44 to 50, runs/44_grade_trial.rst): the grade's bench passes at 0.833 ns on its RTL
-(17 of 17 entries), with coverage 99.49% of lines and 99.45% of branches and mutant scores 93.3% and 95.0% (the same
-survivors 11, 30 and 108 as the 1.1 GHz top), four-state and the tile monitor pass on its RTL, and the tile routed at
-0.833 ns with no change passes every check of its sign-off but the record row, which the release run writes (run 51:
-setup +20.2 ps at SS, hold +3.7 ps at FF, IR 0.46%, 56.8% utilization), and the top routed at 0.833 ns with no change, on release 1.4's tile views, meets the sign-off's timing
-(setup +12.9 ps at SS, hold +6.6 ps at FF). Every timing figure is an estimate on the SRAMs' typical-only views.
+Run 53 signed off both grade levels on their routed databases: SIGNOFF PASS at `tse_tile_1200` (28 checks) and
+`tse_top_1200` (29), with the project checks passing on the grade (`make grade-checks`: utilization, channel, SLVT,
+flat timing with the tile copies' inputs, spares, tile clock pins, scan shift through every chain, BIST through the
+TAP on the final netlists, four-state), its IR maps and routed pictures in runs/grade1200/ and its BIST table in
+doc/bist_results.rst (runs/52_grade_closure.rst). The grade is not yet released: its release run, one `make
+grade-signoff` beside release 1.4's `make signoff` from one clean checkout, is still to come.
+
+![routed 1.2 GHz grade top](runs/grade1200/tse_top_route.png)
+
+The routed grade top of run 52 on the grade tile's abstracts, with the spare islands outlined in white.
+
+Each make target of the 1.1 GHz part and its counterpart for the grade:
+
+| 1.1 GHz | 1.2 GHz grade | what it does |
+|---|---|---|
+| `make signoff` | `make grade-signoff` | both levels from a clean checkout to GDS and views, the sign-off of each configuration and the project checks (revision 1's ECO too at 1.1 GHz); `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
+| `make tile-place`, `make tile-final` | `make grade-tile-place`, `make grade-tile-final` | the tile to placement, or on to GDS |
+| `make top-place`, `make top-cts` to `make top-final` | `make grade-top-place`, `make grade-top-cts` to `make grade-top-final` | the top's stages on the tile's views, one target a stage |
+| `make views` | `make grade-views` | hand-off views of both levels: GDS, LEF, Liberty for SS, TT and FF (the tile's at the grade's period), netlist, SPEF and SDC |
+| `make tile-signoff`, `make top-signoff` | `make grade-tile-signoff`, `make grade-top-signoff` | the sign-off command on each configuration |
+| `make project-checks` | `make grade-checks` | the project's own checks on the final databases and netlists |
+| `make check-cases`, `make spare-check-cases`, `make tile-pins-check-cases`, `make scan-shift-faults` | `make grade-checks-cases` | the checks seen to fail on bad inputs |
+| `make ir-maps IR_RUN=...` | `make grade-ir-maps IR_RUN=...` | IR maps of both levels from the last sign-off runs |
+| `make bist-netlist` | `make grade-checks`, then `make grade-bist-doc` | BIST through the TAP on the final netlists; the grade's table goes into doc/bist_results.rst after the 1.1 GHz part's |
+| `make four-state`, `make tile-monitor` | `make grade-four-state`, `make grade-tile-monitor` | the four-state reset simulation and the tile monitor on the RTL |
 
 ## What is open
 
-- The 1.2 GHz grade has no sign-off run yet: its hand-off views, IR at its workload power, the project checks on its
-  databases and its release are still to come. The 1.1 GHz configurations have not been rebuilt since the shared
-  constraints and sign-off files took the grade's figures as parameters; the tile's placement and every mode's
-  written constraints are unchanged.
+- The 1.2 GHz grade is signed off on its own build (run 53) but not released: its release run, `make grade-signoff`
+  with `SIGNOFF_ARGS=--record` beside release 1.4's `make signoff` from one clean checkout, and `signoff run
+  --release` on all five configurations, are still to come. Run 54 rebuilt the 1.1 GHz tile from the tree as it
+  stands, byte for byte run 41's; the 1.1 GHz top and revision 1 are rebuilt end to end only by the release run.
 
 - The hold ECO now places only its buffers, each on a site that no other net's M1, V1 or M2 crosses, and routes only
   the nets that the buffers split, with every other wire held and clock wires kept at their rule's spacing
@@ -294,13 +317,15 @@ Python 3.
 | `make bench`, `make mutants` | the function checks of the sign-off command alone |
 
 The project's own checks cover what the sign-off command does not measure. Each was seen to fail on a bad input,
-which `make check-cases`, `make spare-check-cases`, `make scan-shift-faults`, `make four-state-fault`,
-`make bist-netlist-fault`, `make trst-rule-fault` and `make tile-monitor-cases` repeat.
+which `make check-cases`, `make spare-check-cases`, `make tile-pins-check-cases`, `make scan-shift-faults`,
+`make four-state-fault`, `make bist-netlist-fault`, `make trst-rule-fault` and `make tile-monitor-cases` repeat
+(`make grade-checks-cases` on the grade).
 
 | check | command | what it holds |
 |---|---|---|
 | tile floorplan and utilization | `scripts/check_floorplan.py` | outline, macro places and orientation, keep-outs, pin sides, chains, routing layers, utilization both ways (56% target) |
 | top floorplan and channels | `scripts/check_top_floorplan.py` | macro orientation (R0, R180, MX, MY only), tile orientation, port sides, plain channels of at most 10 um |
+| tile clock pins | `scripts/tile_pins_check.py` | each tile's clock pin within 10 ps of its target at SS and FF, from the top's swap stage |
 | SLVT share | `scripts/slvt_share.py` | at most 25% of each level's own cells |
 | spare cells | `scripts/spare_check.py` | each level's spare cells by type and island against the plan's tables, inputs tied, outputs open, dont_touch, every register within reach of an island |
 | flat timing | `scripts/flat_timing.sh` | both levels' final netlists and parasitics in one OpenSTA session a mode and corner, setup at SS and hold at FF, and the worst hold through each tile copy's inputs on a line of its own |
