@@ -1,10 +1,11 @@
-Runs 52 to 54: the 1.2 GHz grade built through its make targets and signed off, and the 1.1 GHz tile rebuilt
+Runs 52 to 55: the 1.2 GHz grade built through its make targets and signed off, and the 1.1 GHz part checked
 ============================================================================================================
 
 Run 52 took the grade's top through every stage of its make targets on the grade tile's own views and layout; run 53
 ran the sign-off command on both grade configurations with ``--record`` and the project's checks on the grade; run 54
 rebuilt the 1.1 GHz part from the same tree, to see that the shared constraints and flow scripts, now parameterized
-for the grade, still build release 1.4's databases. Every timing and power figure rests on the SRAMs' typical-only
+for the grade, still build release 1.4's databases; run 55 read run 41's databases with the 1.1 GHz sign-off
+configurations as they now stand. Every timing and power figure rests on the SRAMs' typical-only
 views and, at the top, on the tile's timing model, and is an estimate.
 
 Run 52: the grade's top on the grade's tile
@@ -154,3 +155,19 @@ Run 54: the 1.1 GHz tile from the same tree
 this session's changes to the checks (none reads or writes a database): 3_place.odb (MD5 95158395...) and
 6_final.odb (696105b8...) are byte for byte run 41's, and so are the three Liberty views. The 1.1 GHz top on these
 views is recorded below.
+
+Run 55: the 1.1 GHz configurations on run 41's databases
+--------------------------------------------------------
+
+The 1.1 GHz configurations now take their feed points and modes from the shared signoff/tse_tile.common.toml and
+signoff/tse_top.common.toml, and the top's mode SDC from a variable. ``signoff run`` on each of signoff/tse_tile.toml,
+signoff/tse_top.toml and signoff/tse_top_rev1.toml, from a checkout of commit 96db072 whose build folder is run 41's,
+``--only corners,parasitics,slack,clocks,electrical,constrained,exceptions,sdc,power,ir`` (and ``frozen`` on revision
+1) with ``--out`` of their own, gives every item word for word as run 41's reports: 120 of 120 at the tile, 141 of
+141 at the top and 166 of 166 on revision 1.
+
+.. code-block:: text
+
+   figures: power_mw=40.174 period_ns=0.909 setup_slack_ns=0.03553 hold_slack_ns=0.006047 timed_endpoints=9140 exceptions=4 excepted_endpoints=0
+   figures: power_mw=207.03 period_ns=0.909 setup_slack_ns=0.019469 hold_slack_ns=0.008471 timed_endpoints=28620 exceptions=14 excepted_endpoints=1752 max_delays_ns=0.9
+   figures: power_mw=207.05 period_ns=0.909 setup_slack_ns=0.019716 hold_slack_ns=0.008471 timed_endpoints=28652 exceptions=14 excepted_endpoints=1752 max_delays_ns=0.9
