@@ -44,7 +44,9 @@ under its 12 ps margin at SS with 7 swaps; the hold ECO found no endpoint under 
    macro_tap_slow_ps u_weight_bank/u_high/u_macro 326.6, 61.9 ahead of its 295 registers
    macro_tap_slow_ps u_weight_bank/u_low/u_macro 331.0, 61.9 ahead of its 295 registers
 
-The top's LEF from ``make grade-top-views`` is byte for byte release 1.4's (run 41). The grade tile's LEF differs
+The databases' MD5 sums, for the grade's release run to compare with: the grade tile's 3_place.odb 68a837b5...,
+6_final.odb 95127bd8...; the grade top's 6_final.odb b51965a4.... The top's LEF from ``make grade-top-views`` is byte
+for byte release 1.4's (run 41). The grade tile's LEF differs
 from release 1.4's only in the lower edge of its implant obstructions (0.607 against 0.481 um). The routed picture is
 runs/grade1200/tse_top_route.png, and the tile's runs/grade1200/tse_tile_route.png (run 45).
 
