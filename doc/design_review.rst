@@ -781,8 +781,9 @@ plan and the trial's record, before any RTL of the grade was written (T1 to T10)
        grade file, rtl/grade1200/tse_top.sv, replaces a file that the patch changes and carries the patch's change,
        which ``make grade-rtl-check`` holds (and ``grade-rtl-check-cases`` sees fail on revision 0's file).
      - The grade's bench, coverage and mutants on its own RTL (CI, and runs 50 and 53); the rtl check at both grade
-       levels (run 53); the 1.1 GHz tile rebuilt byte for byte from the same tree (run 54); every 1.1 GHz
-       configuration rebuilt byte for byte on the grade's release run, not yet run.
+       levels (run 53); the 1.1 GHz tile and top rebuilt byte for byte from the same tree (run 54) and read by the
+       1.1 GHz configurations as they now stand, every item as run 41's (run 55); every 1.1 GHz configuration
+       rebuilt and signed off on the grade's release run, not yet run.
    * - G2
      - Carry-save products across E3 and E4 add 512 flip-flops (3.1 points) to a tile at 55.8% against the 57.5%
        ceiling, and double the column tree's operands in the stage that already fails.

@@ -1,4 +1,4 @@
-Runs 52 to 55: the 1.2 GHz grade built through its make targets and signed off, and the 1.1 GHz part checked
+Runs 52 to 56: the 1.2 GHz grade built through its make targets and signed off, and the 1.1 GHz part checked
 ============================================================================================================
 
 Run 52 took the grade's top through every stage of its make targets on the grade tile's own views and layout; run 53
@@ -155,8 +155,11 @@ Run 54: the 1.1 GHz tile from the same tree
 
 ``make tile-place tile-final tile-views TILE_CORES=4`` into a build folder of its own, on the tree of run 52 with
 this session's changes to the checks (none reads or writes a database): 3_place.odb (MD5 95158395...) and
-6_final.odb (696105b8...) are byte for byte run 41's, and so are the three Liberty views. The 1.1 GHz top on these
-views is recorded below.
+6_final.odb (696105b8...) are byte for byte run 41's, and so are the three Liberty views. Then ``make top-place
+top-cts top-grt top-route top-eco top-eco-slews top-eco-swaps top-eco-hold top-final TOP_CORES=8`` on those views
+into a build folder of its own (04:18 to 06:14): the routed 5_2_route.odb, the ECO's 5_4_eco.odb and the final
+6_final.odb (9b3264ac...) are byte for byte run 41's, the slew stage again splitting the same 3 nets. Revision 1 was
+not rebuilt; its inputs are this database and the unchanged eco/rev1 scripts.
 
 Run 55: the 1.1 GHz configurations on run 41's databases
 --------------------------------------------------------
@@ -173,3 +176,11 @@ signoff/tse_top.toml and signoff/tse_top_rev1.toml, from a checkout of commit 96
    figures: power_mw=40.174 period_ns=0.909 setup_slack_ns=0.03553 hold_slack_ns=0.006047 timed_endpoints=9140 exceptions=4 excepted_endpoints=0
    figures: power_mw=207.03 period_ns=0.909 setup_slack_ns=0.019469 hold_slack_ns=0.008471 timed_endpoints=28620 exceptions=14 excepted_endpoints=1752 max_delays_ns=0.9
    figures: power_mw=207.05 period_ns=0.909 setup_slack_ns=0.019716 hold_slack_ns=0.008471 timed_endpoints=28652 exceptions=14 excepted_endpoints=1752 max_delays_ns=0.9
+
+Run 56: the grade tile's release bars
+-------------------------------------
+
+``signoff run signoff/tse_tile_1200.toml --release -j 6`` with ``--out`` of its own, on commit 63cbc1e with run 53's
+tile, to see the release bars before the release run: ``SIGNOFF PASS tse_tile_1200: 29 passed; not applicable:
+frozen, antenna, rebuilt, levels, faults``, its record compared with the row that run 53 wrote. The top's release bars
+were not tried.

@@ -861,3 +861,39 @@ figure does not exist at that stage.
      - 9,217 and 59,594 die
      - 26,065 / 35,805
      - `53 <52_grade_closure.rst>`_
+   * - 54
+     - tse_tile, tse_top
+     - the 1.1 GHz tile and top rebuilt from the tree as parameterized for the grade: 3_place.odb, 6_final.odb of
+       both levels and the tile's Liberty byte for byte run 41's
+     - +35.5 / +19.5
+     - 0
+     - +6.0 / +8.5 (FF)
+     - 0
+     - 0
+     - 9,217 and 59,594 die
+     - 25,404 / 35,622
+     - `54 <52_grade_closure.rst>`_
+   * - 55
+     - tse_tile, tse_top, tse_top_rev1
+     - the 1.1 GHz configurations as they now stand on run 41's databases, timing, power and IR groups (and frozen):
+       every item as run 41's (120, 141, 166)
+     - +35.5 / +19.5 / +19.7
+     - 0
+     - +6.0 / +8.5 / +8.5 (FF)
+     - -
+     - -
+     - -
+     - -
+     - `55 <52_grade_closure.rst>`_
+   * - 56
+     - tse_tile_1200
+     - ``signoff run --release`` on run 53's grade tile, before the release run: SIGNOFF PASS, 29 checks, record
+       compared
+     - +20.2
+     - 0
+     - +3.7 (FF)
+     - 0
+     - 0
+     - 9,217 die
+     - 26,065
+     - `56 <52_grade_closure.rst>`_
