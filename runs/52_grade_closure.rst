@@ -177,10 +177,18 @@ signoff/tse_top.toml and signoff/tse_top_rev1.toml, from a checkout of commit 96
    figures: power_mw=207.03 period_ns=0.909 setup_slack_ns=0.019469 hold_slack_ns=0.008471 timed_endpoints=28620 exceptions=14 excepted_endpoints=1752 max_delays_ns=0.9
    figures: power_mw=207.05 period_ns=0.909 setup_slack_ns=0.019716 hold_slack_ns=0.008471 timed_endpoints=28652 exceptions=14 excepted_endpoints=1752 max_delays_ns=0.9
 
-Run 56: the grade tile's release bars
--------------------------------------
+Run 56: the grade's release bars
+--------------------------------
 
-``signoff run signoff/tse_tile_1200.toml --release -j 6`` with ``--out`` of its own, on commit 63cbc1e with run 53's
-tile, to see the release bars before the release run: ``SIGNOFF PASS tse_tile_1200: 29 passed; not applicable:
-frozen, antenna, rebuilt, levels, faults``, its record compared with the row that run 53 wrote. The top's release bars
-were not tried.
+``signoff run signoff/tse_tile_1200.toml --release -j 6`` on commit 63cbc1e and ``signoff run
+signoff/tse_top_1200.toml --release -j 12`` on commit 9bc0b14, each with ``--out`` of its own, on run 53's
+databases, to see the release bars before the release run. Each record was compared with the rows that run 53 wrote:
+
+.. code-block:: text
+
+   SIGNOFF PASS tse_tile_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS tse_top_1200: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+These are not the release: release 1.5's ``--release`` runs come after its release run, on the commit that holds
+its figures.

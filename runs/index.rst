@@ -886,14 +886,14 @@ figure does not exist at that stage.
      - -
      - `55 <52_grade_closure.rst>`_
    * - 56
-     - tse_tile_1200
-     - ``signoff run --release`` on run 53's grade tile, before the release run: SIGNOFF PASS, 29 checks, record
-       compared
-     - +20.2
+     - tse_tile_1200, tse_top_1200
+     - ``signoff run --release`` on run 53's grade databases, before the release run: SIGNOFF PASS, 29 and 30
+       checks, records compared
+     - +20.2 / +12.2
      - 0
-     - +3.7 (FF)
+     - +3.7 / +8.7 (FF)
      - 0
      - 0
-     - 9,217 die
-     - 26,065
+     - 9,217 and 59,594 die
+     - 26,065 / 35,805
      - `56 <52_grade_closure.rst>`_
