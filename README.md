@@ -148,8 +148,8 @@ Each make target of the 1.1 GHz part and its counterpart for the grade:
 
 - The 1.2 GHz grade is signed off on its own build (run 53) but not released: its release run, `make grade-signoff`
   with `SIGNOFF_ARGS=--record` beside release 1.4's `make signoff` from one clean checkout, and `signoff run
-  --release` on all five configurations, are still to come. Run 54 rebuilt the 1.1 GHz tile from the tree as it
-  stands, tile and top byte for byte run 41's, and run 55 read run 41's databases with the 1.1 GHz configurations
+  --release` on all five configurations, are still to come. Run 54 rebuilt the 1.1 GHz tile and top from the tree as
+  it stands, both byte for byte run 41's, and run 55 read run 41's databases with the 1.1 GHz configurations
   as they now stand, every item as run 41's; revision 1 is rebuilt only by the release run.
 
 - The hold ECO now places only its buffers, each on a site that no other net's M1, V1 or M2 crosses, and routes only
