@@ -72,12 +72,12 @@
       "+test=workload",
       "+test=conv1x1",
       "+test=shift",
-      "+test=backpressure",
-      "+test=core_reset",
-      "+test=stream_reset",
-      "+test=both_resets",
-      "+test=bist",
-      "+test=illegal",
+      "+test=notify_stall,backpressure",
+      "+test=core_reset,notify_core_reset",
+      "+test=stream_reset,notify_stream_reset",
+      "+test=both_resets,notify_reset_access",
+      "+test=bist,notify_bist",
+      "+test=illegal,notify_order",
       "+test=reset_idle_packet,packet_order",
       "+test=trst_parked,bist_abort,trst_release,tap",
       "+test=bist_fault +fault_site=u_buf.g_macro[2].u_sram.u_macro +fault=pattern +fault_bit=21"

@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
-"""Writes the bench's stimulus and expected output for every run into tests/cases/.
+"""Writes the bench's stimulus and expected output for every run into tests/cases/, or into --out.
 
 Each case is a host script run against the reference model: the input file holds the beats to send and the points
-where the bench waits or acts, and the output file the beats that the model gives, in order.
+where the bench waits or acts, and the output file the beats that the model gives, in order. --revision 0 gives the
+cases of revision 0 alone, as its tree keeps them.
 """
 
+import argparse
 import pathlib
 import sys
 
@@ -14,8 +16,8 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 from tse_model import (  # noqa: E402
     ADDRESS_RUN, ADDRESS_STATUS, BANK_ACT0, BANK_HIST_N, BANK_HIST_P, MASK32, MASK64, MASK128, OUT_RESULT,
-    PACKET_BUFFER, PACKET_CONFIG, PACKET_RESERVED, PACKET_WEIGHT, SOURCE_ACT, SOURCE_N, SOURCE_P, TILES, Beat,
-    Layer, TseModel, pack_bytes,
+    PACKET_BUFFER, PACKET_CONFIG, PACKET_RESERVED, PACKET_WEIGHT, REVISION, SOURCE_ACT, SOURCE_N, SOURCE_P, TILES,
+    Beat, Layer, TseModel, pack_bytes,
 )
 
 ROOT = pathlib.Path(__file__).resolve().parents[1]
@@ -36,6 +38,7 @@ EXPECT_BEAT = 0
 EXPECT_STATUS = 1
 EXPECT_MARKER = 2
 EXPECT_LOOSE_STATUS = 3
+EXPECT_NOTIFY_RANGE = 4
 EXPECT_END = 15
 
 NOTE_FRAME_PIXELS = 1
@@ -57,6 +60,26 @@ NOTE_ORDER_END = 5
 
 RELEASE_CORE_FIRST = 0
 RELEASE_STREAM_FIRST = 1
+
+PAUSE_READY = 14
+PAUSE_HOLD = 15
+PAUSE_TAKE_UNTIL = 16
+PAUSE_CUT_CORE = 17
+PAUSE_CUT_STREAM = 18
+PAUSE_CUT_BOTH = 19
+PAUSE_BIST_REFUSED = 20
+PAUSE_BIST_RUN = 21
+PAUSE_RESET_ACCESS = 22
+PAUSE_TEST_RESET = 23
+PAUSE_CUT_STREAM_LONG = 24
+
+READY_ON = 0
+READY_OFF = 1
+READY_RANDOM = 2
+
+RESET_CORE = 0
+RESET_STREAM = 1
+RESET_BOTH = 2
 
 
 def config_beat(address, value):
@@ -129,15 +152,18 @@ class LayerSpec:
         return [group for group, value in enumerate(self.sources) if value == source]
 
 
-def run_word(layer, buffer, slot):
-    return layer | buffer << 2 | slot << 3
+def run_word(layer, buffer, slot, notify=False):
+    return layer | buffer << 2 | slot << 3 | int(notify) << 4
 
 
 class Case:
+    revision = REVISION
+    out = CASES
+
     def __init__(self, name, seed, scramble_user=False):
         self.name = name
         self.rng = np.random.default_rng(seed)
-        self.model = TseModel()
+        self.model = TseModel(self.revision)
         self.stimulus = []
         self.expected = []
         self.taken = 0
@@ -166,8 +192,8 @@ class Case:
     def layer(self, spec):
         self.config(spec.registers())
 
-    def run(self, layer, buffer=0, slot=0):
-        self.config([(ADDRESS_RUN, run_word(layer, buffer, slot))])
+    def run(self, layer, buffer=0, slot=0, notify=False):
+        self.config([(ADDRESS_RUN, run_word(layer, buffer, slot, notify))])
 
     def control(self, kind, ident=0, first=0, second=0):
         self.stimulus.append((kind, ident << 64 | (second & MASK32) << 32 | first & MASK32))
@@ -199,14 +225,64 @@ class Case:
     # expected output
 
     def collect(self):
+        """Takes the model's output up to the first status beat that waits for a stalled output."""
         for output in self.model.output[self.taken:]:
+            if output.beat is None:
+                break
             self.expected.append((EXPECT_STATUS if output.status else EXPECT_BEAT, output.beat))
-        self.taken = len(self.model.output)
+            self.taken += 1
 
     def marker(self):
         self.collect()
         self.expected.append((EXPECT_MARKER, Beat(0, 0, 0)))
         return len(self.expected) - 1
+
+    def marker_before(self, index):
+        self.expected.insert(index, (EXPECT_MARKER, Beat(0, 0, 0)))
+        return index
+
+    def reserve(self):
+        """A stimulus slot for a control whose values are known only once the model has run further."""
+        self.stimulus.append((KIND_PAUSE, 0))
+        return len(self.stimulus) - 1
+
+    def fill(self, slot, ident, first, second=0):
+        self.control(KIND_PAUSE, ident, first, second)
+        self.stimulus[slot] = self.stimulus.pop()
+
+    def idle(self, cycles):
+        self.pause(PAUSE_HOLD, second=cycles)
+
+    def pause(self, ident, first=None, second=0):
+        self.collect()
+        self.control(KIND_PAUSE, ident, first=len(self.expected) if first is None else first, second=second)
+
+    def stall(self):
+        """Holds m_axis_tready low from a drained output, until release or a reset."""
+        self.wait_quiet()
+        self.pause(PAUSE_READY, second=READY_OFF)
+        self.stall_index = len(self.expected)
+        self.model.stall_output()
+
+    def hold(self, cycles):
+        self.control(KIND_PAUSE, PAUSE_HOLD, first=self.stall_index, second=cycles)
+
+    def release(self, cycles):
+        self.hold(cycles)
+        self.control(KIND_PAUSE, PAUSE_READY, first=self.stall_index, second=READY_ON)
+        self.model.release_output()
+        self.collect()
+
+    def notify_range(self, index, later):
+        """The notify beat at index may count up to `later` strips issued after its own, which the bench allows."""
+        kind, beat = self.expected[index]
+        if kind != EXPECT_STATUS:
+            raise AssertionError(f"{self.name}: entry {index} is not a status beat")
+        self.expected[index] = (EXPECT_NOTIFY_RANGE, Beat(beat.tuser, beat.tlast, beat.data | later << 120))
+
+    def last_index(self, kind=EXPECT_BEAT):
+        self.collect()
+        return max(index for index, (entry, _) in enumerate(self.expected) if entry == kind)
 
     def result_index(self, back):
         """Index of the first beat of the result packet that starts `back` packets from the end."""
@@ -233,11 +309,11 @@ class Case:
             if isinstance(value, Beat):
                 value = value.tuser << 129 | value.tlast << 128 | value.data
             lines.append(f"{kind << 132 | value:034x}")
-        (CASES / f"{self.name}_in.hex").write_text(HEADER + "\n".join(lines) + "\n")
+        (self.out / f"{self.name}_in.hex").write_text(HEADER + "\n".join(lines) + "\n")
         lines = []
         for kind, beat in self.expected + [(EXPECT_END, Beat(0, 0, 0))]:
             lines.append(f"{kind << 132 | beat.tuser << 129 | beat.tlast << 128 | beat.data:034x}")
-        (CASES / f"{self.name}_out.hex").write_text(HEADER + "\n".join(lines) + "\n")
+        (self.out / f"{self.name}_out.hex").write_text(HEADER + "\n".join(lines) + "\n")
         beats = sum(1 for kind, _ in self.stimulus if kind == KIND_BEAT)
         values = [(beat.data >> (8 * byte)) & 0xFF for kind, beat in self.expected if kind == EXPECT_BEAT for byte in range(16)]
         saturated = sum(1 for value in values if value in (0x7F, 0x80)) / max(1, len(values))
@@ -386,18 +462,18 @@ def random_weights(case, spec):
     return case.rng.integers(-128, 128, (spec.kernel * spec.kernel, 8 * spec.groups, 4 * spec.out_groups), dtype=np.int64)
 
 
-def simple_layer(case, spec, buffer=0, slot=0, first_half=0, configure=True):
+def simple_layer(case, spec, buffer=0, slot=0, first_half=0, configure=True, notify=False, ahead=2):
     """Configuration, weights, data and RUN of one strip of random data, with weights streamed behind the RUN."""
     if configure:
         case.layer(spec)
     weights = random_weights(case, spec)
     half = first_half
-    ahead = min(2, spec.out_groups)
+    ahead = min(ahead, spec.out_groups)
     for out_group in range(ahead):
         send_weights(case, weights, spec, out_group, half)
         half ^= 1
     send_strip(case, spec, random_strip(case, spec), buffer, slot)
-    case.run(spec.index, buffer, slot)
+    case.run(spec.index, buffer, slot, notify)
     for out_group in range(ahead, spec.out_groups):
         send_weights(case, weights, spec, out_group, half)
         half ^= 1
@@ -884,10 +960,343 @@ def bist_abort():
     case.write()
 
 
+# revision 1: notify beats
+
+def short_layer(index, zero_point=0):
+    return LayerSpec(index, 1, 1, 1, 2, 1, scale=2700, shift=20, zero_point=zero_point)
+
+
+def long_layer(index, out_groups=1):
+    return LayerSpec(index, 3, 4, out_groups, 4, 2, scale=450, shift=20, zero_point=-2)
+
+
+def wide_layer(index):
+    """32 result beats, more than the output FIFO and register hold."""
+    return LayerSpec(index, 1, 1, 2, 8, 2, scale=2700, shift=20, zero_point=1)
+
+
+def packet_layer(index):
+    """64 result beats in four output-channel groups."""
+    return LayerSpec(index, 1, 8, 4, 8, 2, scale=1400, shift=20, zero_point=-3)
+
+
+def notify_order():
+    case = Case("notify_order", 14)
+
+    # the notify beat follows the last result beat, and a later STATUS write gives its own beat
+    half = simple_layer(case, small_layer(0), notify=True)
+    case.status()
+
+    # without notify only the packet
+    half = simple_layer(case, small_layer(1), buffer=1, first_half=half)
+    case.status()
+
+    # an illegal descriptor drops the RUN with its notify bit
+    bad = LayerSpec(2, 1, 1, 1, 3, 1)
+    case.layer(bad)
+    case.run(bad.index, notify=True)
+    case.status()
+
+    # errors made while the strip waits for its last group are reported by its notify beat, then cleared
+    spec = small_layer(3)
+    case.layer(spec)
+    weights = random_weights(case, spec)
+    send_weights(case, weights, spec, 0, half)
+    send_strip(case, spec, random_strip(case, spec), 0, 0)
+    case.run(spec.index, 0, 0, notify=True)
+    case.config([(0x30, 1)])
+    case.send([Beat(PACKET_RESERVED, 1, 0)])
+    send_weights(case, weights, spec, 1, half ^ 1)
+    case.status()
+
+    # two STATUS writes while the packet is open in the core: the notify beat answers them
+    spec = small_layer(0)
+    weights = random_weights(case, spec)
+    send_weights(case, weights, spec, 0, half)
+    send_strip(case, spec, random_strip(case, spec), 1, 0)
+    case.run(spec.index, 1, 0, notify=True)
+    case.control(KIND_WAIT, first=case.result_index(1) + 1, second=1)
+    case.config([(ADDRESS_STATUS, 0), (ADDRESS_STATUS, 0)])
+    send_weights(case, weights, spec, 1, half ^ 1)
+    case.wait_quiet()
+
+    # a STATUS write waiting at the end of a plain packet is sent ahead of the notify strip queued behind it
+    plain, notified = small_layer(1), long_layer(2)
+    case.layer(notified)
+    weights = random_weights(case, plain)
+    send_weights(case, weights, plain, 0, half)
+    send_strip(case, plain, random_strip(case, plain), 0, 0)
+    case.run(plain.index, 0, 0)
+    send_strip(case, notified, random_strip(case, notified), 1, 0)
+    case.run(notified.index, 1, 0, notify=True)
+    send_weights(case, random_weights(case, notified), notified, 0, half)
+    case.control(KIND_WAIT, first=case.result_index(1) + 1, second=1)
+    case.config([(ADDRESS_STATUS, 0)])
+    send_weights(case, weights, plain, 1, half ^ 1)
+    case.wait_quiet()
+    case.status()
+
+    # two notify strips in a row; the second issues for longer than the first's notify beat takes to leave
+    half = simple_layer(case, small_layer(3), first_half=case.model.half, notify=True)
+    half = simple_layer(case, notified, buffer=1, first_half=half, configure=False, notify=True)
+    case.wait_quiet()
+
+    # a short strip behind a notify strip may complete before that notify beat is sent
+    simple_layer(case, small_layer(0), first_half=half, notify=True)
+    notice = case.last_index(EXPECT_STATUS)
+    simple_layer(case, short_layer(1), buffer=1, first_half=case.model.half)
+    case.wait_quiet()
+    case.notify_range(notice, 1)
+    case.status()
+    case.write()
+
+
+def notify_stall():
+    """Notify strips behind m_axis_tready held low.
+
+    The first packet of the stall is longer than the output FIFO and register hold, so its last word stays in the
+    queue and the strip credit lets three more strips start. The fifth waits for that read and issues for longer than
+    the packets ahead of it take to leave, so both notify beats of the stall count exactly four strips.
+    """
+    case = Case("notify_stall", 15)
+    wide, short, long, last = wide_layer(0), short_layer(1), long_layer(2), long_layer(3, out_groups=2)
+    for spec in (wide, short, long, last):
+        case.layer(spec)
+
+    case.stall()
+    simple_layer(case, wide, configure=False, notify=True)
+    for spec, buffer, half, notify in ((short, 1, 0, False), (short, 0, 1, True), (long, 1, 0, False), (last, 0, 1, True)):
+        weights = random_weights(case, spec)
+        case.run(spec.index, buffer, 0, notify)
+        send_strip(case, spec, random_strip(case, spec), buffer, 0)
+        for out_group in range(spec.out_groups):
+            send_weights(case, weights, spec, out_group, half ^ out_group % 2)
+    if case.model.queued is None or case.model.strips_done != 4:
+        raise AssertionError("notify_stall: the fifth strip should wait for the strip credit")
+    case.release(1500)
+    case.status()
+    case.write()
+
+
+def notify_core_reset():
+    case = Case("notify_core_reset", 16)
+
+    # open at the port: the beat in the output register and one abort beat, with no notify beat
+    simple_layer(case, packet_layer(1), notify=True)
+    start = case.result_index(1)
+    marker = case.marker()
+    case.pause(PAUSE_CUT_CORE, first=start + 10, second=marker)
+    case.model.core_reset()
+
+    # before the packet is open: the strip waits for its first weights
+    spec = small_layer(2)
+    case.layer(spec)
+    send_strip(case, spec, random_strip(case, spec), 0, 0)
+    case.run(spec.index, 0, 0, notify=True)
+    case.wait_quiet()
+    case.idle(200)
+    case.pause(PAUSE_CUT_CORE, second=case.marker())
+    case.model.core_reset()
+
+    # before the packet is open: an earlier packet's last beat waits in the output register, the notify packet
+    # and its notify beat behind it
+    until = case.reserve()
+    half = simple_layer(case, small_layer(0))
+    target = case.last_index()
+    simple_layer(case, short_layer(1), buffer=1, first_half=half, notify=True)
+    case.fill(until, PAUSE_TAKE_UNTIL, target)
+    case.pause(PAUSE_HOLD, first=target, second=300)
+    case.pause(PAUSE_CUT_CORE, first=target, second=case.marker())
+    case.model.core_reset()
+
+    # the last result beat in the output register: the packet ends, and its notify beat is lost
+    until = case.reserve()
+    simple_layer(case, small_layer(2), notify=True)
+    target = case.last_index()
+    case.fill(until, PAUSE_TAKE_UNTIL, target)
+    case.pause(PAUSE_HOLD, first=target, second=300)
+    case.pause(PAUSE_CUT_CORE, first=target, second=case.marker())
+    case.model.core_reset()
+
+    # the notify beat in the output register is sent
+    until = case.reserve()
+    simple_layer(case, small_layer(3), notify=True)
+    target = case.last_index(EXPECT_STATUS)
+    case.fill(until, PAUSE_TAKE_UNTIL, target)
+    case.pause(PAUSE_HOLD, first=target, second=300)
+    case.pause(PAUSE_CUT_CORE, first=target, second=case.marker())
+    case.model.core_reset()
+
+    # both resets with the packet open at the port: no notify beat
+    simple_layer(case, packet_layer(1), notify=True)
+    start = case.result_index(1)
+    marker = case.marker()
+    case.pause(PAUSE_CUT_BOTH, first=start + 10, second=marker)
+    case.model.core_reset()
+
+    simple_layer(case, small_layer(0), notify=True)
+    case.status()
+    case.write()
+
+
+def stream_cut_held(case, spec, buffer, configure):
+    """A notify strip whose packet is still open in the core, under a stalled output, when the stream reset comes."""
+    case.stall()
+    simple_layer(case, spec, buffer=buffer, first_half=case.model.half, configure=configure, notify=True)
+    case.hold(600)
+    case.collect()
+    case.pause(PAUSE_CUT_STREAM, first=case.stall_index, second=case.marker())
+    case.model.stream_reset()
+    case.model.release_output()
+    case.wait_quiet()
+
+
+def notify_stream_reset():
+    case = Case("notify_stream_reset", 17)
+
+    # open in the core while the strip waits for its third group: the notify beat comes first after the reset
+    spec = packet_layer(0)
+    case.layer(spec)
+    weights = random_weights(case, spec)
+    send_weights(case, weights, spec, 0, 0)
+    send_weights(case, weights, spec, 1, 1)
+    send_strip(case, spec, random_strip(case, spec), 0, 0)
+    case.run(spec.index, 0, 0, notify=True)
+    start = case.result_index(1)
+    case.pause(PAUSE_CUT_STREAM, first=start + 4, second=case.marker())
+    case.model.stream_reset()
+    send_weights(case, weights, spec, 2, 0)
+    send_weights(case, weights, spec, 3, 1)
+    case.wait_quiet()
+
+    # open in the core while its last pairs issue, under a long reset: the words computed meanwhile are dropped too
+    simple_layer(case, spec, buffer=1, configure=False, notify=True)
+    start = case.result_index(1)
+    marker = case.marker_before(case.last_index(EXPECT_STATUS))
+    case.pause(PAUSE_CUT_STREAM_LONG, first=start + 57, second=marker)
+    case.model.stream_reset()
+    case.wait_quiet()
+
+    # open in the core with the strip complete and its packet held
+    stream_cut_held(case, wide_layer(1), 1, True)
+
+    # the next notify strip's packet, complete in the queue behind the cut one, is sent in full
+    case.stall()
+    half = simple_layer(case, wide_layer(1), first_half=case.model.half, configure=False, notify=True)
+    simple_layer(case, short_layer(2), buffer=1, first_half=half, notify=True)
+    case.hold(600)
+    case.collect()
+    case.pause(PAUSE_CUT_STREAM, first=case.stall_index, second=case.marker())
+    case.model.stream_reset()
+    case.model.release_output()
+    case.wait_quiet()
+
+    # before the packet is open in the core: queued without its activations
+    spec = small_layer(2)
+    case.layer(spec)
+    weights = random_weights(case, spec)
+    half = case.model.half
+    send_weights(case, weights, spec, 0, half)
+    send_weights(case, weights, spec, 1, half ^ 1)
+    case.run(spec.index, 0, 0, notify=True)
+    case.idle(200)
+    case.pause(PAUSE_CUT_STREAM, second=case.marker())
+    case.model.stream_reset()
+    send_strip(case, spec, random_strip(case, spec), 0, 0)
+    case.wait_quiet()
+
+    # before the packet is open in the core: running without its first weights
+    spec = small_layer(3)
+    case.layer(spec)
+    weights = random_weights(case, spec)
+    send_strip(case, spec, random_strip(case, spec), 1, 0)
+    case.run(spec.index, 1, 0, notify=True)
+    case.idle(200)
+    case.pause(PAUSE_CUT_STREAM, second=case.marker())
+    case.model.stream_reset()
+    half = case.model.half
+    send_weights(case, weights, spec, 0, half)
+    send_weights(case, weights, spec, 1, half ^ 1)
+    case.wait_quiet()
+
+    # the packet and its notify beat in the FIFO and the output register: all flushed
+    case.stall()
+    simple_layer(case, short_layer(0), first_half=case.model.half, notify=True)
+    case.hold(400)
+    case.model.release_output()
+    case.pause(PAUSE_CUT_STREAM, first=case.stall_index, second=case.marker())
+    case.model.stream_reset()
+    case.status()
+
+    # four cut in a row, and a fifth strip that needs the credit that their discarded words return
+    for round_index in range(4):
+        stream_cut_held(case, wide_layer(1), round_index % 2, False)
+    simple_layer(case, short_layer(0), first_half=case.model.half, configure=False, notify=True)
+    case.status()
+    case.write()
+
+
+def notify_bist():
+    case = Case("notify_bist", 18)
+
+    # a start request while the notify beat waits behind the last result beat is refused
+    spec = small_layer(0)
+    until = case.reserve()
+    simple_layer(case, spec, notify=True)
+    target = case.last_index()
+    case.fill(until, PAUSE_TAKE_UNTIL, target)
+    case.pause(PAUSE_HOLD, first=target, second=200)
+    case.pause(PAUSE_BIST_REFUSED, first=target)
+    case.pause(PAUSE_READY, first=target, second=READY_ON)
+    case.wait_quiet()
+
+    # a run on the idle top, then a plain strip and a notify strip
+    case.pause(PAUSE_BIST_RUN)
+    case.model.bist()
+    half = simple_layer(case, spec, configure=False)
+    simple_layer(case, small_layer(1), buffer=1, first_half=half, notify=True)
+    case.status()
+    case.write()
+
+
+def notify_reset_access():
+    """Each reset at its minimum length with no packet open, and the next packet presented in the first stream cycle
+    after its release; a test reset while a notify packet leaves, with the TAP used from the first TCK edge after."""
+    case = Case("notify_reset_access", 19)
+    spec = small_layer(0)
+    simple_layer(case, spec, notify=True)
+    case.wait_quiet()
+    for kind in (RESET_CORE, RESET_STREAM, RESET_BOTH):
+        case.pause(PAUSE_RESET_ACCESS, second=kind)
+        if kind == RESET_STREAM:
+            case.model.stream_reset()
+        else:
+            case.model.core_reset()
+        simple_layer(case, spec, first_half=case.model.half, configure=kind != RESET_STREAM, notify=True)
+        case.wait_quiet()
+
+    simple_layer(case, packet_layer(1), first_half=case.model.half, notify=True)
+    case.pause(PAUSE_TEST_RESET, first=case.result_index(1) + 2)
+    case.wait_quiet()
+    simple_layer(case, spec, first_half=case.model.half, configure=False, notify=True)
+    case.status()
+    case.write()
+
+
 def main():
-    CASES.mkdir(parents=True, exist_ok=True)
-    for make in (workload, conv1x1, shift, backpressure, core_reset, stream_reset, both_resets, bist, illegal,
-                 reset_idle_packet, packet_order, trst_parked, bist_abort):
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--revision", type=int, choices=(0, 1), default=REVISION)
+    parser.add_argument("--out", type=pathlib.Path, default=CASES)
+    args = parser.parse_args()
+    Case.revision = args.revision
+    Case.out = args.out
+
+    args.out.mkdir(parents=True, exist_ok=True)
+    makes = [workload, conv1x1, shift, backpressure, core_reset, stream_reset, both_resets, bist, illegal,
+             reset_idle_packet, packet_order, trst_parked, bist_abort]
+    if args.revision >= 1:
+        makes += [notify_order, notify_stall, notify_core_reset, notify_stream_reset, notify_bist, notify_reset_access]
+    for make in makes:
         make()
 
 

@@ -1,10 +1,15 @@
-"""Reference model of tse_top at the stream ports.
+"""Reference model of tse_top at the stream ports, revision 0 or 1.
 
 The model takes input beats in order and gives the output beats bit for bit. It is untimed: the input decoder and the
 sequencer run as two processes that wait on the valid flags, the run queue and the descriptors in use, which makes
 the output independent of timing for every host that waits for quiet before it asks for status. Reads of a word that
 was never written, or whose content a reset or BIST left unknown, raise ModelError, so a case that leans on stale
 memory is caught when it is generated.
+
+While the host holds the output stalled, status beats are sampled only when it releases the output, and a strip
+starts only while fewer than four strips started during the stall. A case that stalls the output therefore makes its
+first packet longer than the output FIFO and register hold, so that no strip's last word is read from the queue before
+the release, or changes nothing between a status beat and the release.
 """
 
 from dataclasses import dataclass, field
@@ -12,6 +17,8 @@ from dataclasses import dataclass, field
 import numpy as np
 
 MAC_ROWS = 8
+REVISION = 1
+STRIP_ENDS = 4
 TILES = 4
 COLUMNS = 4
 WORDS = 256
@@ -178,6 +185,7 @@ class Strip:
     layer: Layer
     buffer: int
     slot: int
+    notify: bool = False
     group: int = 0
     beats: int = 0
     discard: bool = False
@@ -206,7 +214,8 @@ class Memory:
 
 
 class TseModel:
-    def __init__(self):
+    def __init__(self, revision=REVISION):
+        self.revision = revision
         self.tile_memory = [[Memory() for bank in range(4)] for tile in range(TILES)]
         self.weight_low = Memory()
         self.weight_high = Memory()
@@ -225,11 +234,33 @@ class TseModel:
         self.strips_done = 0
         self.last_span = 0
         self.status_pending = False
+        self.stalled = False
+        self.stall_starts = 0
+        self.deferred = []
 
     def stream_reset(self):
-        """The rest of the output packet in progress is discarded, including words computed later."""
-        if self.running is not None:
+        """The rest of the output packet in progress is discarded, including words computed later. A strip that has
+        given no word yet has no packet open, and is sent in full."""
+        if self.running is not None and self.running.beats:
             self.running.discard = True
+
+    # output stall
+
+    def stall_output(self):
+        if self.running is not None or self.queued is not None:
+            raise ModelError("an output stall starts with the sequencer idle")
+        self.stalled = True
+        self.stall_starts = 0
+        self.deferred = []
+
+    def release_output(self):
+        """Samples the status beats that waited for the output, in order, then lets the held strips start."""
+        for index in self.deferred:
+            self.output[index] = Output(Beat(OUT_STATUS, 1, self.status_word()), status=True)
+            self._clear_errors()
+        self.deferred = []
+        self.stalled = False
+        self.settle()
 
     def bist(self):
         if self.running or self.queued:
@@ -284,6 +315,7 @@ class TseModel:
         word |= (self.last_span & MASK32) << 32
         word |= (self.strips_done & MASK32) << 64
         word |= MAC_ROWS << 96
+        word |= self.revision << 104
         return word
 
     # input decoder
@@ -373,11 +405,12 @@ class TseModel:
 
     def _run(self, value):
         index, buffer, slot = value & 3, (value >> 2) & 1, (value >> 3) & 1
+        notify = self.revision >= 1 and bool((value >> 4) & 1)
         layer = self._layer(index)
         if not layer.legal():
             self.err_desc = True
             return
-        self.queued = Strip(index, layer, buffer, slot)
+        self.queued = Strip(index, layer, buffer, slot, notify)
 
     def _ready(self, strip):
         if not self.act_valid[strip.buffer]:
@@ -389,6 +422,10 @@ class TseModel:
         if self.running is None:
             if self.queued is None or not self._ready(self.queued):
                 return False
+            if self.stalled:
+                if self.stall_starts == STRIP_ENDS:
+                    return False
+                self.stall_starts += 1
             self.running, self.queued = self.queued, None
             return True
         strip = self.running
@@ -410,14 +447,25 @@ class TseModel:
         self.strips_done = (self.strips_done + 1) & MASK32
         self.last_span = strip.layer.span_floor()
         self.running = None
+
+        # a STATUS write that waits for this packet's end is answered by its notify beat
+        if strip.notify:
+            self.status_pending = True
         self._send_status()
 
     def _send_status(self):
         open_packet = self.running is not None and self.running.beats and not self.running.discard
         if self.status_pending and not open_packet:
-            self.output.append(Output(Beat(OUT_STATUS, 1, self.status_word()), status=True))
-            self.err_desc = self.err_type = self.err_addr = self.err_order = False
+            if self.stalled:
+                self.deferred.append(len(self.output))
+                self.output.append(Output(None, status=True))
+            else:
+                self.output.append(Output(Beat(OUT_STATUS, 1, self.status_word()), status=True))
+                self._clear_errors()
             self.status_pending = False
+
+    def _clear_errors(self):
+        self.err_desc = self.err_type = self.err_addr = self.err_order = False
 
     # datapath
 

@@ -22,6 +22,10 @@ module tse_out_bank (
   input  logic [127:0] status_beat,
   output logic         status_sent,
 
+  // strip starts, with the notify flag of each
+  input  logic         start_valid,
+  input  logic         start_notify,
+
   // credits to the sequencer
   output logic         credit_return,
   output logic         strip_sent,
@@ -48,6 +52,9 @@ module tse_out_bank (
   logic [1:0]   end_tail;
   logic [2:0]   end_count;
   logic         read_last;
+  logic         notify [4];
+  logic [1:0]   start_count;
+  logic         notify_now;
 
   logic         macro_ce;
   logic         macro_we;
@@ -115,6 +122,21 @@ module tse_out_bank (
       end_count <= end_count + {2'd0, write_now & res_end & pair_second} - {2'd0, read_now & read_last};
     end
   end
+
+  // notify flags, one a strip from its start to the read of its last word
+  always_ff @(posedge clk) begin
+    if (start_valid)
+      notify[start_count] <= start_notify;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | bist_clear)
+      start_count <= 2'd0;
+    else if (start_valid)
+      start_count <= start_count + 2'd1;
+  end
+
+  assign notify_now = read_now & read_last & notify[end_head];
 
   // one macro operation a cycle, and a completed word always wins
   assign status_now = status_pending & ~read_open & ~out_valid & ~fetch1 & ~fetch2;
@@ -213,7 +235,7 @@ module tse_out_bank (
   always_ff @(posedge clk) begin
     if (rst)
       status_pending <= 1'b0;
-    else if (status_request)
+    else if (status_request | notify_now)
       status_pending <= 1'b1;
     else if (status_now)
       status_pending <= 1'b0;

@@ -21,6 +21,7 @@ module tse_pkt_decode (
   output logic [1:0]   run_layer,
   output logic         run_buffer,
   output logic         run_slot,
+  output logic         run_notify,
   input  logic [3:0]   layer_busy,
   input  logic         run_full,
   input  logic         run_check,
@@ -161,12 +162,14 @@ module tse_pkt_decode (
       run_layer <= 2'd0;
       run_buffer <= 1'b0;
       run_slot <= 1'b0;
+      run_notify <= 1'b0;
     end else if (beat_valid & is_config) begin
       cfg_addr <= reg_addr[4:0];
       cfg_data <= beat_data[63:32];
       run_layer <= beat_data[33:32];
       run_buffer <= beat_data[34];
       run_slot <= beat_data[35];
+      run_notify <= beat_data[36];
     end
   end
 

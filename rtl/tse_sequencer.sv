@@ -14,6 +14,7 @@ module tse_sequencer (
   input  logic [1:0]   run_layer,
   input  logic         run_buffer,
   input  logic         run_slot,
+  input  logic         run_notify,
   output logic [3:0]   layer_busy,
   output logic         run_full,
   output logic         run_check,
@@ -69,10 +70,15 @@ module tse_sequencer (
   input  logic         err_addr,
   input  logic         err_order,
   input  logic         status_sent,
-  output logic [127:0] status_beat
+  output logic [127:0] status_beat,
+
+  // strip starts, with the notify flag of each
+  output logic         start_valid,
+  output logic         start_notify
 );
 
   localparam int MAC_ROWS = 8;
+  localparam int REVISION = 1;
   localparam int STRIPS_IN_QUEUE = 4;
   localparam int DRAIN_TAIL = 40;
 
@@ -104,6 +110,7 @@ module tse_sequencer (
   logic [1:0]   check_layer;
   logic         check_buffer;
   logic         check_slot;
+  logic         check_notify;
   logic         check_k3;
   logic [4:0]   check_groups;
   logic [4:0]   check_out_groups;
@@ -145,6 +152,7 @@ module tse_sequencer (
   logic [1:0]   queue_layer;
   logic         queue_buffer;
   logic         queue_slot;
+  logic         queue_notify;
   logic [4:0]   queue_count_p;
   logic [4:0]   queue_count_n;
   logic [7:0]   queue_pitch_a;
@@ -325,6 +333,7 @@ module tse_sequencer (
       check_layer <= run_layer;
       check_buffer <= run_buffer;
       check_slot <= run_slot;
+      check_notify <= run_notify;
       check_k3 <= desc_k3[run_layer];
       check_groups <= desc_groups[run_layer];
       check_out_groups <= desc_out_groups[run_layer];
@@ -424,6 +433,7 @@ module tse_sequencer (
       queue_layer <= 2'd0;
       queue_buffer <= 1'b0;
       queue_slot <= 1'b0;
+      queue_notify <= 1'b0;
       queue_count_p <= 5'd0;
       queue_count_n <= 5'd0;
       queue_pitch_a <= 8'd0;
@@ -433,6 +443,7 @@ module tse_sequencer (
       queue_layer <= check_layer;
       queue_buffer <= check_buffer;
       queue_slot <= check_slot;
+      queue_notify <= check_notify;
       queue_count_p <= check_count_p;
       queue_count_n <= check_count_n;
       queue_pitch_a <= pitch_a;
@@ -460,6 +471,9 @@ module tse_sequencer (
   assign strip_start = (strip_state == IDLE) & queue_ready;
   assign strip_init = (strip_state == LOAD);
   assign strip_done = iss_valid & ~iss_pair & second_strip_last;
+
+  assign start_valid = strip_start;
+  assign start_notify = queue_notify;
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -874,7 +888,8 @@ module tse_sequencer (
   end
 
   assign status_beat = {
-    24'd0,
+    16'd0,
+    8'(REVISION),
     8'(MAC_ROWS),
     strips_done,
     span_cycles,

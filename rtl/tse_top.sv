@@ -56,6 +56,9 @@ module tse_top (
   logic [1:0]   run_layer;
   logic         run_buffer;
   logic         run_slot;
+  logic         run_notify;
+  logic         start_valid;
+  logic         start_notify;
   logic [3:0]   layer_busy;
   logic         run_full;
   logic         run_check;
@@ -242,6 +245,7 @@ module tse_top (
     .run_layer      (run_layer),
     .run_buffer     (run_buffer),
     .run_slot       (run_slot),
+    .run_notify     (run_notify),
     .layer_busy     (layer_busy),
     .run_full       (run_full),
     .run_check      (run_check),
@@ -285,6 +289,7 @@ module tse_top (
     .run_layer     (run_layer),
     .run_buffer    (run_buffer),
     .run_slot      (run_slot),
+    .run_notify    (run_notify),
     .layer_busy    (layer_busy),
     .run_full      (run_full),
     .run_check     (run_check),
@@ -328,7 +333,9 @@ module tse_top (
     .err_addr      (err_addr),
     .err_order     (err_order),
     .status_sent   (status_sent),
-    .status_beat   (status_beat)
+    .status_beat   (status_beat),
+    .start_valid   (start_valid),
+    .start_notify  (start_notify)
   );
 
   tse_weight_bank u_weight_bank (
@@ -390,6 +397,8 @@ module tse_top (
     .status_request  (status_request),
     .status_beat     (status_beat),
     .status_sent     (status_sent),
+    .start_valid     (start_valid),
+    .start_notify    (start_notify),
     .credit_return   (credit_return),
     .strip_sent      (strip_sent),
     .bist_sel        (bist_sel),
