@@ -29,8 +29,6 @@ test ci:
 -include scripts/checks.mk
 -include scripts/sim_checks.mk
 -include scripts/bist.mk
--include eco/rev1/rev1.mk
--include eco/rev1/logic.mk
 -include flow/grade1200.mk
 
 # hand-off views of both levels: GDS, LEF, Liberty a corner, netlist, SPEF and SDC
@@ -45,15 +43,14 @@ project-checks:
 	if [ -n "$$failed" ]; then echo "project checks failed:$$failed"; exit 1; fi; \
 	echo "project checks passed"
 
-# both levels from a clean checkout to GDS and hand-off views, revision 1 of the top on the routed revision 0, then
-# the sign-off command on each configuration and the project's own checks on both revisions. every step runs, and
-# the target fails if any did. SIGNOFF_ARGS=--record renews runs/signoff.csv from this run's figures.
+# both levels from a clean checkout to GDS and hand-off views, then the sign-off command on each configuration and
+# the project's own checks. every step runs, and the target fails if any did. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv from this run's figures.
 signoff:
 	$(MAKE) --no-print-directory tile-place tile-final tile-views
 	$(MAKE) --no-print-directory top-place top-cts top-grt top-route top-eco top-eco-slews top-eco-swaps top-eco-hold top-final top-views
-	$(MAKE) --no-print-directory rev1-synth rev1-logic rev1-route rev1-final rev1-views
 	@failed=""; \
-	for target in tile-signoff top-signoff rev1-signoff project-checks rev1-checks; do \
+	for target in tile-signoff top-signoff project-checks; do \
 		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi

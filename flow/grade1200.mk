@@ -1,5 +1,5 @@
-# the 1.2 GHz grade runs the 1.1 GHz part's flow in a copy of the tree with revision 1's patch applied, on the
-# grade's own design files, constraints and configurations
+# the 1.2 GHz grade runs the 1.1 GHz part's flow in a copy of the tree, on the grade's own design files, constraints
+# and configurations
 
 GRADE_BUILD ?= build/grade1200
 GRADE_TILE_WORK ?= build/tse_tile_1200
@@ -18,11 +18,10 @@ grade-tree:
 	rm -rf $(grade_tree).new
 	mkdir -p $(grade_tree).new $(grade_tree)
 	rsync -a --exclude /build --exclude /.git ./ $(grade_tree).new/
-	cd $(grade_tree).new && patch -p1 --quiet --no-backup-if-mismatch < $(CURDIR)/eco/rev1/rev1.patch
 	rsync -a --delete --checksum $(grade_tree).new/ $(grade_tree)/
 	rm -rf $(grade_tree).new
 	for level in tse_tile tse_top; do \
-		python3 eco/rev1/design_json.py --tree $(GRADE_BUILD)/tree --design designs/$${level}_1200.json \
+		python3 flow/grade1200/design_json.py --tree $(GRADE_BUILD)/tree --design designs/$${level}_1200.json \
 			--out $(GRADE_BUILD)/$${level}_1200.json || exit 1; \
 	done
 
@@ -127,21 +126,21 @@ grade-four-state: | $(grade_tree)/Makefile
 
 .PHONY: grade-rtl-check grade-rtl-check-cases
 
-# the grade's tse_top is revision 1's with the eight-stage core reset synchronizer, and differs from it nowhere else
+# the grade's tse_top is the tree's with the eight-stage core reset synchronizer, and differs from it nowhere else
 grade_sync_lines = -e "u_core_reset_sync (" -e "the core's own copy takes"
 GRADE_TOP_RTL ?= rtl/grade1200/tse_top.sv
 
 grade-rtl-check: | $(grade_tree)/Makefile
 	grep -q "tse_reset_sync #(.STAGES(8)) u_core_reset_sync (" $(GRADE_TOP_RTL)
 	diff <(grep -v -F $(grade_sync_lines) $(grade_tree)/rtl/tse_top.sv) <(grep -v -F $(grade_sync_lines) $(GRADE_TOP_RTL))
-	@echo "grade rtl: $(GRADE_TOP_RTL) is revision 1's tse_top with the eight-stage core reset synchronizer"
+	@echo "grade rtl: $(GRADE_TOP_RTL) is the tree's tse_top with the eight-stage core reset synchronizer"
 
-# the check fails on revision 0's tse_top with eight stages, which lacks revision 1's change
+# the check fails on the tree's tse_top with eight stages and its first continuous assignment left out
 grade-rtl-check-cases: | $(grade_tree)/Makefile
 	mkdir -p $(GRADE_BUILD)/rtl_cases
-	sed 's/#(.STAGES(7)) u_core_reset_sync/#(.STAGES(8)) u_core_reset_sync/' rtl/tse_top.sv \
-		> $(GRADE_BUILD)/rtl_cases/tse_top_revision0.sv
-	! $(MAKE) --no-print-directory grade-rtl-check GRADE_TOP_RTL=$(GRADE_BUILD)/rtl_cases/tse_top_revision0.sv
+	sed -e 's/#(.STAGES(7)) u_core_reset_sync/#(.STAGES(8)) u_core_reset_sync/' -e '0,/^  assign /{/^  assign /d}' \
+		rtl/tse_top.sv > $(GRADE_BUILD)/rtl_cases/tse_top_assign_left_out.sv
+	! $(MAKE) --no-print-directory grade-rtl-check GRADE_TOP_RTL=$(GRADE_BUILD)/rtl_cases/tse_top_assign_left_out.sv
 
 .PHONY: grade-tile-final grade-tile-views grade-tile-signoff grade-top-signoff
 

@@ -41,14 +41,6 @@ signoff_step() {
 signoff lock >"$ci/lock.log" 2>&1
 record lock $?
 
-# revision 1 on a patched copy of the tree: its model against both revisions' cases, then its function checks
-make --no-print-directory rev1-cases-check >"$ci/rev1_cases.log" 2>&1
-record rev1_cases $?
-
-signoff_step function_rev1 signoff/tse_top_rev1.toml -j 3 --only lock,design,bench,coverage,mutants \
-    --out "$ci/signoff_function_rev1" &
-rev1_function=$!
-
 # function checks of both levels, in the background
 signoff_step function_top signoff/tse_top.toml -j 4 --only lock,design,bench,coverage,mutants \
     --out "$ci/signoff_function_top" &
@@ -78,9 +70,6 @@ record tile_scan_shift_faults $?
 
 make --no-print-directory four-state SIM_WORK=$ci/sim >"$ci/four_state.log" 2>&1
 record four_state $?
-
-make --no-print-directory rev1-four-state >"$ci/rev1_four_state.log" 2>&1
-record rev1_four_state $?
 
 # the bench's test reset rule fails a release round that breaks it
 make --no-print-directory trst-rule-fault SIM_WORK=$ci/sim >"$ci/trst_rule_fault.log" 2>&1
@@ -173,8 +162,6 @@ wait $top_function
 record function_top $?
 wait $tile_function
 record function_tile $?
-wait $rev1_function
-record function_rev1 $?
 wait $grade_function
 record function_grade_top $?
 

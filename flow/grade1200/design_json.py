@@ -1,12 +1,12 @@
-"""Write the design file of revision 1, or of another design in a patched tree, from the tree's, with every path
-through the tree and the bench reading its cases there."""
+"""Write a design file of a copy of the tree as seen from the project's root, with every path through the copy and
+the bench reading its cases there."""
 
 import argparse
 import json
 import os
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--tree", required=True, help="patched copy of the project, relative to the project's root")
+parser.add_argument("--tree", required=True, help="copy of the project, relative to the project's root")
 parser.add_argument("--design", default="designs/tse_top.json", help="design file in the tree")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
