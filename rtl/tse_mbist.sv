@@ -5,6 +5,7 @@ module tse_mbist (
   // tap request and status
   input  logic         bist_request,
   output logic         bist_busy,
+  output logic         bist_active,
   output logic         bist_done,
   output logic         bist_refused,
   output logic [19:0]  bist_fail,
@@ -90,16 +91,17 @@ module tse_mbist (
       settle <= '0;
       hold_request <= 1'b0;
       bist_busy <= 1'b0;
+      bist_active <= 1'b0;
       bist_done <= 1'b0;
       bist_refused <= 1'b0;
       bist_clear <= 1'b0;
       tile_bist_start <= '0;
-      bist_fail <= '0;
     end else begin
       // the valid flags and queue pointers are held clear from the accepted start until the engines stop
       bist_clear <= 1'b0;
       case (state)
         IDLE: begin
+          bist_active <= 1'b0;
           bist_done <= 1'b0;
           bist_refused <= 1'b0;
           if (request && armed) begin
@@ -124,8 +126,8 @@ module tse_mbist (
           end else if (settle == '0 && top_idle) begin
             state <= RUN;
             bist_busy <= 1'b1;
+            bist_active <= 1'b1;
             bist_clear <= 1'b1;
-            bist_fail <= '0;
             tile_bist_start <= '1;
           end else if (settle == '0) begin
             state <= REFUSED;
@@ -146,7 +148,6 @@ module tse_mbist (
             bist_busy <= 1'b0;
             bist_done <= 1'b1;
             tile_bist_start <= '0;
-            bist_fail <= {macro_fail, tile_bist_fail};
           end
         end
         default: begin
@@ -155,6 +156,13 @@ module tse_mbist (
         end
       endcase
     end
+  end
+
+  // fail flags change only in the cycle in which done rises and are kept through a core reset, because the tap
+  // takes them after done has crossed
+  always_ff @(posedge clk) begin
+    if (!rst && state == RUN && request && finished)
+      bist_fail <= {macro_fail, tile_bist_fail};
   end
 
   // engine for the weight and output queue macros, whose output queue words are half as wide

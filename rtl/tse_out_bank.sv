@@ -22,9 +22,12 @@ module tse_out_bank (
   input  logic [127:0] status_beat,
   output logic         status_sent,
 
-  // strip starts, with the notify flag of each
+  // strip starts, with the notify flag of each, and the end of a strip by a stream reset
   input  logic         start_valid,
   input  logic         start_notify,
+  input  logic         strip_end,
+  input  logic         drain_done,
+  output logic         strip_purge,
 
   // credits to the sequencer
   output logic         credit_return,
@@ -74,6 +77,11 @@ module tse_out_bank (
   logic         status_pending;
   logic         handed;
   logic         cut;
+  logic         purge;
+  logic         purge_reached;
+  logic         purge_close;
+  logic         drop_start;
+  logic         stale;
 
   logic         out_valid;
   logic [127:0] out_data;
@@ -129,9 +137,12 @@ module tse_out_bank (
       notify[start_count] <= start_notify;
   end
 
+  // an ended strip gives its notify flag back, since it never has a last word
   always_ff @(posedge clk) begin
     if (rst | bist_clear)
       start_count <= 2'd0;
+    else if (strip_end)
+      start_count <= start_count - 2'd1;
     else if (start_valid)
       start_count <= start_count + 2'd1;
   end
@@ -202,7 +213,8 @@ module tse_out_bank (
   assign bist_rdata_even = rdata_even;
   assign bist_rdata_odd = rdata_odd;
 
-  // read pipeline: command, macro, output register
+  // read pipeline: command, macro, output register; a packet being dropped is no boundary to wait for, so read_open
+  // stays clear through it
   always_ff @(posedge clk) begin
     if (rst | bist_clear) begin
       fetch1 <= 1'b0;
@@ -215,8 +227,10 @@ module tse_out_bank (
       fetch1_last <= read_last;
       fetch2 <= fetch1;
       fetch2_last <= fetch1_last;
-      if (read_now)
-        read_open <= ~read_last;
+      if (drop_start | purge_close)
+        read_open <= 1'b0;
+      else if (read_now)
+        read_open <= ~read_last & ~dropping;
     end
   end
 
@@ -224,13 +238,14 @@ module tse_out_bank (
     if (rst) begin
       credit_return <= 1'b0;
       strip_sent <= 1'b0;
-      status_sent <= 1'b0;
     end else begin
       credit_return <= read_now;
-      strip_sent <= read_now & read_last;
-      status_sent <= status_now;
+      strip_sent <= (read_now & read_last) | purge_close;
     end
   end
+
+  // the error flags clear in the cycle in which the status word is sampled
+  assign status_sent = status_now;
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -245,6 +260,26 @@ module tse_out_bank (
   assign handed = out_valid & tx_ready & ~stream_reset;
   assign cut = stream_reset & out_open;
 
+  // Words of a strip ended by a stream reset follow every completed strip's last word and never get an end of
+  // their own. New strips wait until the pipeline has drained and every such word has been read and dropped.
+  assign purge_reached = purge & (end_count == 3'd0) & (end_tail == start_count);
+  assign purge_close = purge_reached & drain_done & (write_ptr == read_ptr) & ~fetch1 & ~fetch2;
+
+  // an ended strip's word read before the reset reached the core is still under way, and goes too
+  assign stale = purge_reached & read_open & (out_user == 2'd0);
+  assign drop_start = (cut & ~(out_valid & out_last) & ~(fetch2 & fetch2_last)) | (purge_reached & read_open);
+
+  always_ff @(posedge clk) begin
+    if (rst | bist_clear)
+      purge <= 1'b0;
+    else if (strip_end)
+      purge <= 1'b1;
+    else if (purge_close)
+      purge <= 1'b0;
+  end
+
+  assign strip_purge = purge;
+
   always_ff @(posedge clk) begin
     if (rst | bist_clear) begin
       out_open <= 1'b0;
@@ -254,9 +289,9 @@ module tse_out_bank (
         out_open <= 1'b0;
       else if (handed & (out_user == 2'd0))
         out_open <= ~out_last;
-      if (cut & ~(out_valid & out_last) & ~(fetch2 & fetch2_last))
+      if (drop_start)
         dropping <= 1'b1;
-      else if (fetch2 & fetch2_last)
+      else if (purge_close | (fetch2 & fetch2_last))
         dropping <= 1'b0;
     end
   end
@@ -274,7 +309,7 @@ module tse_out_bank (
       out_valid <= 1'b1;
       out_user <= 2'd0;
       out_last <= fetch2_last;
-    end else if (handed | cut) begin
+    end else if (handed | cut | stale) begin
       out_valid <= 1'b0;
     end
   end
@@ -291,7 +326,8 @@ module tse_out_bank (
   assign tx_user = out_user;
   assign tx_last = out_last;
 
-  assign queue_empty = (write_ptr == read_ptr) & ~out_valid & ~fetch1 & ~fetch2 & (pack_step == 3'd0) & ~status_pending;
+  assign queue_empty = (write_ptr == read_ptr) & ~out_valid & ~fetch1 & ~fetch2 & (pack_step == 3'd0) & ~status_pending
+                     & ~purge;
 
   // assertions armed after reset
   logic checks_armed;
@@ -302,12 +338,17 @@ module tse_out_bank (
     .armed (checks_armed)
   );
 
-  // checks: no queue or strip-end overflow, and the output register is never overwritten
+  // checks: no queue or strip-end overflow, the output register is never overwritten, no strip starts or ends
+  // while an ended strip is purged, and no word arrives once the pipeline is reported drained
   always @(posedge clk) begin
     if (checks_armed && !rst) begin
       assert (!write_now || (write_ptr - read_ptr) != 9'd256);
       assert (!(write_now && res_end && pair_second) || end_count != 3'd4);
       assert (!(fetch2 && out_valid));
+      assert (!((purge || strip_end) && start_valid));
+      assert (!(purge && strip_end));
+      assert (!(purge && drain_done && res_valid));
+      assert (!(purge_close && pack_step != 3'd0));
     end
   end
 

@@ -1,6 +1,7 @@
 module tse_sequencer (
   input  logic         clk,
   input  logic         rst,
+  input  logic         stream_reset,
   input  logic         bist_clear,
   input  logic         bist_busy,
   output logic         seq_idle,
@@ -72,9 +73,12 @@ module tse_sequencer (
   input  logic         status_sent,
   output logic [127:0] status_beat,
 
-  // strip starts, with the notify flag of each
+  // strip starts, with the notify flag of each, and the end of a strip by a stream reset
   output logic         start_valid,
-  output logic         start_notify
+  output logic         start_notify,
+  output logic         strip_end,
+  output logic         drain_done,
+  input  logic         strip_purge
 );
 
   localparam int MAC_ROWS = 8;
@@ -240,6 +244,14 @@ module tse_sequencer (
   logic [31:0]  strips_done;
   logic         err_desc;
 
+  // stream reset
+  logic         strip_clear;
+  logic         flag_clear;
+  logic         start_hold;
+  logic         pair_open;
+  logic         pair_drop;
+  logic [8:0]   credit_base;
+
   // descriptor writes
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -315,7 +327,7 @@ module tse_sequencer (
   assign padded_height = check_height + {3'd0, check_k3, 1'b0};
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst | strip_clear) begin
       check_busy <= 1'b0;
       check_step <= 4'd0;
     end else if (run_valid) begin
@@ -417,7 +429,9 @@ module tse_sequencer (
       queue_valid <= 1'b0;
       err_desc <= 1'b0;
     end else begin
-      if (check_busy & (check_step == 4'd14) & check_legal)
+      if (strip_clear)
+        queue_valid <= 1'b0;
+      else if (check_busy & (check_step == 4'd14) & check_legal)
         queue_valid <= 1'b1;
       else if (strip_start)
         queue_valid <= 1'b0;
@@ -467,7 +481,8 @@ module tse_sequencer (
                      & act_valid[queue_buffer]
                      & ((queue_count_p == 5'd0) | hist_p_valid[queue_slot])
                      & ((queue_count_n == 5'd0) | hist_n_valid[queue_slot])
-                     & (strip_credit != 3'd0);
+                     & (strip_credit != 3'd0)
+                     & ~start_hold;
   assign strip_start = (strip_state == IDLE) & queue_ready;
   assign strip_init = (strip_state == LOAD);
   assign strip_done = iss_valid & ~iss_pair & second_strip_last;
@@ -476,7 +491,7 @@ module tse_sequencer (
   assign start_notify = queue_notify;
 
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst | strip_clear)
       strip_state <= IDLE;
     else begin
       case (strip_state)
@@ -493,6 +508,22 @@ module tse_sequencer (
     else
       strip_credit <= strip_credit - {2'd0, strip_start} + {2'd0, strip_sent};
   end
+
+  // A stream reset ends the running and queued strips and clears the flags as a BIST start does. The issue
+  // candidate is dropped a cycle ahead, so no term issues while the strip is ended.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      strip_clear <= 1'b0;
+      strip_end <= 1'b0;
+      start_hold <= 1'b0;
+    end else begin
+      strip_clear <= stream_reset;
+      strip_end <= strip_clear & ((strip_state == LOAD) | ((strip_state == RUN) & term_valid));
+      start_hold <= stream_reset | strip_clear | strip_purge;
+    end
+  end
+
+  assign flag_clear = bist_clear | strip_clear;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -546,7 +577,7 @@ module tse_sequencer (
   assign term_src = source_shift[1:0];
 
   always_ff @(posedge clk) begin
-    if (rst | bist_clear)
+    if (rst | flag_clear)
       term_valid <= 1'b0;
     else if (strip_init)
       term_valid <= 1'b1;
@@ -649,7 +680,7 @@ module tse_sequencer (
 
   // issue candidate and the wrap flags of the counters, from the settled counters; the source becomes a macro number
   always_ff @(posedge clk) begin
-    if (rst | bist_clear)
+    if (rst | flag_clear | stream_reset)
       cand_valid <= 1'b0;
     else if (wgt_phase)
       cand_valid <= term_valid & (strip_state == RUN);
@@ -750,7 +781,7 @@ module tse_sequencer (
 
   // valid flags: marks set them, the last read of their strip or group clears them
   always_ff @(posedge clk) begin
-    if (rst | bist_clear) begin
+    if (rst | flag_clear) begin
       act_valid <= 2'd0;
       hist_p_valid <= 2'd0;
       hist_n_valid <= 2'd0;
@@ -774,7 +805,7 @@ module tse_sequencer (
   end
 
   always_ff @(posedge clk) begin
-    if (rst | bist_clear) begin
+    if (rst | flag_clear) begin
       half_valid <= 2'd0;
       half <= 1'b0;
     end else begin
@@ -791,12 +822,18 @@ module tse_sequencer (
   assign wgt_rd_valid = term_valid & (strip_state == RUN);
   assign wgt_rd_addr = {half, weight_word};
 
-  // output queue credit, two words a pair
+  // output queue credit, two words a pair; a pair cut short by a stream reset writes none and returns both
+  assign pair_open = term_valid & ((group != 4'd0) | (tap_x != 2'd0) | (tap_y != 2'd0));
+  assign pair_drop = strip_clear & pair_open;
+  assign credit_base = credit + {8'd0, credit_return} + {7'd0, pair_drop, 1'b0};
+
   always_ff @(posedge clk) begin
     if (rst)
       credit <= 9'd256;
+    else if (go & cand_first)
+      credit <= credit_base - 9'd2;
     else
-      credit <= credit - {7'd0, go & cand_first, 1'b0} + {8'd0, credit_return};
+      credit <= credit_base;
   end
 
   // pairs hand over at least 16 cycles apart
@@ -847,6 +884,13 @@ module tse_sequencer (
       drain_tail <= drain_tail - 6'd1;
   end
 
+  always_ff @(posedge clk) begin
+    if (rst)
+      drain_done <= 1'b0;
+    else
+      drain_done <= ~iss_valid & (drain_tail == 6'd0);
+  end
+
   // issue span and strip count for the status beat
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -861,6 +905,8 @@ module tse_sequencer (
       end else if (span_run) begin
         span_count <= span_count + 32'd1;
       end
+      if (strip_clear)
+        span_run <= 1'b0;
       if (strip_done) begin
         span_run <= 1'b0;
         span_cycles <= span_count + 32'd1;
@@ -870,11 +916,11 @@ module tse_sequencer (
   end
 
   // waits that only an input packet can end, leaving out output queue space, which drains without input
-  assign start_starved = (strip_state == IDLE) & queue_valid & (strip_credit != 3'd0) & ~queue_ready;
+  assign start_starved = (strip_state == IDLE) & queue_valid & (strip_credit != 3'd0) & ~start_hold & ~queue_ready;
   assign half_starved = (strip_state == RUN) & cand_valid & cand_group_first & ~half_valid[cand_half] & (credit[8:1] != 8'd0);
 
   always_ff @(posedge clk) begin
-    if (rst | bist_clear)
+    if (rst | flag_clear)
       input_starved <= 1'b0;
     else
       input_starved <= start_starved | half_starved;
@@ -906,8 +952,8 @@ module tse_sequencer (
     err_desc
   };
 
-  // checks: no read and write of one macro in a cycle, pixel 1 never displaced, 16-cycle hand-offs,
-  // credit bounds, and no issue or write against the state of a valid flag
+  // checks: no read and write of one macro in a cycle, pixel 1 never displaced, 16-cycle hand-offs, credit
+  // bounds, no issue or write against the state of a valid flag, and no issue while a stream reset ends the strip
   logic [8:0] gap_since_hand_off;
 
   always_ff @(posedge clk) begin
@@ -943,6 +989,10 @@ module tse_sequencer (
       assert (!go || cand_src != 2'd2 || hist_p_valid[strip_slot]);
       assert (!go || cand_src != 2'd3 || hist_n_valid[strip_slot]);
       assert (strip_credit <= 3'(STRIPS_IN_QUEUE));
+      assert (!strip_sent || strip_credit != 3'(STRIPS_IN_QUEUE) || strip_start);
+      assert (!strip_start || strip_credit != 3'd0);
+      assert (credit_base <= 9'd256);
+      assert (!(go && strip_clear));
     end
   end
 

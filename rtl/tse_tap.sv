@@ -6,7 +6,7 @@ module tse_tap (
   output logic        jtag_tdo,
   input  logic        rst,
   output logic        bist_request,
-  input  logic        bist_busy,
+  input  logic        bist_active,
   input  logic        bist_done,
   input  logic        bist_refused,
   input  logic [19:0] bist_fail
@@ -42,9 +42,10 @@ module tse_tap (
   logic [31:0] data_next;
   logic [4:0]  data_last;
   logic [31:0] data_capture;
-  logic        busy_tck;
+  logic        active_tck;
   logic        done_tck;
   logic        refused_tck;
+  logic        done_held;
   logic [19:0] fail_held;
 
   // controller
@@ -97,20 +98,29 @@ module tse_tap (
       instruction_shift <= {jtag_tdi, instruction_shift[3:1]};
   end
 
-  // bist status from the core domain
+  // bist status from the core domain. active is high while busy or done, so the end of a run changes only done.
   tse_sync #(.WIDTH(3)) u_status_sync (
     .clk (jtag_tck),
     .rst (rst),
-    .d   ({bist_refused, bist_done, bist_busy}),
-    .q   ({refused_tck, done_tck, busy_tck})
+    .d   ({bist_refused, bist_done, bist_active}),
+    .q   ({refused_tck, done_tck, active_tck})
   );
 
-  // fail flags are stable while done is high, so they are taken only then
+  // done and the fail flags load together at the first edge at which the synchronized done reads 1, by which time the
+  // flags have settled. done clears when active falls. the flags read 0 while a run is busy and are kept from its done
+  // until the next run starts.
   always_ff @(posedge jtag_tck) begin
-    if (rst || busy_tck)
-      fail_held <= '0;
+    if (rst || !active_tck)
+      done_held <= 1'b0;
     else if (done_tck)
-      fail_held <= bist_fail;
+      done_held <= 1'b1;
+  end
+
+  always_ff @(posedge jtag_tck) begin
+    if (rst)
+      fail_held <= '0;
+    else if (active_tck && !done_held)
+      fail_held <= done_tck ? bist_fail : '0;
   end
 
   // data registers share one shift register
@@ -125,7 +135,7 @@ module tse_tap (
         data_last = 5'd0;
       end
       MBIST_STATUS: begin
-        data_capture = {9'd0, fail_held, refused_tck, done_tck, busy_tck};
+        data_capture = {9'd0, fail_held, refused_tck, done_held, active_tck && !done_held};
         data_last = 5'd22;
       end
       default: begin

@@ -59,6 +59,9 @@ module tse_top (
   logic         run_notify;
   logic         start_valid;
   logic         start_notify;
+  logic         strip_end;
+  logic         drain_done;
+  logic         strip_purge;
   logic [3:0]   layer_busy;
   logic         run_full;
   logic         run_check;
@@ -124,6 +127,7 @@ module tse_top (
 
   logic         bist_request;
   logic         bist_busy;
+  logic         bist_active;
   logic         bist_done;
   logic         bist_refused;
   logic [19:0]  bist_fail;
@@ -278,6 +282,7 @@ module tse_top (
   tse_sequencer u_sequencer (
     .clk           (core_clk),
     .rst           (core_rst),
+    .stream_reset  (stream_reset),
     .bist_clear    (bist_clear),
     .bist_busy     (bist_busy),
     .seq_idle      (seq_idle),
@@ -335,7 +340,10 @@ module tse_top (
     .status_sent   (status_sent),
     .status_beat   (status_beat),
     .start_valid   (start_valid),
-    .start_notify  (start_notify)
+    .start_notify  (start_notify),
+    .strip_end     (strip_end),
+    .drain_done    (drain_done),
+    .strip_purge   (strip_purge)
   );
 
   tse_weight_bank u_weight_bank (
@@ -399,6 +407,9 @@ module tse_top (
     .status_sent     (status_sent),
     .start_valid     (start_valid),
     .start_notify    (start_notify),
+    .strip_end       (strip_end),
+    .drain_done      (drain_done),
+    .strip_purge     (strip_purge),
     .credit_return   (credit_return),
     .strip_sent      (strip_sent),
     .bist_sel        (bist_sel),
@@ -419,7 +430,7 @@ module tse_top (
     .jtag_tdo     (jtag_tdo),
     .rst          (jtag_rst),
     .bist_request (bist_request),
-    .bist_busy    (bist_busy),
+    .bist_active  (bist_active),
     .bist_done    (bist_done),
     .bist_refused (bist_refused),
     .bist_fail    (bist_fail)
@@ -430,6 +441,7 @@ module tse_top (
     .rst             (core_rst),
     .bist_request    (bist_request),
     .bist_busy       (bist_busy),
+    .bist_active     (bist_active),
     .bist_done       (bist_done),
     .bist_refused    (bist_refused),
     .bist_fail       (bist_fail),
