@@ -70,8 +70,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=conv1x1",
-      "+test=shift",
+      "+test=conv1x1,shift",
       "+test=notify_stall,backpressure",
       "+test=core_reset,notify_core_reset",
       "+test=stream_reset,notify_stream_reset",
@@ -80,7 +79,8 @@
       "+test=illegal,notify_order",
       "+test=reset_idle_packet,packet_order",
       "+test=trst_parked,bist_abort,trst_release,tap",
-      "+test=bist_fault +fault_site=u_buf.g_macro[2].u_sram.u_macro +fault=pattern +fault_bit=21"
+      "+test=error_report,stream_recovery",
+      "+test=bist_fault,bist_capture +fault_site=u_buf.g_macro[2].u_sram.u_macro +fault=pattern +fault_bit=21"
     ]
   },
   "spec": "doc/plan.rst",

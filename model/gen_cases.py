@@ -39,6 +39,7 @@ EXPECT_STATUS = 1
 EXPECT_MARKER = 2
 EXPECT_LOOSE_STATUS = 3
 EXPECT_NOTIFY_RANGE = 4
+EXPECT_STATUS_EARLY = 5
 EXPECT_END = 15
 
 NOTE_FRAME_PIXELS = 1
@@ -72,6 +73,8 @@ PAUSE_BIST_RUN = 21
 PAUSE_RESET_ACCESS = 22
 PAUSE_TEST_RESET = 23
 PAUSE_CUT_STREAM_LONG = 24
+PAUSE_CUT_STREAM_LATE = 25
+PAUSE_POLL_STATUS = 26
 
 READY_ON = 0
 READY_OFF = 1
@@ -80,6 +83,16 @@ READY_RANDOM = 2
 RESET_CORE = 0
 RESET_STREAM = 1
 RESET_BOTH = 2
+
+ERR_DESC = 1
+ERR_TYPE = 2
+ERR_ADDR = 4
+
+ADDRESS_UNLISTED = 0x5A
+
+POLL_CYCLES = 1000
+NOTIFY_LEADS_RUN = range(23, 34)
+NOTIFY_LEADS_WEIGHTS = range(14, 25)
 
 
 def config_beat(address, value):
@@ -237,10 +250,6 @@ class Case:
         self.expected.append((EXPECT_MARKER, Beat(0, 0, 0)))
         return len(self.expected) - 1
 
-    def marker_before(self, index):
-        self.expected.insert(index, (EXPECT_MARKER, Beat(0, 0, 0)))
-        return index
-
     def reserve(self):
         """A stimulus slot for a control whose values are known only once the model has run further."""
         self.stimulus.append((KIND_PAUSE, 0))
@@ -271,6 +280,22 @@ class Case:
         self.hold(cycles)
         self.control(KIND_PAUSE, PAUSE_READY, first=self.stall_index, second=READY_ON)
         self.model.release_output()
+        self.collect()
+
+    def errors_may_lead(self, index, errors):
+        """The status beat at index may already report `errors`, which are set while it is sampled. The next status
+        beat then reports only those that it did not."""
+        kind, beat = self.expected[index]
+        if kind != EXPECT_STATUS or beat.data & errors:
+            raise AssertionError(f"{self.name}: entry {index} is not a status beat without those errors")
+        self.expected[index] = (EXPECT_STATUS_EARLY, Beat(beat.tuser, beat.tlast, beat.data | errors << 116))
+
+    def poll_status(self, cycles=POLL_CYCLES):
+        """The host after a stream reset: the bench writes STATUS, one write at a time, until a status beat reports
+        bit 12 at 0 within `cycles` core cycles. That beat must be the model's."""
+        self.collect()
+        self.control(KIND_PAUSE, PAUSE_POLL_STATUS, first=len(self.expected), second=cycles)
+        self.model.feed(closed([config_beat(ADDRESS_STATUS, 0)]))
         self.collect()
 
     def notify_range(self, index, later):
@@ -665,7 +690,7 @@ def stream_reset():
     simple_layer(case, spec)
     case.status()
 
-    # mid input packet: the host starts again with a header
+    # mid input packet: the host starts again with a header, and sends again the weights whose flags the reset cleared
     weights = random_weights(case, spec)
     send_weights(case, weights, spec, 0, 0)
     send_weights(case, weights, spec, 1, 1)
@@ -678,17 +703,22 @@ def stream_reset():
     case.control(KIND_RESUME)
     case.model.forget_packet(packets[0])
     case.model.stream_reset()
+    case.status()
     for packet in packets:
         case.send(packet)
     case.run(spec.index, 1, 0)
+    send_weights(case, weights, spec, 0, 0)
+    send_weights(case, weights, spec, 1, 1)
     case.status()
 
-    # mid output packet: the rest of it is discarded
+    # mid output packet, about 120 core cycles before the strip's last MAC issue: the strip ends, and the rest of its
+    # packet is dropped
     simple_layer(case, spec, buffer=0, configure=False)
     start = case.result_index(1)
     marker = case.marker()
     case.control(KIND_PAUSE, PAUSE_STREAM_RESET, first=start + 10, second=marker)
-    case.model.stream_reset()
+    case.model.stream_reset(completed=False)
+    case.poll_status()
     simple_layer(case, spec, buffer=1, configure=False)
     case.status()
     case.write()
@@ -1154,7 +1184,8 @@ def stream_cut_held(case, spec, buffer, configure):
 def notify_stream_reset():
     case = Case("notify_stream_reset", 17)
 
-    # open in the core while the strip waits for its third group: the notify beat comes first after the reset
+    # open in the core while the strip issues its first group, with its third group's weights not sent: the strip
+    # ends, and neither the rest of its packet nor its notify beat is sent
     spec = packet_layer(0)
     case.layer(spec)
     weights = random_weights(case, spec)
@@ -1165,17 +1196,16 @@ def notify_stream_reset():
     start = case.result_index(1)
     case.pause(PAUSE_CUT_STREAM, first=start + 4, second=case.marker())
     case.model.stream_reset()
-    send_weights(case, weights, spec, 2, 0)
-    send_weights(case, weights, spec, 3, 1)
-    case.wait_quiet()
+    case.poll_status()
 
-    # open in the core while its last pairs issue, under a long reset: the words computed meanwhile are dropped too
+    # open in the core while it issues its third group, some 140 core cycles before its last MAC issue, under a long
+    # reset: it issues nothing more, and no notify beat follows
     simple_layer(case, spec, buffer=1, configure=False, notify=True)
     start = case.result_index(1)
-    marker = case.marker_before(case.last_index(EXPECT_STATUS))
-    case.pause(PAUSE_CUT_STREAM_LONG, first=start + 57, second=marker)
-    case.model.stream_reset()
-    case.wait_quiet()
+    marker = case.marker()
+    case.pause(PAUSE_CUT_STREAM_LONG, first=start + 40, second=marker)
+    case.model.stream_reset(completed=False)
+    case.poll_status()
 
     # open in the core with the strip complete and its packet held
     stream_cut_held(case, wide_layer(1), 1, True)
@@ -1191,7 +1221,7 @@ def notify_stream_reset():
     case.model.release_output()
     case.wait_quiet()
 
-    # before the packet is open in the core: queued without its activations
+    # queued without its activations: the strip is dropped, and the host sends it again in full
     spec = small_layer(2)
     case.layer(spec)
     weights = random_weights(case, spec)
@@ -1202,21 +1232,20 @@ def notify_stream_reset():
     case.idle(200)
     case.pause(PAUSE_CUT_STREAM, second=case.marker())
     case.model.stream_reset()
-    send_strip(case, spec, random_strip(case, spec), 0, 0)
+    case.poll_status()
+    simple_layer(case, spec, configure=False, notify=True)
     case.wait_quiet()
 
-    # before the packet is open in the core: running without its first weights
+    # running without its first weights: the strip ends, and the host sends it again in full
     spec = small_layer(3)
     case.layer(spec)
-    weights = random_weights(case, spec)
     send_strip(case, spec, random_strip(case, spec), 1, 0)
     case.run(spec.index, 1, 0, notify=True)
     case.idle(200)
     case.pause(PAUSE_CUT_STREAM, second=case.marker())
     case.model.stream_reset()
-    half = case.model.half
-    send_weights(case, weights, spec, 0, half)
-    send_weights(case, weights, spec, 1, half ^ 1)
+    case.poll_status()
+    simple_layer(case, spec, buffer=1, configure=False, notify=True)
     case.wait_quiet()
 
     # the packet and its notify beat in the FIFO and the output register: all flushed
@@ -1283,6 +1312,112 @@ def notify_reset_access():
     case.write()
 
 
+def later_status(case, error):
+    """A STATUS write some 200 core cycles after the last status beat, which may already have reported the error."""
+    first = case.last_index(EXPECT_STATUS)
+    case.errors_may_lead(first, error)
+    case.pause(PAUSE_HOLD, first=first + 1, second=200)
+    case.config([(ADDRESS_STATUS, 0)])
+    case.wait_quiet()
+
+
+def error_report():
+    """Errors set by the input beat that the decoder takes while a status beat is sampled, each reported by exactly
+    one status beat."""
+    case = Case("error_report", 20)
+    reserved = config_beat(6, 0)
+    status = config_beat(ADDRESS_STATUS, 0)
+
+    # with the output idle the decoder takes the beat behind a STATUS write in the cycle in which the write's status
+    # beat is sampled, if that beat already waits in the input FIFO. Writes to a reserved word ahead of STATUS fill the
+    # FIFO, so that it does.
+    for ahead in (0, 1, 2, 4):
+        case.send(closed([reserved] * ahead + [status, config_beat(ADDRESS_UNLISTED, 0)]))
+        later_status(case, ERR_ADDR)
+        case.send(closed([reserved] * ahead + [status]))
+        case.send([Beat(PACKET_RESERVED, 1, 0)])
+        later_status(case, ERR_TYPE)
+
+    # layer 3 keeps its reset values, so its RUN is illegal
+    case.send(closed([reserved] * 2 + [status, config_beat(ADDRESS_RUN, run_word(3, 0, 0))]))
+    later_status(case, ERR_DESC)
+
+    # a write to an unlisted address behind the packet that lets a notify strip start, with writes to a reserved word
+    # between them, which the decoder takes every other core cycle while the input FIFO holds them. Each further
+    # write sets the error two core cycles later. The cycles from the decode of a RUN and of a weight packet's last
+    # beat to the sampling of the notify beat differ in parity, so that one of the two sweeps meets it.
+    spec = short_layer(1)
+    case.layer(spec)
+    for last, leads in (("run", NOTIFY_LEADS_RUN), ("weights", NOTIFY_LEADS_WEIGHTS)):
+        for lead in leads:
+            weights = random_weights(case, spec)
+            windows = random_strip(case, spec)
+            if last == "weights":
+                case.run(spec.index, 0, 0, notify=True)
+                send_activations(case, spec, windows, 0)
+                send_weights(case, weights, spec, 0, case.model.half)
+            else:
+                send_weights(case, weights, spec, 0, case.model.half)
+                send_activations(case, spec, windows, 0)
+                case.run(spec.index, 0, 0, notify=True)
+            case.send(closed([reserved] * lead + [config_beat(ADDRESS_UNLISTED, 0)]))
+            case.wait_quiet()
+            case.errors_may_lead(case.last_index(EXPECT_STATUS), ERR_ADDR)
+            case.status()
+    case.write()
+
+
+def recovery_layer():
+    """SHAPE 0x00030400 and STRIP 0x0410: 1x1, four input and three output groups, 16 by 4 pixels."""
+    return LayerSpec(0, 1, 4, 3, 16, 4, scale=1400, shift=20, zero_point=2)
+
+
+def send_recovery_strip(case, spec, buffer):
+    """RUN, the four tiles' buffer packets, then the weights of the three output groups to halves 0, 1 and 0."""
+    weights = random_weights(case, spec)
+    case.run(spec.index, buffer, 0)
+    send_activations(case, spec, random_strip(case, spec), buffer)
+    for out_group in range(spec.out_groups):
+        send_weights(case, weights, spec, out_group, out_group % 2)
+
+
+def stream_recovery():
+    """The host's recovery from stream resets that flush input which a running or a queued strip waits for."""
+    case = Case("stream_recovery", 21)
+    spec = recovery_layer()
+    case.layer(spec)
+
+    # the third weight packet waits at its header while group 0 reads half 0, and the stream reset some 150 core
+    # cycles after its last beat is accepted flushes it, so the strip is ended
+    weights = random_weights(case, spec)
+    case.run(spec.index, 0, 0)
+    send_activations(case, spec, random_strip(case, spec), 0)
+    send_weights(case, weights, spec, 0, 0)
+    send_weights(case, weights, spec, 1, 1)
+    case.send_unmodelled(weight_packet(0, 0, weight_words(weights, spec, 2)))
+    case.pause(PAUSE_CUT_STREAM_LATE, first=150, second=case.marker())
+    case.model.stream_reset()
+    case.poll_status()
+    send_recovery_strip(case, spec, 0)
+    case.status()
+
+    # a queued strip waits for its buffer, whose last tile's packet the reset cuts
+    windows = random_strip(case, spec)
+    packets = [buffer_packet(tile, BANK_ACT0 + 1, 0, activation_words(spec, windows[tile][0]), mark=tile == TILES - 1)
+               for tile in range(TILES)]
+    case.run(spec.index, 1, 0)
+    for packet in packets[:-1]:
+        case.send(packet)
+    case.send_unmodelled(packets[-1][:40])
+    case.pause(PAUSE_CUT_STREAM_LATE, first=100, second=case.marker())
+    case.model.forget_packet(packets[-1])
+    case.model.stream_reset()
+    case.poll_status()
+    send_recovery_strip(case, spec, 1)
+    case.status()
+    case.write()
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--revision", type=int, choices=(0, 1), default=REVISION)
@@ -1295,7 +1430,8 @@ def main():
     makes = [workload, conv1x1, shift, backpressure, core_reset, stream_reset, both_resets, bist, illegal,
              reset_idle_packet, packet_order, trst_parked, bist_abort]
     if args.revision >= 1:
-        makes += [notify_order, notify_stall, notify_core_reset, notify_stream_reset, notify_bist, notify_reset_access]
+        makes += [notify_order, notify_stall, notify_core_reset, notify_stream_reset, notify_bist, notify_reset_access,
+                  error_report, stream_recovery]
     for make in makes:
         make()
 

@@ -188,7 +188,6 @@ class Strip:
     notify: bool = False
     group: int = 0
     beats: int = 0
-    discard: bool = False
 
 
 @dataclass
@@ -237,12 +236,32 @@ class TseModel:
         self.stalled = False
         self.stall_starts = 0
         self.deferred = []
+        self.last_finished = None
 
-    def stream_reset(self):
-        """The rest of the output packet in progress is discarded, including words computed later. A strip that has
-        given no word yet has no packet open, and is sent in full."""
-        if self.running is not None and self.running.beats:
-            self.running.discard = True
+    def stream_reset(self, completed=True):
+        """Ends the running and the queued strip, whose words are dropped, and clears the valid flags and the half
+        pointer. Strips that the model has completed keep their output, and the case drops the rest of the packet open
+        in the core at the reset by its marker.
+
+        The model completes a strip as soon as its input is there, so the case states whether the strip that the model
+        completed last had made its last MAC issue when the reset came. If not, it was still running: it is ended, and
+        the strip count and span go back to their values before it. Its packet and notify beat must then lie ahead of
+        the case's marker.
+        """
+        if not completed:
+            if self.last_finished is None:
+                raise ModelError("no completed strip for the stream reset to end")
+            strip, self.strips_done, self.last_span = self.last_finished
+            if strip.notify and self.deferred:
+                raise ModelError("a strip ended by a stream reset has its notify beat waiting for the output")
+        self.last_finished = None
+        self.running = None
+        self.queued = None
+        self.act_valid = [False, False]
+        self.hist_valid = {BANK_HIST_P: [False, False], BANK_HIST_N: [False, False]}
+        self.weight_valid = [False, False]
+        self.half = 0
+        self._send_status()
 
     # output stall
 
@@ -440,6 +459,7 @@ class TseModel:
         return True
 
     def _finish(self, strip):
+        self.last_finished = (strip, self.strips_done, self.last_span)
         self.act_valid[strip.buffer] = False
         for bank, source in ((BANK_HIST_P, SOURCE_P), (BANK_HIST_N, SOURCE_N)):
             if strip.layer.uses(source):
@@ -454,7 +474,7 @@ class TseModel:
         self._send_status()
 
     def _send_status(self):
-        open_packet = self.running is not None and self.running.beats and not self.running.discard
+        open_packet = self.running is not None and self.running.beats
         if self.status_pending and not open_packet:
             if self.stalled:
                 self.deferred.append(len(self.output))
@@ -523,6 +543,5 @@ class TseModel:
                     pixel = 2 * pair + byte % 2
                     values.append(outputs[tile][pixel][column])
                 last = strip.group == layer.out_groups - 1 and pair == layer.pairs - 1 and beat_index == 1
-                if not strip.discard:
-                    self.output.append(Output(Beat(OUT_RESULT, int(last), pack_bytes(values))))
+                self.output.append(Output(Beat(OUT_RESULT, int(last), pack_bytes(values))))
                 strip.beats += 1
