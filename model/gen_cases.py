@@ -2,8 +2,8 @@
 """Writes the bench's stimulus and expected output for every run into tests/cases/, or into --out.
 
 Each case is a host script run against the reference model: the input file holds the beats to send and the points
-where the bench waits or acts, and the output file the beats that the model gives, in order. --revision 0 gives the
-cases of revision 0 alone, as its tree keeps them.
+where the bench waits or acts, and the output file the beats that the model gives, in order. --revision 0 leaves
+out the notify runs and models RUN bit 4 as ignored and the revision field as 0, as revision 0 had them.
 """
 
 import argparse
