@@ -922,3 +922,48 @@ plan and the trial's record, before any RTL of the grade was written (T1 to T10)
      - ``make scan-shift-faults`` fails the check on release 1.4's tile netlist, the grade's and the placed tile of
        run 54, with a broken chain for the moved scan input and wrong bits for the tied scan enable.
 
+   * - U1
+     - A configuration packet of two beats, ``STATUS`` then a write to the unlisted address 0x5A, with the output
+       idle: the status beat was loaded in the cycle in which ``err_addr`` rose, and the flags cleared one cycle
+       later, on a registered copy of the send, so neither that beat nor the next reported the error. A ``STATUS``
+       packet followed directly by a type-3 packet lost ``err_type`` alike, and every flag and notify beat could.
+     - moderate
+     - The error flags clear in the cycle in which the status beat is loaded, and a new error in that cycle wins
+       over the clear (*Killyleagh-TSE interface*, section "Output packets").
+     - ``+test=error_report``.
+   * - U2
+     - A stream reset 100 to 200 core cycles after the last beat of a strip's buffer and weight packets, while the
+       third weight packet waited at its header for half 0: the reset flushed that packet, the running strip's third
+       group waited for ever for its half, the output bank held every status beat behind the strip's open result
+       packet, and only a core reset brought the block back. A flushed buffer or history packet left a queued strip
+       waiting for ever with bit 12 set.
+     - serious
+     - A stream reset ends the running and the queued strip, drops every word of their packets from the output
+       queue, and clears the valid flags and the half pointer. A status beat no longer waits for a packet whose
+       words are dropped. The host sends every strip after the strip count again in full (*Killyleagh-TSE
+       interface*, sections "Resets" and "Notify beats").
+     - ``+test=stream_recovery``; ``+test=stream_reset`` and ``+test=notify_stream_reset`` with the ended strips.
+   * - U3
+     - ``MBIST_STATUS`` captured back to back every 27 cycles of ``jtag_tck`` during a run with a planted fault, the
+       loop started one cycle later in each of 27 runs: one capture showed done with every fail flag 0, because
+       Capture-DR took the synchronized done directly while the flags loaded one edge later. A core reset cleared
+       done and the flags in one core cycle while the synchronized done stayed 1 for two more edges, in which the
+       flags were sampled while changing, and busy and done crossed as two bits, so an edge between their arrivals
+       captured neither.
+     - moderate
+     - The core crosses active (busy or done), done and refused, so a run's end changes done alone, and loads the
+       fail flags only as done rises, untouched by a core reset. The TAP loads a held done and the flags together
+       at the first edge at which the synchronized done reads 1 and captures the held done (*Killyleagh-TSE design
+       plan*, section "Clocks and crossings"; *Killyleagh-TSE interface*, section "Memory BIST").
+     - ``+test=bist_capture``; the sign-off's crossings check on the ``bist_fail`` entry's reason.
+   * - U4
+     - Eleven sentences of the interface left a case to guess or said what the design does not do: a weight packet
+       of a header alone, bits that the register table does not list, reserved words and descriptor waits, where a
+       stretched pair idles, the span before the first strip, the drop rule with a running strip, a beat held in the
+       output register at a BIST request, the order of a BIST start's hold and check, how fast a stream reset drops
+       the stream handshakes, what each reset does to a BIST run, and when Update-IR and Update-DR load.
+     - minor
+     - Each sentence now states what the design does (*Killyleagh-TSE interface*, sections "Input packets",
+       "Configuration registers", "Computation", "Output packets", "Requests that meet", "Resets", "Test access
+       port" and "Memory BIST"; *Killyleagh-TSE design plan*, section "Memory BIST").
+     - No RTL changed; the existing bench entries.

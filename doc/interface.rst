@@ -200,7 +200,8 @@ The weight write header has these fields.
 
 The following beats come in pairs: the first carries bits [127:0] of a weight word and the second bits [255:128].
 The word advances by one a pair, modulo 128 within the half. A packet that ends after the first beat of a pair has
-written the low half of that word and left its high half as it was.
+written the low half of that word and left its high half as it was. A weight packet of a header alone writes nothing
+and sets no flag.
 
 Tile words and weight words
 ---------------------------
@@ -268,7 +269,8 @@ address not listed sets ``err_addr`` and changes nothing.
      - ``STATUS``
      - any value: queues one status beat
 
-Addresses ``8L + 6`` and ``8L + 7`` are reserved and written without effect.
+Bits that the table does not list are ignored. Addresses ``8L + 6`` and ``8L + 7`` are reserved, written without
+effect and never wait.
 
 A write to ``RUN`` checks the named descriptor. It is legal when all of these hold, and otherwise the command is
 dropped and ``err_desc`` is set:
@@ -303,7 +305,8 @@ source 0 and from history slot ``s`` of bank P or N for the others. The requanti
 
 Loop order is output-channel group, then pixel pair, then tap, then input group, and the two pixels of a pair take
 alternate cycles with one weight word. Pairs are two horizontally adjacent pixels ``(y, x)`` and ``(y, x + 1)`` with
-``x`` even, in raster order. A pair takes ``2 * k * k * G`` core cycles, or 16 if that is fewer.
+``x`` even, in raster order. A pair takes ``2 * k * k * G`` core cycles, or 16 if that is fewer. A stretched pair issues in its first
+``2 * k * k * G`` cycles and then idles.
 
 A strip starts when its activation buffer is valid, and for each history bank that the layer uses, its slot is valid.
 Output-channel group ``o`` uses the weight half that the sequencer's half pointer names, which is 0 after reset and
@@ -339,7 +342,9 @@ and the second for tiles 2 and 3. Byte ``b`` of a beat is the output of tile ``2
 ``4o + (b / 2) % 4`` and pixel ``b % 2`` of the pair (integer division).
 
 A status beat is sent at the first packet boundary of the output after a write to ``STATUS``, and writes made while one
-is waiting give one beat. Its fields are sampled when it is sent, and the error flags that it reports are then cleared.
+is waiting give one beat. A packet whose words are being discarded after a stream reset does not delay it. Its fields
+are sampled in the cycle in which it is sent, and the error flags that it reports are cleared in the same cycle. An
+error that arises in that cycle or later is not in the beat and stays set for the next one.
 
 .. list-table::
    :header-rows: 1
@@ -368,7 +373,8 @@ is waiting give one beat. Its fields are sampled when it is sent, and the error 
    * - [13]
      - memory BIST running
    * - [63:32]
-     - core cycles from the first to the last MAC issue of the last completed strip, both counted
+     - core cycles from the first to the last MAC issue of the last completed strip, both counted, or 0 before the
+       first
    * - [95:64]
      - strips completed since reset, modulo 2^32
    * - [103:96]
@@ -418,10 +424,12 @@ cases in which a notify beat meets another rule have these outcomes:
      - nothing more of the strip is sent, neither packet nor notify beat
    * - a core reset after a ``notify`` strip's last result beat has reached the output register
      - the packet ends with ``m_axis_tlast``; its notify beat is sent only if it has reached the output register too
-   * - a stream reset while a ``notify`` strip's packet is open in the core
+   * - a stream reset while a completed ``notify`` strip's packet is open in the core
      - the rest of the packet is discarded, and the notify beat is sent as the first beat after the stream reset
-   * - a stream reset before a ``notify`` strip's packet is open in the core
+   * - a stream reset before a completed ``notify`` strip's packet is open in the core
      - the packet and its notify beat are sent in full after the stream reset
+   * - a stream reset while a ``notify`` strip runs or is queued
+     - the strip is ended, and neither its packet nor its notify beat is sent
    * - a stream reset after a ``notify`` strip's last result beat has entered the output FIFO
      - beats still in the FIFO or the output register are flushed; the notify beat is flushed with them if it has
        entered the FIFO, and is otherwise sent as the first beat after the stream reset
@@ -439,8 +447,9 @@ follows only its own strip's packet. A stream reset flushes the output FIFO and 
 around it cannot be placed by position. A status beat that arrives after a stream reset and before the first complete
 packet names no strip, and error flags that a flushed beat reported are lost with it. After a stream reset the host
 writes ``STATUS`` until a status beat reports no strip running or queued (bit [12] at 0). Its strip count then gives
-the strips completed since the core reset, and a strip among them whose packet and notify beat the host has not
-received was lost to the stream reset.
+the strips completed since the core reset. A strip among them whose packet and notify beat the host has not received
+in full was lost to the stream reset, and every later strip was ended by it. The host sends each of these strips
+again with its ``RUN`` write and all its buffer, history and weight packets, the first weight packet to half 0.
 
 Requests that meet
 ------------------
@@ -455,7 +464,9 @@ Requests that meet
 - Two history packets for one slot are both executed in order; the host must mark only the last.
 - A BIST start request is refused unless the sequencer is idle, both stream FIFOs and the output queue are empty and no
   input packet is open. The output queue is empty only with no word on its way from it to the output FIFO and no
-  status beat waiting. A refused request changes nothing else.
+  status beat waiting. A beat held in the stream output register does not count. It stays there through the run and
+  is sent when taken. The stream input is held off at every request, and the idle conditions are checked once the
+  hold is acknowledged. A refused request then releases the input and changes nothing else.
 - Packets are executed in arrival order, so a packet that waits holds every packet behind it. Progress is guaranteed
   when the host sends, for one strip after another, the strip's ``RUN`` write, then its buffer and history packets,
   then the weight packets of its output-channel groups in order. Within that order the weights of group ``o + 1`` can
@@ -465,8 +476,8 @@ Requests that meet
   weight write header because the target's valid flag is set, and the sequencer has waited in the same cycles for a
   flag that only an input packet can set, for 64 consecutive core cycles, the packet is dropped up to and including
   its last beat and ``err_order`` is set. Nothing of the packet is written and no flag changes. The sequencer waits
-  for input while a queued strip cannot start because its activation buffer or one of its history slots is not
-  valid, and while the running strip's next output-channel group waits for its weight half. A wait for output queue
+  for input while no strip is running and a queued strip cannot start because its activation buffer or one of its
+  history slots is not valid, and while the running strip's next output-channel group waits for its weight half. A wait for output queue
   space, for a strip end in the output queue or for the output stream never counts, because the output drains without
   input.
 - A configuration write that waits, and a write packet that waits while no strip is queued or running, are never
@@ -494,14 +505,20 @@ through ``tse_reset_sync``.
        contents stay as they were. If an input packet was open on the stream side when the core reset arrived, beats
        are dropped up to and including the next ``s_axis_tlast`` once ``s_axis_tready`` rises again. Otherwise the
        next accepted beat is a header and its packet is executed. If an output packet was open, one abort beat closes
-       it.
+       it. A BIST run is aborted, busy, done and refused read 0, the fail flags keep the values that they showed, and
+       a new run needs ``MBIST_CTRL`` written 0 and then 1. A done that a core reset follows within two cycles of
+       ``jtag_tck`` may not be captured, and the run then reads as aborted.
    * - ``axis_rst_n``
      - 16 cycles of ``axis_clk`` and 16 of ``core_clk``
-     - ``s_axis_tready`` and ``m_axis_tvalid`` stay low. Both FIFOs are flushed. The core drops the input packet in
-       progress and discards the rest of the output packet in progress, including words of it computed later, and
-       keeps its configuration, weights, flags and buffer contents. The discarded words are read from the output queue
-       in order and dropped, so they free the queue as sent words do. The next input beat is a header and the next
-       output beat starts a packet.
+     - ``s_axis_tready`` and ``m_axis_tvalid`` fall within 3 cycles of ``axis_clk`` and stay low. Both FIFOs are
+       flushed. The core drops the input packet in progress, ends the running and the queued strip, forgets a ``RUN``
+       under check, and clears the activation, history and weight valid flags and the half pointer. An ended strip
+       issues nothing more, is not counted as completed and has no notify beat. The core discards the rest of the
+       output packet in progress and every word of the ended strips, including words computed later. The discarded
+       words are read from the output queue in order and dropped, so they free the queue as sent words do, and a
+       strip queued after the reset starts once they are. Strips that completed before the reset keep their
+       packets. Configuration, error flags, the strip count and memory contents are kept, and a BIST run
+       goes on. The next input beat is a header and the next output beat starts a packet.
    * - ``jtag_trst_n``
      - none for the TAP controller, the instruction register and ``MBIST_CTRL``; 3 cycles of ``jtag_tck`` to clear
        the other TCK registers
@@ -526,7 +543,9 @@ from the first rising edge of ``jtag_tck`` after the release.
 Test access port
 ----------------
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures ``0b0001``.
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures ``0b0001``. Update-IR and Update-DR
+load the instruction and ``MBIST_CTRL`` at the rising edge of ``jtag_tck`` that leaves the state, half a period after
+the falling edge that IEEE 1149.1 names.
 
 .. list-table::
    :header-rows: 1
@@ -571,11 +590,13 @@ Every data register shifts least significant bit first, from ``jtag_tdi`` toward
 Memory BIST
 -----------
 
-Writing 1 into ``MBIST_CTRL`` requests a BIST run. When the request reaches the core with the top idle as above, the
-stream input is held off and March C- runs over all 20 macros in parallel, once with a solid background and once with
-a checkerboard, in 5,120 core cycles. Done rises no later than 5,200 core cycles after the request reaches the core.
-Busy is then 0, done is 1 and the fail flags are valid. When the request arrives with the top busy, refused is set and
-nothing runs. Writing 0 into ``MBIST_CTRL`` clears done and refused, and keeps the fail flags until the next run.
+Writing 1 into ``MBIST_CTRL`` requests a BIST run. When the request reaches the core, the stream input is held off,
+and the idle conditions of section "Requests that meet" are checked once the hold is acknowledged. With the top idle,
+March C- runs over all 20 macros in parallel, once with a solid background and once with a checkerboard, in 5,120 core
+cycles. Done rises no later than 5,200 core cycles after the request reaches the core. Busy is then 0, done is 1 and
+the fail flags are valid, and a capture that shows done always carries the run's fail flags. When the top is busy,
+refused is set, the input is released and nothing runs. The fail flags read 0 while a run is busy. Writing 0 into
+``MBIST_CTRL`` clears done and refused, and keeps the fail flags until the next run starts.
 
 A run destroys every memory's contents. When a start is accepted, the activation, history and weight valid flags,
 the output queue pointers and the half pointer are cleared at once, before the first BIST write, and they stay clear

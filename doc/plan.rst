@@ -848,8 +848,9 @@ to +3.0 ps at FF.
    * - BIST status
      - ``core_clk``
      - ``jtag_tck``
-     - busy, done and refused through ``tse_sync``, with the fail flags read only while the synchronized done is set,
-       when they are stable
+     - active (busy or done), done and refused through ``tse_sync``, so that a run's end changes done alone. The
+       core loads the fail flags only as done rises and no core reset changes them, and the TAP loads a held done and
+       the flags together at the first edge at which the synchronized done reads 1
    * - stream hold during BIST
      - ``core_clk``
      - ``axis_clk``
@@ -1058,10 +1059,10 @@ with a solid background and then with a checkerboard in which a word and its nei
 2 x 10 x 256 = 5,120 core cycles plus the pipeline latency, and the bench's watchdog follows from that.
 
 A TAP instruction starts a run and another reads busy, done, refused and one fail flag per macro
-(*Killyleagh-TSE interface*, sections "Test access port" and "Memory BIST"). A start is accepted only while the
-sequencer is idle, both FIFOs and the output queue are empty and no input packet is open. The stream input is then held
-off, and the run starts once the hold is acknowledged from the stream side. Otherwise the request is refused and nothing
-else changes.
+(*Killyleagh-TSE interface*, sections "Test access port" and "Memory BIST"). The stream input is held off at every
+request, and the idle conditions are checked once the hold is acknowledged from the stream side. A start is accepted
+only while the sequencer is idle, both FIFOs and the output queue are empty and no input packet is open. Otherwise the
+request is refused, the input is released and nothing else changes.
 
 A run destroys every memory's contents. The weight-half, buffer and history valid flags, the output queue pointers and
 the weight half pointer are cleared in the cycle after a start is accepted, before the first BIST write, and held clear
@@ -1960,11 +1961,11 @@ Revision 1
 ----------
 
 Revision 1 of the top adds the ``notify`` bit of ``RUN`` and the ``revision`` field of the status beat (*Killyleagh-TSE
-interface*, "Notify beats"). It is made as a metal-only change of release 1.2's routed top. The base layers stay as
-release 1.2 placed them, the new logic is wired onto the top's spare cells, and the tile does not change. The tree keeps
-the frozen design's RTL, scripts, testbench and cases as revision 0, so that make rebuilds release 1.2's databases, and
-eco/rev1/ holds the change: a patch with every RTL, testbench and case change of revision 1, which make applies to a
-copy of the tree, and the scripts that map the patched logic onto spares of the routed top and route it.
+interface*, "Notify beats"). The tree holds revision 1's RTL, testbench and cases, and the top is laid out from them
+in full, on the same floorplan, spare plan and flow as revision 0. Releases 1.3 and 1.4 made revision 1 instead as a
+metal-only change of release 1.2's routed top, described below. eco/rev1/ keeps that change's patch and scripts and
+signoff/tse_top_rev1.toml its sign-off configuration, which run from release 1.4's commit. They are outside the build
+and CI, because the patch no longer applies to the tree.
 
 The ``notify`` bit reaches the sequencer in bit 4 of the decoder's configuration data register, which the descriptor
 writes already use, so the decoder gains no register. The sequencer keeps it beside the other fields of the ``RUN``
@@ -2030,7 +2031,8 @@ word, which waits for the notify beat. A host names the strip of a notify beat b
 Metal-only change
 ~~~~~~~~~~~~~~~~~
 
-The change starts from the routed top of release 1.2 (``6_final.odb`` as the base flow builds it). The patched RTL is
+This is the method of releases 1.3 and 1.4, which a later metal-only change of the top can follow. The change started
+from the routed top of release 1.2 (``6_final.odb`` as the base flow builds it). The patched RTL is
 synthesized with the base's synthesis settings, and the registers whose next state differs, or that are new, are found
 by comparing the two netlists with register outputs, ports and macro outputs as common inputs. The logic between the
 changed registers and the nets that the routed top already has is mapped onto the spare types alone and placed on the
@@ -2058,14 +2060,13 @@ non-default rule or a net with wires on M6 or above. The released nets are liste
 be a new cell. The whole top is then extracted and timed again at SS and FF in both modes, since the new wires change
 the load of the nets that they join, and hold and slew are repaired with spare buffers and wire alone.
 
-Revision 1 has its own sign-off configuration, signoff/tse_top_rev1.toml, over the top's limits. It signs off the
-patched RTL, bench and synthesized netlist with the routed revision 1, and its ``[frozen]`` table holds the base
-layers, ports, pins, pin order, outline, placement and clock tree of release 1.2, with the used spare flip-flops
-excepted from the clock tree, and compares every metal and via layer of the top, M1 to M9 and V1 to V8, on which
-only the nets that the change routed may differ. The
-project checks run on both revisions. On revision 1 the scan shift check expects each chain's length and inversion
-from the list of used spare flip-flops, and the spare check counts the used spares against that list and the rest
-against the tables of the spare cells section.
+In those releases revision 1 had its own sign-off configuration, signoff/tse_top_rev1.toml, over the top's limits.
+It signed off the patched RTL, bench and synthesized netlist with the routed revision 1, and its ``[frozen]`` table
+held the base layers, ports, pins, pin order, outline, placement and clock tree of release 1.2, with the used spare
+flip-flops excepted from the clock tree, and compared every metal and via layer of the top, M1 to M9 and V1 to V8, on
+which only the nets that the change routed could differ. The project checks ran on both revisions. On revision 1 the
+scan shift check expected each chain's length and inversion from the list of used spare flip-flops, and the spare
+check counted the used spares against that list and the rest against the tables of the spare cells section.
 
 The 1.2 GHz grade
 -----------------
