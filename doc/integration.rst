@@ -345,29 +345,29 @@ lets the router move neighbouring wires.
 Revision 1
 ----------
 
-Release 1.3 is revision 1 of the top with release 1.2's tile. Revision 1 of the top is made from release 1.2's
-routed top by a metal-only change (*Killyleagh-TSE design plan*, section "Revision 1"), and the tile is the same in
-both. Every cell of the top, fill included, stands where release
-1.2 placed it, and only wires and vias on M1 to M6 and V1 to V5 differ, on the nets that the change routed. The
-revision 1 sign-off compares every metal and via layer of the top, M1 to M9 and V1 to V8, with release 1.2's top, so
-M7 to M9 and V6 to V8 are held by the sign-off itself. An
-integrator who has release 1.2 in a chip takes revision 1's top GDS and replaces only those layers of the top; the
-top's LEF, pins, supply pins, outline, tile placements and the tile's views are unchanged. The netlist, the SPEF and
-the timing models of the top differ, so chip timing and equivalence are run again on them.
+The top is revision 1, which adds the ``notify`` bit of ``RUN`` and the ``revision`` field of the status beat, and is
+laid out in full from its RTL. Releases 1.3 and 1.4 made revision 1 instead by a metal-only change of release 1.2's
+routed top (*Killyleagh-TSE design plan*, section "Revision 1"), whose patch and scripts stay in eco/rev1/ and run
+from release 1.4's commit. The top built from the tree differs from those releases on every layer, so a chip that
+holds one of them takes the new top's GDS, netlist, SPEF and timing models together.
 
 Software tells the revisions apart by the ``revision`` field of any status beat (bits [111:104], 0 in revision 0
 and 1 in revision 1), read after a ``STATUS`` write. ``IDCODE`` is the same in both. On revision 0, ``RUN`` bit 4 is
 ignored, so software that sets it on either revision gets the notify beats where they exist.
 
-The next metal-only change starts from revision 1's routed database (build/tse_top_rev1/results/6_final.odb) in
-the same way: its patch goes on top of eco/rev1/rev1.patch, its [frozen] table starts from revision 1, and the spare
-check takes both changes' lists of used spares. Revision 1 used 48 of the top's 882 spares, in islands 8 to 11 (run
-31, release 1.3).
+Software that resets the stream alone follows the procedure in *Killyleagh-TSE interface*, section "Notify beats":
+it writes ``STATUS`` until bit 12 reads 0 and sends every strip after the strip count again with all its packets,
+the first weight packet to half 0. A stream reset ends the running and queued strips and clears the valid flags, so
+nothing that was sent before it is used after it. In releases up to 1.4 a stream reset left the strips running, and a
+strip that needed a flushed packet waited until a core reset.
+
+A later metal-only change starts from the routed top (build/tse_top/results/6_final.odb), with its RTL change as a
+patch on the tree, and can follow the method of eco/rev1/. All 882 spares of the top are free.
 
 The 1.2 GHz grade
 -----------------
 
-The 1.2 GHz grade is revision 1's block with ``core_clk`` at 0.833 ns (*Killyleagh-TSE design plan*, section "The
+The 1.2 GHz grade is the same block with ``core_clk`` at 0.833 ns (*Killyleagh-TSE design plan*, section "The
 1.2 GHz grade"). It is built again on every layer from the same tree, on release 1.4's outline, pins, supply pins,
 bump pattern, grid, tile placements and macro places, so it drops into the same place in a chip: the top's LEF of
 run 52 is byte for byte release 1.4's. Everything else in these notes holds for both grades except what the table

@@ -892,7 +892,8 @@ and its minimum length are given in *Killyleagh-TSE interface*, section "Resets"
      - stream edge registers and the FIFOs' stream sides
    * - ``axis_rst_n``
      - two stages in ``core_clk``
-     - the FIFOs' core sides, the open input packet and the rest of the open output packet
+     - the FIFOs' core sides, the open input packet, the running and queued strips, the valid flags and half pointer,
+       and the rest of the open output packet with the ended strips' words
    * - ``jtag_trst_n``
      - none, asynchronous assertion and release
      - TAP controller, instruction register, the ``jtag_tdo`` register and the ``MBIST_CTRL`` start request
@@ -2071,14 +2072,13 @@ check counted the used spares against that list and the rest against the tables 
 The 1.2 GHz grade
 -----------------
 
-The 1.2 GHz grade is revision 1's function with ``core_clk`` at 0.833 ns, built as a full-layer derivative on release
+The 1.2 GHz grade is the tree's design with ``core_clk`` at 0.833 ns, built as a full-layer derivative on release
 1.4's outlines, macro places, pin sides, tile mirroring, channel, bump pattern, grid and spare plan. Both grades come
-from one tree. Make builds the grade's tree as it builds revision 1's, a copy of the project with eco/rev1/rev1.patch
-applied, and runs the 1.1 GHz part's flow inside it on the grade's own design files, constraints and flow
-configurations. A grade change of the RTL sits only in files of the grade's own, which only the grade's design files
-name, and a grade file that replaces a file that the patch changes carries the patch's change. The frozen RTL and the
-scripts of release 1.4 build what they built, so that ``tse_tile``, ``tse_top`` and ``tse_top_rev1`` come out byte
-for byte as before.
+from one tree. Make builds the grade's tree, a copy of the project, and runs the 1.1 GHz part's flow inside it on the
+grade's own design files, constraints and flow configurations. A grade change of the RTL sits only in files of the
+grade's own, which only the grade's design files name, and a grade file that replaces a file of the tree carries
+every other line of it. The 1.1 GHz part's scripts build what they built, so that ``tse_tile`` comes out byte for
+byte as in release 1.4.
 
 .. list-table:: Names of the grade
    :header-rows: 1
@@ -2196,10 +2196,10 @@ end at +12.9 and +18.6 ps, the final report reads setup +12.9 ps at SS and hold 
 are SLVT. A copy of the pair's scale in each lane, on a clock gate of its own, gained 1.7 ps at the tree step (run
 49), and a setup repair margin of 50 ps gained 11.9 ps there (run 48); neither is used.
 
-The grade's one RTL file of its own is rtl/grade1200/tse_top.sv, revision 1's ``tse_top`` with the eight-stage
-synchronizer, which ``make grade-rtl-check`` compares with the patched file. The grade builds no spare cell into use,
-so its chains are stitched by the flow and read from the netlist as on revision 0, and the spare check has no list of
-used spares. Its clock gates are revision 1's 20.
+The grade's one RTL file of its own is rtl/grade1200/tse_top.sv, the tree's ``tse_top`` with the eight-stage
+synchronizer, which ``make grade-rtl-check`` compares with the tree's file. The grade builds no spare cell into use,
+so its chains are stitched by the flow and read from the netlist, and the spare check has no list of used spares. Its
+clock gates are the tree's 20.
 
 The grade's top on the grade tile's own views (run 52) closes with the same flow. Its SRAM taps lead their registers
 by 60.2 to 62.7 ps at SS and 28.8 to 33.8 ps at FF, the tile clock pins lie -2.4 to -1.7 ps from their targets at SS
@@ -2232,7 +2232,8 @@ Python. It tests the tile where it stands, all four copies. Its runs are named b
    * - ``core_reset``
      - core reset alone during an input packet and during an output packet, with an access in the first cycle after it
    * - ``stream_reset``
-     - stream reset alone in the same places, with the configuration kept
+     - stream reset alone in the same places, with the configuration kept, the weight flags cleared and the ended strip
+       sent again
    * - ``both_resets``
      - both resets at their minimum length from a random start
    * - ``bist``
@@ -2260,13 +2261,13 @@ Python. It tests the tile where it stands, all four copies. Its runs are named b
      - core resets of minimum length at eleven points, two core cycles apart, from 5,128 to 5,148 core cycles after
        the start request, so that some land while the tiles hold done, then a run that must pass
 
-Six runs share two bench entries (``+test=reset_idle_packet,packet_order`` and
-``+test=trst_parked,bist_abort,trst_release,tap``), because the sign-off bench takes at most twelve runs.
+Runs share bench entries (for example ``+test=reset_idle_packet,packet_order`` and
+``+test=trst_parked,bist_abort,trst_release,tap``), because the sign-off bench takes at most twelve entries.
 ``bist_end_reset`` is no sign-off entry and is run by ``make tile-monitor`` alone. Each test starts
 from its own power-up, and a failing test stops its entry.
 
-The bench of revision 1, in its patch, reads its cases from the directory that ``+cases=`` names, expects the
-``revision`` field in every status beat, and joins six more runs to six of the entries above:
+The bench expects revision 1's ``revision`` field in every status beat, and has these runs of revision 1 and of the
+mends of design review rows U1 to U3:
 
 .. list-table::
    :header-rows: 1
@@ -2289,6 +2290,18 @@ The bench of revision 1, in its patch, reads its cases from the directory that `
    * - ``notify_reset_access``
      - a packet in the first cycle after each functional reset ends, and ``IDCODE`` from the first TCK edge after a
        test reset
+   * - ``error_report``
+     - an unlisted address, a type-3 packet and an illegal ``RUN`` right behind a ``STATUS`` write, so that the error
+       rises in or near the status beat's sampling cycle, and a notify sweep that moves the error two core cycles a
+       round: each error reported by exactly one beat
+   * - ``stream_recovery``
+     - a stream reset while a running strip's third group waits for a weight packet that the reset flushes, and one
+       while a queued strip waits for its buffer: ``STATUS`` until bit 12 reads 0 within 1,000 core cycles, then the
+       strip sent again and its result exact
+   * - ``bist_capture``
+     - ``MBIST_STATUS`` captured every 27 TCK cycles through 27 runs with a planted fault, each started one TCK cycle
+       later: every capture that shows done carries the fault's flags, and no capture between busy and done shows
+       neither; then a core reset after done and one during a run
 
 The bench drives and checks the top's ports alone, and every bench entry also fails when ``jtag_tms`` is 0 while
 ``jtag_trst_n`` rises or at a ``jtag_tck`` rise less than 10 ns after it. ``make trst-rule-fault`` shows that check

@@ -103,15 +103,15 @@ Release 1.4 set its own targets, measured on run 41 against release 1.3:
 
 RTL freeze: commit 648bfd6. After it, one change came from a design review: the shared March C- engine and the one
 assertion-arming block, proved equal to the frozen RTL for the tile and the top's own logic. Releases 1.1 and 1.2
-change no function and no RTL. Release 1.3 changes the top's function by revision 1, whose RTL is
-eco/rev1/rev1.patch on the frozen RTL; revision 0 stays as frozen.
+change no function and no RTL. Release 1.3 changes the top's function by revision 1, whose RTL was
+eco/rev1/rev1.patch on the frozen RTL. After release 1.4 the tree took revision 1's RTL, and three faults of the top's
+RTL were mended (design review U1 to U3). The tile's RTL is the frozen one.
 
 ## The 1.2 GHz grade
 
-The 1.2 GHz grade is revision 1's function with `core_clk` at 0.833 ns on release 1.4's outlines, built as a
-full-layer derivative from the same tree (the plan's section "The 1.2 GHz grade"). `make grade-tree` copies the
-project with revision 1's patch applied, and the grade's make targets run the 1.1 GHz flow inside that copy on the
-grade's design files, constraints and configurations, with its own sign-off configurations
+The 1.2 GHz grade is the tree's design with `core_clk` at 0.833 ns on release 1.4's outlines, built as a full-layer
+derivative from the same tree (the plan's section "The 1.2 GHz grade"). `make grade-tree` copies the project, and
+the grade's make targets run the 1.1 GHz flow inside that copy on the grade's design files, constraints and configurations, with its own sign-off configurations
 signoff/tse_tile_1200.toml and signoff/tse_top_1200.toml over its own limits files, full copies of the locked ones
 that differ only in the core period, the crossing bound and the SRAM power for IR (`make grade-limits-check`). The
 grade changes no RTL for timing. Its one RTL file of its own, rtl/grade1200/tse_top.sv, gives the core reset
@@ -133,7 +133,7 @@ Each make target of the 1.1 GHz part and its counterpart for the grade:
 
 | 1.1 GHz | 1.2 GHz grade | what it does |
 |---|---|---|
-| `make signoff` | `make grade-signoff` | both levels from a clean checkout to GDS and views, the sign-off of each configuration and the project checks (revision 1's ECO too at 1.1 GHz); `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
+| `make signoff` | `make grade-signoff` | both levels from a clean checkout to GDS and views, the sign-off of each configuration and the project checks; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `make tile-place`, `make tile-final` | `make grade-tile-place`, `make grade-tile-final` | the tile to placement, or on to GDS |
 | `make top-place`, `make top-cts` to `make top-final` | `make grade-top-place`, `make grade-top-cts` to `make grade-top-final` | the top's stages on the tile's views, one target a stage |
 | `make views` | `make grade-views` | hand-off views of both levels: GDS, LEF, Liberty for SS, TT and FF (the tile's at the grade's period), netlist, SPEF and SDC |
@@ -292,17 +292,14 @@ Python 3.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI checks: lock, design, bench, coverage and mutants at both levels and on revision 1's patched copy, with the cases of both revisions from the patched model; the tile through placement with its floorplan, scan shift and early sign-off checks; the four-state reset simulation of both revisions; the test reset rule's failing round, and the tile monitor on every bench entry and on the two mutants that it must fail; the top through placement with its floorplan check and early sign-off; for the 1.2 GHz grade its limits, its tree and `tse_top` file, four-state, bench, coverage and mutants on its RTL, and both levels through placement with early sign-off. The grade tile's bench, coverage and mutants are left to the grade's sign-off, because its tile RTL is the frozen tile that the 1.1 GHz steps check |
+| `make test` | the CI checks: lock, design, bench, coverage and mutants at both levels; the tile through placement with its floorplan, scan shift and early sign-off checks; the four-state reset simulation; the test reset rule's failing round, and the tile monitor on every bench entry and on the two mutants that it must fail; the top through placement with its floorplan check and early sign-off; for the 1.2 GHz grade its limits, its tree and `tse_top` file, four-state, bench, coverage and mutants on its RTL, and both levels through placement with early sign-off. The grade tile's bench, coverage and mutants are left to the grade's sign-off, because its tile RTL is the frozen tile that the 1.1 GHz steps check |
 | `make grade-tree` | the grade's tree in `build/grade1200/tree` and its design files as the sign-off reads them |
 | `make grade-tile-place`, `make grade-top-place` | the grade's levels to placement in `build/tse_tile_1200` and `build/tse_top_1200`, inside the grade's tree |
 | `make grade-tile-stages`, `make grade-top-stages` | the worst setup path at SS into each stage of a placed or routed database of the grade |
-| `make grade-limits-check`, `make grade-rtl-check` | the grade's limits against the locked files and its `tse_top` against revision 1's, each with a `-cases` target that must fail |
+| `make grade-limits-check`, `make grade-rtl-check` | the grade's limits against the locked files and its `tse_top` against the tree's, each with a `-cases` target that must fail |
 | `make grade-tile-final`, `make grade-tile-views`, `make grade-tile-signoff`, `make grade-top-signoff` | the grade's tile to GDS and its hand-off views in `build/tse_tile_1200`, and the sign-off of each grade configuration |
 | `make grade-four-state`, `make grade-tile-monitor` | the four-state reset simulation and the tile monitor on the grade's RTL |
-| `make signoff` | both levels from a clean checkout to GDS and hand-off views, revision 1 of the top on the routed revision 0, then `signoff run` on all three configurations and the project checks on both revisions; several hours |
-| `make rev1-tree`, `make rev1-synth` | a copy of the tree with eco/rev1/rev1.patch applied, and its RTL through the base's synthesis |
-| `make rev1-logic`, `make rev1-route`, `make rev1-final`, `make rev1-views` | revision 1's logic on spares of the routed top, routing of only the nets whose pins changed, the stock final report and GDS, and hand-off views, in `build/rev1` and `build/tse_top_rev1` |
-| `make rev1-checks`, `make rev1-spare-check-cases` | the project checks on revision 1, and the spare check seen to fail with a used flip-flop left out of the ECO's list |
+| `make signoff` | both levels from a clean checkout to GDS and hand-off views, then `signoff run` on both configurations and the project checks; several hours |
 | `make views` | the hand-off views of both levels in `build/tse_tile/views` and `build/tse_top/views`: GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF a corner and SDC a mode |
 | `make bist-netlist` | the memory BIST through the TAP on the final netlists, then a planted fault in each macro's model, one a run |
 | `make ir-maps IR_RUN='run 25'` | pictures of both rails' static IR drop at both levels from the last sign-off runs, with a colour scale, the tiles, SRAMs, bump pads and feed points, and the run named in the title, into `runs/` |
