@@ -52,9 +52,10 @@ The same command with coverage and mutants on the mended RTL (commit 8abe341, ``
            note: survivor 11 (all): rtl/tse_axis_tx.sv:171: bit 0 of a constant inverted in 'if (axis_rst) begin' ...
            note: survivor 30 (all): rtl/tse_march.sv:103: u_tile1.u_mbist.u_march.bist_addr[5] inverted ...
 
-Lines 99.50%, branches 99.47%, mutants 93.3% of all and 100% of control. Of the three surviving top mutants of
-release 1.4, 108 (tile 3's engine done early, masked by the top's done) no longer survives. The new bench entry
-``bist_fault,bist_capture`` captures busy and done at every run's end. The 12 entries took 6.2 s of simulation
+Lines 99.50%, branches 99.47%, mutants 93.3% of all (28 of 30, one more proved equivalent) and 100% of control (20
+of 20). The sign-off draws its mutants from the design, so the changed RTL gives a new draw: survivors 11 and 30 are
+again design review rows M1 and M2, and the mutant of row M3 (tile 3's engine done early) is not in this draw, whose
+number 108 is a caught control mutant of tile 0's March engine. The 12 entries took 6.2 s of simulation
 against 3.4 s before, ``conv1x1`` and ``shift`` sharing one entry so that the new tests fit the sign-off's 12.
 
 Outside the repository, each RTL mend was also run in directed simulations: the stream reset in 412 runs with
@@ -66,3 +67,36 @@ run; the status beat at 16 clock offsets (the error lost at all 16 before, none 
 the report's 27 runs and 27 core resets from 0 to 55 core cycles after done at seven TCK phases. A zero-delay
 simulation cannot show busy and done arriving apart, so that case rests on the RTL: a run's end now changes done
 alone of the crossing bits.
+
+Run 58: both grades' tiles on a new machine
+-------------------------------------------
+
+``make tile-place tile-final tile-views TILE_CORES=4`` and, beside it, ``make grade-tree`` then ``make
+grade-tile-place grade-tile-final grade-tile-views TILE_CORES=4``, each pinned to four cores, from an empty build
+folder (15:01 to 16:55). The tile's RTL and scripts did not change, and both came out byte for byte as before:
+
+.. code-block:: text
+
+   95158395778aa39fa8985c82abf754f6  tse_tile/results/3_place.odb        (run 41)
+   696105b8a40f2841cd2dfc60ca074f16  tse_tile/results/6_final.odb        (run 41)
+   68a837b5140eaacf88ff3fa6c1573ea5  tse_tile_1200/results/3_place.odb   (run 45)
+   95127bd8b5b4db0de5081ddd8a792f5e  tse_tile_1200/results/6_final.odb   (runs 45 and 52)
+
+Runs 59 and 60: the top at both grades
+--------------------------------------
+
+``make top-place top-cts top-grt top-route top-eco top-eco-slews top-eco-swaps top-eco-hold top-final top-views
+TOP_CORES=8`` on cores 0 to 7, and ``make grade-tree`` then the grade's counterparts with ``TOP_CORES=7`` on cores 8
+to 14, from 16:55, on the tiles of run 58. Placement and the clock tree step went as in runs 41 and 52. After the
+tree the 1.1 GHz top's flow read +8.28 ps of setup and +11.21 ps of hold in its merged mode; the grade's repair
+left ``u_tile0/scan_in[0]`` at -31.4 ps in the merged mode, which times the scan inputs at 40% of the functional
+period, against -14.9 ps in run 52 (design review S2: neither sign-off mode times the path so). Global routing ended
+with no overflow at either grade (the top's 20.1% and the grade's 20.0% of the routing resources used).
+
+Run 61: the sign-off
+--------------------
+
+``make tile-signoff SIGNOFF_ARGS="--record -j 3"`` and then ``make grade-tile-signoff SIGNOFF_ARGS="--record -j 3"``
+on the tiles of run 58: SIGNOFF PASS at ``tse_tile`` and ``tse_tile_1200``, 28 checks each, with every figure that
+runs/signoff.csv records equal to runs 41 and 53 (the file did not change): setup +36 and +20 ps at SS, hold +6 and
++4 ps at FF, IR 0.43% and 0.46%, workload power 40.2 and 43.9 mW.

@@ -897,3 +897,26 @@ figure does not exist at that stage.
      - 9,217 and 59,594 die
      - 26,065 / 35,805
      - `56 <52_grade_closure.rst>`_
+   * - 57
+     - tse_top, tse_top_1200 (function)
+     - the top's RTL with three faults mended: bench 17 of 17, lines 99.50%, branches 99.47%, mutants 93.3% / 100%
+       at both grades; the three new tests fail on the RTL before the mends
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `57 <57_top_mends.rst>`_
+   * - 58
+     - tse_tile, tse_tile_1200
+     - both grades' tiles to their views on a new machine: 3_place.odb and 6_final.odb byte for byte runs 41 and 45
+     - +35.5 / +20.2
+     - 0
+     - +6.0 / +3.7 (FF)
+     - 0
+     - 0
+     - 9,217 die
+     - 25,404 / 26,065
+     - `58 <57_top_mends.rst>`_

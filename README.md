@@ -8,23 +8,21 @@ banks, the requantizer, two 256x64 output banks, memory BIST and an IEEE 1149.1 
 
 ![routed top](runs/tse_top_route.png)
 
-The routed top of run 25, 241.49 x 246.78 um: the four tiles, the spine with the low weight macro at its west end,
+The routed top of run 25 (release 1.4's revision 0), 241.49 x 246.78 um: the four tiles, the spine with the low weight macro at its west end,
 the high weight macro and the output queue at its east end, and the test ports' channel at the south; the spare
 cell islands are outlined in white.
 
-Release 1.4 is commit 8306de6: release 1.3's design, with revision 1's sign-off holding every metal and via layer,
-the flow's hold ECO routing only the nets that it buffers, and the bench's test reset rounds inside the interface's
-rule. Run 41, one `make signoff` from a clean checkout of commit 6238999, built the tile, the top (revision 0) and
-revision 1 and gave SIGNOFF PASS at `tse_tile` (28 checks), `tse_top` (29) and `tse_top_rev1` (30), with the project
-checks passing on both top revisions and every sign-off figure and database equal to run 31's (runs/41_release.rst);
-`signoff run --release` passed on all three configurations on commit 8306de6. The figures in this file come from runs
-41 and 31, which give the same, unless a row names another run; revision 0's are also those of run 25.
+The tree holds revision 1 of the top (the `notify` bit of `RUN` and the status beat's `revision` field) with three
+faults of the top's RTL mended (design review U1 to U3, runs/57_top_mends.rst): an error that rose in a status beat's
+sampling cycle was never reported; a stream reset that flushed a packet which the running strip needed left the
+block without output until a core reset, and a stream reset now ends the running and queued strips and clears the
+valid flags, so the host sends them again; and a capture of `MBIST_STATUS` could show done before the run's fail
+flags. The bench passes at both grades with a test for each fault, which fails on the RTL before its mend. The top is
+laid out again in full from this RTL at both grades on release 1.4's tile, floorplan and flow (runs 59 and 60), and
+until that layout is signed off the layout and sign-off figures in this file are those of the RTL before the mends:
+release 1.4 (runs 41 and 31) at 1.1 GHz and runs 52 and 53 for the 1.2 GHz grade. The tile is unchanged: run 58
+rebuilt both grades' tiles byte for byte and SIGNOFF PASS holds at `tse_tile` and `tse_tile_1200` (run 61).
 signoff/pending is empty.
-
-![routed revision 1](runs/tse_top_rev1_route.png)
-
-Revision 1 of the top (run 31): the same cells and fill as revision 0, the spare islands outlined in white and the
-48 spares that the change uses in red, in islands 8 to 11 near the output bank and the sequencer.
 
 ## Targets
 
