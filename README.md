@@ -144,12 +144,12 @@ Each make target of the 1.1 GHz part and its counterpart for the grade:
 
 ## What is open
 
-- The 1.2 GHz grade is signed off on its own build (run 53) but not released: its release run, `make grade-signoff`
-  with `SIGNOFF_ARGS=--record` beside release 1.4's `make signoff` from one clean checkout, and `signoff run
-  --release` on all five configurations, are still to come. Run 54 rebuilt the 1.1 GHz tile and top from the tree as
-  it stands, both byte for byte run 41's, and run 55 read run 41's databases with the 1.1 GHz configurations
-  as they now stand, every item as run 41's; revision 1 is rebuilt only by the release run.
-
+- The top's layout from the mended RTL (runs 59 and 60) and its sign-off at `tse_top` and `tse_top_1200`, with the
+  project checks at both grades, are still to come, so the tree is not signed off at the top. Until then the
+  figures in this file are those of the RTL before the mends.
+- Nothing since release 1.4 is released: release 1.5 (the mended top at 1.1 GHz and the 1.2 GHz grade) needs its
+  release run, `make signoff` beside `make grade-signoff` with `SIGNOFF_ARGS=--record` from one clean checkout, and
+  `signoff run --release` on the four configurations.
 - The hold ECO now places only its buffers, each on a site that no other net's M1, V1 or M2 crosses, and routes only
   the nets that the buffers split, with every other wire held and clock wires kept at their rule's spacing
   (eco/route, run 40). In the trial on run 31's revision 0 at a 10 ps margin (run 36: 24 buffers, 48 nets routed and
@@ -162,22 +162,13 @@ Each make target of the 1.1 GHz part and its counterpart for the grade:
   0.89 ps, with 19 endpoints still over 0.5 ps, since 18 of the 24 buffers share a few microns of the stream input's
   registers and their wires must use the tracks there. Every endpoint that the coupling moves rises. The stage in
   `make signoff`, at its 5 ps margin, has nothing to do on run 31's inputs.
-- Surviving mutants of the sign-off: at the top 11 (the reset value of ``m_axis_tuser``), 30 (one tile's March
-  address bit inverted, which reads and writes alike) and 108 (tile 3's engine done early, which the top's done
-  masks), with no behaviour that the interface defines telling them apart (design review M1 to M3); in the tile 7
+- Surviving mutants of the sign-off: at the top 11 (the reset value of ``m_axis_tuser``) and 30 (one tile's March
+  address bit inverted, which reads and writes alike), with no behaviour that the interface defines telling them
+  apart (design review M1 and M2; the mended RTL's draw no longer holds M3's mutant, run 57); in the tile 7
   (extra activation buffer reads) and 103 (the tile's ``bist_done`` losing its reset). The plan now states the tile
   macro access and tile reset rules that 7 and 103 break, and a monitor bound into every tile fails both mutants
   (``make tile-monitor-cases``), but the sign-off's bench may not reach inside the design and its mutant runs drop
   assertions, so the sign-off's mutants check still counts both as surviving (M4, M5, H4).
-- Revision 1 carries hold through the tile copies' inputs 0.5 to 0.9 ps lower than revision 0 (+40.9 against
-  +41.4 ps at the worst copy). The cause is coupling: new wires of the change run on the M4 tracks beside three
-  clock trunks of the spine and make the capture clock into the tiles 1.6 to 2.1 ps later (run 32, H5).
-- The routing stage of a metal-only change spaces new wires from held clock wires by the default rule, not by their
-  non-default rule: in revision 1 ``eco_9`` runs 7.62 um beside ``clknet_0_core_clk`` at 24 nm against the rule's
-  48 nm, and two register tree nets have four short runs at 18 nm against 36 nm. The kit's deck checks only the
-  default rule, so no check flags them (run 32, H7). Revision 1's layout stays as built. The hold ECO's routing
-  now keeps held clock wires at their rule's spacing by obstructions around them (run 40), which revision 1's routing
-  does not use, so that its database stays as run 31 built it.
 - The rtl check is not a full proof at the top: 8 of 22,007 compare points (the output FIFO's bit 129) rest on
   20,000 random cycles; in the tile, 51 of 7,003 (column sums of the array) do.
 - Timing and power rest on the SRAMs' typical-only Liberty and, at the top, on the tile's timing model (flat timing
@@ -185,7 +176,9 @@ Each make target of the 1.1 GHz part and its counterpart for the grade:
 
 ## Releases
 
-Releases are named by commit, since the repository carries no tags.
+Releases are named by commit, since the repository carries no tags. Releases 1.3 and 1.4 built revision 1 by the
+metal-only change in eco/rev1/ with signoff/tse_top_rev1.toml; both run from a checkout of commit 8306de6, where `make
+signoff` builds revision 0 and revision 1 as run 41 did, and are outside the tree's build and CI.
 
 Release 1.4 is commit 8306de6: release 1.3's tile and both top revisions, built by run 41 from commit 6238999 (which
 8306de6 changes only in records and documents) and equal to run 31 in every database and sign-off figure.
