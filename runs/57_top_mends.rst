@@ -93,6 +93,33 @@ left ``u_tile0/scan_in[0]`` at -31.4 ps in the merged mode, which times the scan
 period, against -14.9 ps in run 52 (design review S2: neither sign-off mode times the path so). Global routing ended
 with no overflow at either grade (the top's 20.1% and the grade's 20.0% of the routing resources used).
 
+Both detailed routes ran slowly beside the tiles' sign-off and the function checks, at 18 to 19 GB each. The grade's
+was stopped at 19:03 in its first optimization iteration (3,546 violations at 80% of it), to give the cores and memory
+to a CI run; the grade's top restarts from its saved 5_1_grt.odb with ``make grade-top-route`` and the stages after
+it.
+
+The 1.1 GHz top (run 59) finished at 19:36: detailed routing ended with 0 violations after 1 h 18 min, the slew
+stage found no net over the limit, the swap stage made no setup or hold swap (worst setup at SS +18.8 ps, worst hold
+at FF +9.9 ps, no endpoint under its margins) and set the tile clock H's and the low weight macro tap's flavours, and
+the hold ECO had nothing to do. The final report (mode ``func``) and the swap stage:
+
+.. code-block:: text
+
+   cells 35817
+   slvt_pct 21.4
+   hold_wns_fast_ps 9.9
+   clock_core_clk_slow_ps latency 381.9 to 442.2, mean 405.5, 4733 registers
+   macro_tap_slow_ps u_out_bank/u_even/u_macro 334.3, 59.1 ahead of its 159 registers
+   macro_tap_slow_ps u_out_bank/u_odd/u_macro 332.9, 64.7 ahead of its 159 registers
+   macro_tap_slow_ps u_weight_bank/u_high/u_macro 335.7, 60.7 ahead of its 295 registers
+   macro_tap_slow_ps u_weight_bank/u_low/u_macro 339.7, 62.6 ahead of its 295 registers
+   [INFO FLW-0943] tile clock pins against target, after the swaps (ps): u_tile0 slow -1.7, u_tile0 fast +4.7,
+     u_tile1 slow -2.5, u_tile1 fast +4.6, u_tile2 slow -4.6, u_tile2 fast +1.6, u_tile3 slow -3.2, u_tile3 fast +3.9
+   [INFO FLW-0946] ECO: 0 hold swaps; worst hold at FF 9.9 ps, 0 endpoints left under 5 ps; worst setup at SS 18.8 ps
+
+The routed picture is runs/tse_top_route.png. The top's 6_final.odb has MD5 2fd8e247....
+
+
 Run 61: the sign-off
 --------------------
 

@@ -8,9 +8,9 @@ banks, the requantizer, two 256x64 output banks, memory BIST and an IEEE 1149.1 
 
 ![routed top](runs/tse_top_route.png)
 
-The routed top of run 25 (release 1.4's revision 0), 241.49 x 246.78 um: the four tiles, the spine with the low weight macro at its west end,
-the high weight macro and the output queue at its east end, and the test ports' channel at the south; the spare
-cell islands are outlined in white.
+The routed top of run 59 (revision 1 with the mends, 1.1 GHz), 241.49 x 246.78 um: the four tiles, the spine with the
+low weight macro at its west end, the high weight macro and the output queue at its east end, and the test ports'
+channel at the south; the spare cell islands are outlined in white.
 
 The tree holds revision 1 of the top (the `notify` bit of `RUN` and the status beat's `revision` field) with three
 faults of the top's RTL mended (design review U1 to U3, runs/57_top_mends.rst): an error that rose in a status beat's
