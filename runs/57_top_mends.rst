@@ -127,3 +127,27 @@ Run 61: the sign-off
 on the tiles of run 58: SIGNOFF PASS at ``tse_tile`` and ``tse_tile_1200``, 28 checks each, with every figure that
 runs/signoff.csv records equal to runs 41 and 53 (the file did not change): setup +36 and +20 ps at SS, hold +6 and
 +4 ps at FF, IR 0.43% and 0.46%, workload power 40.2 and 43.9 mW.
+
+``make top-signoff SIGNOFF_ARGS="--record -j 7"`` on run 59's top, after the tile's (19:37 to 20:17):
+
+.. code-block:: text
+
+   PASS  crossings    10 of 10 items passed, 369 s
+   PASS  equiv        6 of 6 items passed, 450 s
+   PASS  gatesim      24 of 24 items passed, 842 s
+   PASS  ir           2 of 2 items passed, 1047 s
+   PASS  rtl          7 of 7 items passed, 1110 s
+   PASS  mutants      2 of 2 items passed, 1830 s
+   SIGNOFF PASS tse_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup +43.1 ps at SS (``u_requant/scale[8]`` to ``u_requant/g_lane[0].high3[14]``), hold +9.9 ps at FF in both
+modes, IR 1.00% VDD and 1.19% VSS, workload power with the tiles 207.1 mW, 30,814 logic cells of the top's own and
+121,526 over all levels. The crossings check passes the BIST status entries as they now stand. runs/signoff.csv took
+the top's new figures against release 1.4's (setup 19.5 to 43.1 ps, hold 8.5 to 9.9 ps, power 207.03 to 207.10 mW,
+wire 335,493 to 335,866 um).
+
+``make project-checks`` on the same databases: utilization, channel (6.024 um), SLVT (tile 20.1%, top 21.4%), flat
+timing (setup +35.5 ps, where the tiles' own paths bind, hold +9.9 ps, tile inputs +42.4 ps at worst at FF), the
+spare check (540 in the tile, 882 at the top, every register within 28.7 um of an island), the tile clock pins, scan
+shift through every chain of both levels and four-state all passed. The BIST through the TAP on the final netlists
+(61 runs) was still running when the session ended and has no verdict.

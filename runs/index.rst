@@ -920,3 +920,39 @@ figure does not exist at that stage.
      - 9,217 die
      - 25,404 / 26,065
      - `58 <57_top_mends.rst>`_
+   * - 59
+     - tse_top
+     - the mended top at 1.1 GHz through every stage to its views: 0 routing violations, no net over the slew limit,
+       no setup or hold swap, no hold ECO; tile clock pins SS -4.6 to -1.7 ps, FF +1.6 to +4.7 ps
+     - +18.8
+     - 0
+     - +9.9 (FF)
+     - 0
+     - 0
+     - 59,594 die; 5,251 cells
+     - 35,817
+     - `59 <57_top_mends.rst>`_
+   * - 60
+     - tse_top_1200
+     - the mended top at 1.2 GHz: placement, tree and global routing (no overflow); detailed routing stopped in its
+       first optimization iteration to free the machine for a CI run
+     - -
+     - -
+     - -
+     - 0
+     - 3,546 (stopped)
+     - 59,594 die
+     - -
+     - `60 <57_top_mends.rst>`_
+   * - 61
+     - tse_tile, tse_tile_1200, tse_top
+     - SIGNOFF PASS at both grades' tiles (28 checks each, figures as runs 41 and 53) and at the mended top at 1.1 GHz
+       (29 checks, ``--record``); ``make project-checks`` passing but for the netlist BIST, which did not finish
+     - +35.5 / +20.2 / +43.1
+     - 0
+     - +6.0 / +3.7 / +9.9 (FF)
+     - 0
+     - 0
+     - 9,217 and 59,594 die
+     - 25,404 / 26,065 / 35,817
+     - `61 <57_top_mends.rst>`_

@@ -29,20 +29,20 @@ tse_tile_1200,timed_endpoints,9140
 tse_tile_1200,wire_length_um,114522
 tse_top,bench_mac_rows,8
 tse_top,bench_pixel_cycles,288
-tse_top,cell_area_um2,5233.18
+tse_top,cell_area_um2,5250.51
 tse_top,core_area_um2,59594.4
 tse_top,die_area_um2,59594.4
 tse_top,excepted_endpoints,1752
 tse_top,exceptions,14
-tse_top,hold_slack_ns,0.008471
+tse_top,hold_slack_ns,0.009933
 tse_top,max_delays_ns,0.9
 tse_top,period_ns,0.909
 tse_top,pixel_cycles_at_8_rows,288
-tse_top,power_mw,207.028
-tse_top,setup_slack_ns,0.019469
-tse_top,synth_cells,33823
-tse_top,timed_endpoints,28620
-tse_top,wire_length_um,335493
+tse_top,power_mw,207.104
+tse_top,setup_slack_ns,0.04312
+tse_top,synth_cells,33894
+tse_top,timed_endpoints,28676
+tse_top,wire_length_um,335866
 tse_top_1200,bench_mac_rows,8
 tse_top_1200,bench_pixel_cycles,288
 tse_top_1200,cell_area_um2,5256.41
