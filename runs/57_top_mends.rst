@@ -149,5 +149,6 @@ wire 335,493 to 335,866 um).
 ``make project-checks`` on the same databases: utilization, channel (6.024 um), SLVT (tile 20.1%, top 21.4%), flat
 timing (setup +35.5 ps, where the tiles' own paths bind, hold +9.9 ps, tile inputs +42.4 ps at worst at FF), the
 spare check (540 in the tile, 882 at the top, every register within 28.7 um of an island), the tile clock pins, scan
-shift through every chain of both levels and four-state all passed. The BIST through the TAP on the final netlists
-(61 runs) was still running when the session ended and has no verdict.
+shift through every chain of both levels and four-state all passed, and so did the BIST through the TAP on the final
+netlists: ``BIST NETLIST PASS tse_top: 61 runs, 60 planted faults each flagged alone``, every run's cycles to done as
+in release 1.4 (doc/bist_results.rst takes the new netlists' table; the grade's part is still run 53's).

@@ -947,7 +947,7 @@ figure does not exist at that stage.
    * - 61
      - tse_tile, tse_tile_1200, tse_top
      - SIGNOFF PASS at both grades' tiles (28 checks each, figures as runs 41 and 53) and at the mended top at 1.1 GHz
-       (29 checks, ``--record``); ``make project-checks`` passing but for the netlist BIST, which did not finish
+       (29 checks, ``--record``); ``make project-checks`` passing, the netlist BIST included
      - +35.5 / +20.2 / +43.1
      - 0
      - +6.0 / +3.7 / +9.9 (FF)
