@@ -121,8 +121,9 @@ Run 53 signed off both grade levels on their routed databases: SIGNOFF PASS at `
 `tse_top_1200` (29), with the project checks passing on the grade (`make grade-checks`: utilization, channel, SLVT,
 flat timing with the tile copies' inputs, spares, tile clock pins, scan shift through every chain, BIST through the
 TAP on the final netlists, four-state), its IR maps and routed pictures in runs/grade1200/ and its BIST table in
-doc/bist_results.rst (runs/52_grade_closure.rst). The grade is not yet released: its release run, one `make
-grade-signoff` beside release 1.4's `make signoff` from one clean checkout, is still to come.
+doc/bist_results.rst (runs/52_grade_closure.rst). Those runs are of the RTL before the mends: the grade's top from
+the mended RTL (run 60) stopped in detailed routing and is still to be built and signed off, and the grade is not
+released.
 
 ![routed 1.2 GHz grade top](runs/grade1200/tse_top_route.png)
 
