@@ -229,11 +229,12 @@ grade-signoff:
 
 .PHONY: grade-bist-doc
 
-# the grade's netlist BIST table after the 1.1 GHz part's in doc/bist_results.rst, in place of any earlier one
+# the grade's netlist BIST table after the 1.1 GHz part's in doc/bist_results.rst, in place of any earlier one, with
+# one blank line between them
 grade-bist-doc:
 	test -s $(GRADE_BUILD)/bist/netlist/bist_results.rst
 	sed '/^The 1.2 GHz grade$$/,$$d' doc/bist_results.rst > $(GRADE_BUILD)/bist/bist_results_base.rst
-	cat $(GRADE_BUILD)/bist/bist_results_base.rst $(GRADE_BUILD)/bist/netlist/bist_results.rst > doc/bist_results.rst
+	cat $(GRADE_BUILD)/bist/bist_results_base.rst $(GRADE_BUILD)/bist/netlist/bist_results.rst | cat -s > doc/bist_results.rst
 
 .PHONY: grade-pictures
 

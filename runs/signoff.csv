@@ -45,20 +45,20 @@ tse_top,timed_endpoints,28676
 tse_top,wire_length_um,335866
 tse_top_1200,bench_mac_rows,8
 tse_top_1200,bench_pixel_cycles,288
-tse_top_1200,cell_area_um2,5256.41
+tse_top_1200,cell_area_um2,5252.68
 tse_top_1200,core_area_um2,59594.4
 tse_top_1200,die_area_um2,59594.4
 tse_top_1200,excepted_endpoints,1752
 tse_top_1200,exceptions,14
-tse_top_1200,hold_slack_ns,0.008721
+tse_top_1200,hold_slack_ns,0.008914
 tse_top_1200,max_delays_ns,0.8
 tse_top_1200,period_ns,0.833
 tse_top_1200,pixel_cycles_at_8_rows,288
-tse_top_1200,power_mw,226.144
-tse_top_1200,setup_slack_ns,0.012221
-tse_top_1200,synth_cells,33938
-tse_top_1200,timed_endpoints,28656
-tse_top_1200,wire_length_um,336530
+tse_top_1200,power_mw,226.187
+tse_top_1200,setup_slack_ns,0.004048
+tse_top_1200,synth_cells,33896
+tse_top_1200,timed_endpoints,28680
+tse_top_1200,wire_length_um,335598
 tse_top_rev1,bench_mac_rows,8
 tse_top_rev1,bench_pixel_cycles,288
 tse_top_rev1,cell_area_um2,5233.18
