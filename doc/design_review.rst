@@ -967,3 +967,15 @@ plan and the trial's record, before any RTL of the grade was written (T1 to T10)
        "Configuration registers", "Computation", "Output packets", "Requests that meet", "Resets", "Test access
        port" and "Memory BIST"; *Killyleagh-TSE design plan*, section "Memory BIST").
      - No RTL changed; the existing bench entries.
+   * - U5
+     - The bench's ``reset_idle_packet`` presented its first header from power-up, while ``axis_rst_n`` was still
+       low. The interface holds ``s_axis_tready`` low only from the third cycle of ``axis_clk`` after the reset
+       falls, and with a random power-up state the ready register read 1 in the first cycle: the bench counted a
+       handshake that the stream side, already in reset, dropped, and the lost first configuration word left the
+       first layer unrun. The gate-level simulation of the grade's routed top met it at seed 1 (run 63), the RTL
+       with random initial values at 2 seeds of 64, the 1.1 GHz routed top at 1 of 24. No RTL fault: AXI4-Stream
+       asks a source to hold valid low while the reset is asserted.
+     - minor
+     - The test presents its first header from the first edge of ``axis_clk`` after ``axis_rst_n`` rises, still 40
+       cycles before the core's release, as the plan's bench table describes it.
+     - ``+test=reset_idle_packet``: 200 RTL seeds and 48 seeds on each routed top with random initial values.

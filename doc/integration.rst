@@ -370,7 +370,8 @@ The 1.2 GHz grade
 The 1.2 GHz grade is the same block with ``core_clk`` at 0.833 ns (*Killyleagh-TSE design plan*, section "The
 1.2 GHz grade"). It is built again on every layer from the same tree, on release 1.4's outline, pins, supply pins,
 bump pattern, grid, tile placements and macro places, so it drops into the same place in a chip: the top's LEF of
-run 52 is byte for byte release 1.4's. Everything else in these notes holds for both grades except what the table
+run 62 is byte for byte that of the 1.1 GHz part (run 59), and run 52's, from the same floorplan files, was byte for
+byte release 1.4's. Everything else in these notes holds for both grades except what the table
 gives. ``make grade-views`` writes the grade's views into build/tse_tile_1200/views and build/tse_top_1200/views,
 with the same files as ``make views``.
 
@@ -378,8 +379,8 @@ with the same files as ``make views``.
    :header-rows: 1
 
    * - item
-     - 1.1 GHz (release 1.4, run 41)
-     - 1.2 GHz grade (runs 52 and 53)
+     - 1.1 GHz (runs 59 and 61)
+     - 1.2 GHz grade (runs 62 and 64)
    * - ``core_clk`` in ``func``
      - 0.909 ns
      - 0.833 ns; ``axis_clk``, ``jtag_tck`` and every clock in ``shift`` as at 1.1 GHz
@@ -398,15 +399,15 @@ with the same files as ``make views``.
      - as *Killyleagh-TSE interface* gives
      - the same: no latency that the interface states moves, and every figure in core cycles holds
    * - ``core_clk`` latency to the registers at SS
-     - 364.3 to 400.1 ps over 4,720 registers
-     - 356.2 to 409.2 ps over 4,729 registers
+     - 381.9 to 442.2 ps over 4,733 registers
+     - 378.2 to 416.5 ps over 4,734 registers
    * - tile timing model
      - ``tse_tile_*.lib`` at 0.909 ns, insertion delay 186.2 ps at SS
      - written from the grade's tile at 0.833 ns with 416 ps port budgets, insertion delay 181.8 ps at SS; the two
        models are not interchangeable
    * - workload power, the top with its tiles
-     - 207.0 mW
-     - 226.1 mW (tile 43.9 mW), 1.092 times release 1.4's, as the clock
+     - 207.1 mW
+     - 226.2 mW (tile 43.9 mW), 1.092 times the 1.1 GHz part's, as the clock
    * - static IR drop, worst rail
      - tile 0.43%, top 1.19%
      - tile 0.46%, top 1.30% (limits 0.6% and 1.8%)
@@ -415,7 +416,7 @@ with the same files as ``make views``.
      - the same, so software cannot tell the grades apart
 
 A chip that takes the grade takes all of its views together: its GDS, netlists, SPEF and timing models differ from
-release 1.4's on every layer and in every cell, though its LEF does not. The tile's abstract differs from release
+the 1.1 GHz part's on every layer and in every cell, though its LEF does not. The tile's abstract differs from release
 1.4's only in the lower edge of its implant obstructions (0.607 against 0.481 um), which the top's flow reads. The
 1.1 GHz part's netlist is not timed at 0.833 ns, so a chip that clocks the block at 1.2 GHz takes the grade's.
 

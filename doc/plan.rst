@@ -2201,11 +2201,11 @@ synchronizer, which ``make grade-rtl-check`` compares with the tree's file. The 
 so its chains are stitched by the flow and read from the netlist, and the spare check has no list of used spares. Its
 clock gates are the tree's 20.
 
-The grade's top on the grade tile's own views (run 52) closes with the same flow. Its SRAM taps lead their registers
-by 60.2 to 62.7 ps at SS and 28.8 to 33.8 ps at FF, the tile clock pins lie -2.4 to -1.7 ps from their targets at SS
-and +2.5 to +2.8 ps at FF, and the sign-off reads setup +12.2 ps at SS (the requantizer) and hold +8.7 ps at FF, with
-21.0% of the top's cells SLVT (run 53). The flow's merged mode gives the scan inputs 40% of the functional period,
-333.2 ps at 0.833 ns, which leaves the path from ``scan_in[0]`` into tile 0 at -14.9 ps after the tree; neither sign-off
+The grade's top on the grade tile's own views (run 62) closes with the same flow. Its SRAM taps lead their registers
+by 59.1 to 66.0 ps at SS and 26.2 to 33.0 ps at FF, the tile clock pins lie -1.9 to +1.1 ps from their targets at SS
+and -1.7 to +1.9 ps at FF, and the sign-off reads setup +4.0 ps at SS (the requantizer) and hold +8.9 ps at FF, with
+21.5% of the top's cells SLVT (run 64). The flow's merged mode gives the scan inputs 40% of the functional period,
+333.2 ps at 0.833 ns, which leaves the path from ``scan_in[0]`` into tile 0 at -31.4 ps after the tree; neither sign-off
 mode times it so (``shift`` runs at 10 ns and ``func`` bounds it by ``set_max_delay``), so the grade keeps the merged
 mode as release 1.4 has it.
 
@@ -2243,8 +2243,10 @@ Python. It tests the tile where it stands, all four copies. Its runs are named b
    * - ``tap``
      - ``IDCODE``, ``BYPASS``, and ``jtag_trst_n`` with ``jtag_tck`` stopped in Shift-DR
    * - ``reset_idle_packet``
-     - a core reset with no packet open, and the core released after the stream side at power-up, each followed by a
-       packet that must be executed; a core reset in mid-packet drops only that packet's remainder
+     - a core reset with no packet open, and the core released 40 cycles of ``axis_clk`` after the stream side at
+       power-up with the first header presented from the stream side's release on (a source holds valid low during
+       the reset, as AXI4-Stream asks), each followed by a packet that must be executed; a core reset in mid-packet
+       drops only that packet's remainder
    * - ``packet_order``
      - a third weight group sent ahead of the strip that frees a half, dropped after the 64-cycle wait with
        ``err_order`` set, and a long output stall that must drop nothing

@@ -1,4 +1,4 @@
-Runs 57 to 61: three faults of the top's RTL mended, and the top laid out again at both grades
+Runs 57 to 64: three faults of the top's RTL mended, and the top laid out again at both grades
 ================================================================================================
 
 Three faults of the top's RTL were seen at the top's ports, the same in revision 0, revision 1 and the 1.2 GHz grade
@@ -152,3 +152,90 @@ spare check (540 in the tile, 882 at the top, every register within 28.7 um of a
 shift through every chain of both levels and four-state all passed, and so did the BIST through the TAP on the final
 netlists: ``BIST NETLIST PASS tse_top: 61 runs, 60 planted faults each flagged alone``, every run's cycles to done as
 in release 1.4 (doc/bist_results.rst takes the new netlists' table; the grade's part is still run 53's).
+
+Run 62: the grade's top from run 60's global routing
+----------------------------------------------------
+
+``make grade-top-route grade-top-eco grade-top-eco-slews grade-top-eco-swaps grade-top-eco-hold grade-top-final
+grade-top-views TOP_CORES=7`` on cores 0 to 6, from run 60's saved 5_1_grt.odb in the same build folder (21:42 to
+23:32), with a CI run of commit 9a1f03e on cores 8 to 14 beside it (29 of 29 steps passed). Detailed routing went as
+run 60's had up to its stop (3,546 violations at 80% of the first optimization iteration) and ended with 0
+violations after four optimization iterations, in 1 h 18 min at a peak of 19.7 GB. The port stage added nothing,
+and the slew stage found no net over 320 ps on the extracted wires. The swap stage set the tile clock H's and the
+low weight macro tap's flavours (26 cells), then swapped 13 cells for setup in two rounds, 71 paths under its 12 ps
+margin before and one after, and none for hold. The hold ECO placed one buffer, ahead of
+``u_out_bank/tx_data[75]``'s scan input (2.2 ps of hold), and routed it with 0 violations:
+
+.. code-block:: text
+
+   [INFO FLW-0943] tile clock pins against target, after the swaps (ps): u_tile0 slow -0.8, u_tile0 fast -0.5,
+     u_tile1 slow +1.1, u_tile1 fast +1.9, u_tile2 slow -1.9, u_tile2 fast -1.7, u_tile3 slow +0.7, u_tile3 fast +1.6
+   [INFO FLW-0945] ECO: 13 setup swaps; worst setup at SS 4.0 ps, 1 endpoints left under the margin
+   [INFO FLW-0940] ECO: 1 hold buffers placed, every other cell where it was
+   cells 35798
+   slvt_pct 21.5
+   setup_wns_slow_ps 4.0
+   hold_wns_fast_ps 7.2
+   clock_core_clk_slow_ps latency 378.2 to 416.5, mean 399.3, 4734 registers
+
+The top's 6_final.odb has MD5 311763c0.... Its LEF from ``make grade-top-views`` is byte for byte run 59's (MD5
+10626c9b...). The routed picture is runs/grade1200/tse_top_route.png.
+
+Run 63: the grade top's sign-off fails in gate-level simulation
+---------------------------------------------------------------
+
+``make grade-top-signoff SIGNOFF_ARGS="--record -j 7"`` on cores 0 to 6 and ``make grade-checks`` on cores 7 to 14
+(23:32 to 00:15). Every check but one passed:
+
+.. code-block:: text
+
+   FAIL  gatesim      23 of 24 items passed, 1013 s
+           fail final/test=reset_idle_packet,packet_order,cases=: fails from seed1: BENCH FAIL reset_idle_packet:
+           watchdog after 40000 ns: input entry 150, output entry 1, paused 0 (at 40100.000 ns, core cycle 48082)
+   SIGNOFF FAIL tse_top_1200 (not signed off): 28 passed; failed: gatesim; not applicable: frozen, antenna, rebuilt,
+     faults, record
+
+The same entry passed on the synthesized netlist at all four starts and on the routed one from all ones and seeds 2
+and 3. Outside the repository, the sign-off's own simulation builds were run again at more seeds: the routed grade top
+failed at 5 of 24 (seeds 1, 7, 14, 19 and 20), the synthesized one at 1 of 24, run 59's routed 1.1 GHz top at 1 of
+24 and the RTL with random initial values at 2 of 64, always at the same place. A trace of the RTL at seed 51 showed
+the cause: the test started its feeder before the power-up reset, so its first header was presented while
+``axis_rst_n`` was low; the stream side's ready register came up 1, the bench counted a handshake in the first cycle
+of ``axis_clk``, and the stream side, in reset from that edge, dropped the beat. The configuration's first word
+(layer 0's ``SHAPE``) was lost, the layer's ``RUN`` was refused with ``err_desc``, and the bench waited for its output.
+The interface holds ``s_axis_tready`` low only from the third cycle after ``axis_rst_n`` falls, and AXI4-Stream asks a
+source to hold valid low while the reset is asserted, so the fault is the bench's (design review U5). Commit 0906cd4
+presents the first header from the first edge of ``axis_clk`` after ``axis_rst_n`` rises, still 40 cycles before the
+core's release; 200 RTL seeds and 48 seeds on each routed top then passed.
+
+``make grade-checks`` passed on the new grade top: tile utilization 56.8%, SLVT (tile 21.7%, top 21.5%), flat timing
+(setup +4.0 ps at SS, hold +8.9 ps at FF, tile inputs +32.3 ps at worst at FF), the spare check (882 at the top),
+the tile clock pins (SS -1.9 to +1.1 ps, FF -1.7 to +1.9 ps), scan shift through every chain of both levels, BIST
+through the TAP on the final netlists (``BIST NETLIST PASS tse_top: 61 runs, 60 planted faults each flagged
+alone``) and four-state. doc/bist_results.rst takes the grade's new table, whose cycles did not change.
+
+Run 64: both tops signed off on the corrected bench
+---------------------------------------------------
+
+``make grade-top-signoff SIGNOFF_ARGS="--record -j 7"`` on cores 0 to 6 and ``make top-signoff
+SIGNOFF_ARGS="--record -j 7"`` on cores 7 to 13, on commit 0906cd4 (00:24 to 01:05), after the tiles' sign-off of run
+61, and ``make grade-checks-cases`` beside them:
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 858 s
+   PASS  mutants      2 of 2 items passed, 1891 s
+   PASS  drc          3 of 3 items passed, 2391 s
+   SIGNOFF PASS tse_top_1200: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   ...
+   PASS  gatesim      24 of 24 items passed, 1115 s
+   SIGNOFF PASS tse_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The grade's top: setup +4.0 ps at SS (``u_requant/scale[11]`` to ``u_requant/g_lane[0].high3[14]``), hold +8.9 ps
+at FF, IR 1.09% VDD and 1.30% VSS, workload power with the tiles 226.2 mW, 30,816 logic cells of the top's own and
+121,528 over all levels, lines 99.50%, branches 99.47%, mutants 93.3% of all and 100% of control with survivors 11
+and 30 (design review M1, M2). The 1.1 GHz top gave every figure of run 61 again (setup +43.1 ps, hold +9.9 ps, IR
+1.00% and 1.19%, 207.1 mW), so its rows of runs/signoff.csv did not change; the grade's rows took run 64's figures
+against run 53's (setup 12.2 to 4.0 ps, hold 8.7 to 8.9 ps, power 226.14 to 226.19 mW). ``make grade-checks-cases``
+saw the spare check, the tile clock pin check and scan shift fail on their bad inputs. ``make grade-ir-maps`` drew
+the grade top's IR maps from this run; the grade tile's are run 53's, whose figures run 61 gave again.

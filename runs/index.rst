@@ -956,3 +956,39 @@ figure does not exist at that stage.
      - 9,217 and 59,594 die
      - 25,404 / 26,065 / 35,817
      - `61 <57_top_mends.rst>`_
+   * - 62
+     - tse_top_1200
+     - the mended top at 1.2 GHz from run 60's global routing to its views: 0 routing violations, no net over the
+       slew limit, 13 setup swaps, one hold buffer; tile clock pins SS -1.9 to +1.1 ps, FF -1.7 to +1.9 ps
+     - +4.0
+     - 0
+     - +7.2 (FF)
+     - 0
+     - 0
+     - 59,594 die; 5,253 cells
+     - 35,798
+     - `62 <57_top_mends.rst>`_
+   * - 63
+     - tse_top_1200
+     - SIGNOFF FAIL: gatesim, ``reset_idle_packet`` from seed 1 on the routed netlist, a bench fault (design review
+       U5); every other check passed; ``make grade-checks`` passing, the netlist BIST included
+     - +4.0
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0
+     - 59,594 die
+     - 35,798
+     - `63 <57_top_mends.rst>`_
+   * - 64
+     - tse_top_1200, tse_top
+     - SIGNOFF PASS at both tops on the corrected bench (29 checks each, ``--record``); ``make grade-checks-cases``
+       failing each check on its bad input
+     - +4.0 / +43.1
+     - 0
+     - +8.9 / +9.9 (FF)
+     - 0
+     - 0
+     - 59,594 die
+     - 35,798 / 35,817
+     - `64 <57_top_mends.rst>`_

@@ -19,24 +19,25 @@ block without output until a core reset, and a stream reset now ends the running
 valid flags, so the host sends them again; and a capture of `MBIST_STATUS` could show done before the run's fail
 flags. The bench passes at both grades with a test for each fault, which fails on the RTL before its mend. At 1.1 GHz the
 top is laid out again in full from this RTL on release 1.4's tile, floorplan and flow (run 59), and run 61 gave
-SIGNOFF PASS at `tse_tile` (28 checks) and `tse_top` (29), with the project checks passing. The 1.2 GHz grade's top is not laid out again yet (run 60
-stopped in detailed routing), so its figures below are those of runs 52 and 53, on the RTL before the mends, and it
-holds SIGNOFF PASS only at `tse_tile_1200` (run 61). The tile is unchanged: run 58 rebuilt both grades' tiles byte
-for byte. signoff/pending is empty.
+SIGNOFF PASS at `tse_tile` (28 checks) and `tse_top` (29), with the project checks passing. The 1.2 GHz grade's top
+is laid out again from the same RTL (runs 60 and 62), with the grade's project checks passing (run 63), and run 64
+gave SIGNOFF PASS at `tse_top_1200` (29) and again at `tse_top` on a bench whose power-up test was corrected after
+the grade's gate-level simulation failed on it (run 63, design review U5); `tse_tile_1200` passed in run 61. The
+tile is unchanged: run 58 rebuilt both grades' tiles byte for byte. signoff/pending is empty.
 
 ## Targets
 
 Each target for both grades. The 1.1 GHz figures come from runs 59 and 61 (the mended top and the sign-off of both
-levels) on the tile of runs 41 and 58; the 1.2 GHz grade's from runs 52 and 53 (the grade's top before the mends and
-the sign-off of both grade levels) on run 45's grade tile. Timing
+levels) on the tile of runs 41 and 58; the 1.2 GHz grade's from runs 62 to 64 (the mended grade top, its project
+checks and its sign-off) and run 61 (the grade tile's sign-off) on the grade tile of runs 45 and 58. Timing
 rests on the SRAMs' typical-only Liberty, and at the top also on the tile's timing model, so every timing and power
 figure is an estimate.
 
-| target | specification | 1.1 GHz, mended top | 1.2 GHz grade, before the mends |
+| target | specification | 1.1 GHz, mended top | 1.2 GHz grade, mended top |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 27 ps setup uncertainty | WNS >= 0 at 0.909 ns (1.1 GHz) and at 0.833 ns (1.2 GHz) | tile +35.5 ps; top +43.1 ps (sign-off), +35.5 ps flat, where the tiles' paths bind | tile +20.2 ps; top +12.2 ps (sign-off and flat) |
-| hold at FF, 8 ps uncertainty, both modes | WNS >= 0 | tile +6.0 ps; top +9.9 ps (sign-off and flat), tile inputs +42.4 ps (flat) | tile +3.7 ps; top +8.7 ps (sign-off and flat), tile inputs +42.2 ps (flat) |
-| tile clock pins at the top | within 10 ps of their target at SS and FF | -4.6 to -1.7 ps (SS), +1.6 to +4.7 ps (FF) | -2.4 to -1.7 ps (SS), +2.5 to +2.8 ps (FF) |
+| core clock at SS, 5% OCV, 27 ps setup uncertainty | WNS >= 0 at 0.909 ns (1.1 GHz) and at 0.833 ns (1.2 GHz) | tile +35.5 ps; top +43.1 ps (sign-off), +35.5 ps flat, where the tiles' paths bind | tile +20.2 ps; top +4.0 ps (sign-off and flat) |
+| hold at FF, 8 ps uncertainty, both modes | WNS >= 0 | tile +6.0 ps; top +9.9 ps (sign-off and flat), tile inputs +42.4 ps (flat) | tile +3.7 ps; top +8.9 ps (sign-off and flat), tile inputs +32.3 ps (flat) |
+| tile clock pins at the top | within 10 ps of their target at SS and FF | -4.6 to -1.7 ps (SS), +1.6 to +4.7 ps (FF) | -1.9 to +1.1 ps (SS), -1.7 to +1.9 ps (FF) |
 | stream ports at 800 MHz | input 550 ps, output 500 ps | constrained; the top's slack check passes them | the same |
 | test ports | 40% of their period | constrained; slack passes at both levels, shift mode included | the same |
 | crossings, resets, asynchronous inputs | `set_max_delay` below the shortest period | 0.9 ns, every one met | 0.8 ns, every one met |
@@ -45,14 +46,14 @@ figure is an estimate.
 | channel between tiles | at most 10 um | 6.024 um | 6.024 um |
 | static IR drop at workload power | tile 0.6%, top 1.8% (3% at 1.25 x peak) | tile 0.39% VDD, 0.43% VSS; top 1.00% VDD, 1.19% VSS | tile 0.45% VDD, 0.46% VSS; top 1.09% VDD, 1.30% VSS |
 | slew | at most 0.32 ns | met at both levels at every corner | met at both levels at every corner |
-| SLVT share | at most 25% a level | tile 20.1%, top 21.4% | tile 21.7%, top 21.0% |
+| SLVT share | at most 25% a level | tile 20.1%, top 21.4% | tile 21.7%, top 21.5% |
 | signal layers | M1 to M6 tile, M1 to M7 top | set in the flow; both routed levels checked | the same |
 | throughput, 3x3 layer of 64 by 64 channels | at most 302 cycles a pixel at 8 rows | 288 cycles a pixel, 3.82 Mpixel/s | 288 cycles a pixel, 4.17 Mpixel/s |
-| cells | tile about 27,000; all levels about 122,000 | logic cells (sign-off): tile 22,678, top 30,814, all levels 121,526; placed: tile 25,404, top's own 35,817, spares included | logic cells (sign-off): tile 22,678, top 30,836, all levels 121,548; placed: tile 26,065, top's own 35,805, spares included |
+| cells | tile about 27,000; all levels about 122,000 | logic cells (sign-off): tile 22,678, top 30,814, all levels 121,526; placed: tile 25,404, top's own 35,817, spares included | logic cells (sign-off): tile 22,678, top 30,816, all levels 121,528; placed: tile 26,065, top's own 35,798, spares included |
 | bench coverage | 90% of lines and branches | top 99.5% / 99.5%, tile 100% / 100% | top 99.5% / 99.5%, tile 100% / 100% |
-| mutants | 85% of all, 70% of control | tile 96.7% / 95.0%, top 93.3% / 100% (run 57's draw) | tile 96.7% / 95.0%, top 93.3% / 95.0% |
-| workload power | none | tile 40.2 mW; the top with its tiles 207.1 mW | tile 43.9 mW; the top with its tiles 226.1 mW |
-| sign-off | SIGNOFF PASS | `tse_tile`, `tse_top` (run 61) | `tse_tile_1200`, `tse_top_1200` (run 53) |
+| mutants | 85% of all, 70% of control | tile 96.7% / 95.0%, top 93.3% / 100% (run 57's draw) | tile 96.7% / 95.0%, top 93.3% / 100% (run 57's draw) |
+| workload power | none | tile 40.2 mW; the top with its tiles 207.1 mW | tile 43.9 mW; the top with its tiles 226.2 mW |
+| sign-off | SIGNOFF PASS | `tse_tile` (run 61), `tse_top` (runs 61 and 64) | `tse_tile_1200` (run 61), `tse_top_1200` (run 64) |
 
 Release 1.2 set its own targets after release 1.1, measured on run 25:
 
@@ -117,17 +118,17 @@ grade changes no RTL for timing. Its one RTL file of its own, rtl/grade1200/tse_
 synchronizer eight stages in place of seven (`make grade-rtl-check`), because at 0.833 ns seven stages would let the
 core's reset act no sooner than 5.00 ns while `s_axis_tready` may fall up to 5 ns after the reset.
 
-Run 53 signed off both grade levels on their routed databases: SIGNOFF PASS at `tse_tile_1200` (28 checks) and
-`tse_top_1200` (29), with the project checks passing on the grade (`make grade-checks`: utilization, channel, SLVT,
-flat timing with the tile copies' inputs, spares, tile clock pins, scan shift through every chain, BIST through the
-TAP on the final netlists, four-state), its IR maps and routed pictures in runs/grade1200/ and its BIST table in
-doc/bist_results.rst (runs/52_grade_closure.rst). Those runs are of the RTL before the mends: the grade's top from
-the mended RTL (run 60) stopped in detailed routing and is still to be built and signed off, and the grade is not
-released.
+The grade's top from the mended RTL was laid out in runs 60 and 62 on the grade tile of runs 45 and 58, and signed
+off in run 64: SIGNOFF PASS at `tse_top_1200` (29 checks), with `tse_tile_1200` (28) from run 61 and the project
+checks passing on the grade in run 63 (`make grade-checks`: utilization, channel, SLVT, flat timing with the tile
+copies' inputs, spares, tile clock pins, scan shift through every chain, BIST through the TAP on the final netlists,
+four-state). Its top's IR maps and routed picture are in runs/grade1200/ and its BIST table in doc/bist_results.rst
+(runs/57_top_mends.rst); the grade tile's picture and IR maps are of runs 52 and 53 (runs/52_grade_closure.rst),
+whose tile run 58 rebuilt byte for byte. The grade is not released.
 
 ![routed 1.2 GHz grade top](runs/grade1200/tse_top_route.png)
 
-The routed grade top of run 52 on the grade tile's abstracts, with the spare islands outlined in white.
+The routed grade top of run 62 on the grade tile's abstracts, with the spare islands outlined in white.
 
 Each make target of the 1.1 GHz part and its counterpart for the grade:
 
@@ -146,10 +147,6 @@ Each make target of the 1.1 GHz part and its counterpart for the grade:
 
 ## What is open
 
-- The 1.2 GHz grade's top from the mended RTL (run 60, stopped in detailed routing), its sign-off at
-  `tse_top_1200` and `make grade-checks` are still to come, so the grade is not signed off at the top; its figures in
-  this file are those of the RTL before the mends (runs 52 and 53). At 1.1 GHz, `make project-checks` passed on
-  run 59 (run 61).
 - Nothing since release 1.4 is released: release 1.5 (the mended top at 1.1 GHz and the 1.2 GHz grade) needs its
   release run, `make signoff` beside `make grade-signoff` with `SIGNOFF_ARGS=--record` from one clean checkout, and
   `signoff run --release` on the four configurations.
