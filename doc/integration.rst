@@ -358,8 +358,7 @@ ignored, so software that sets it on either revision gets the notify beats where
 Software that resets the stream alone follows the procedure in *Killyleagh-TSE interface*, section "Notify beats":
 it writes ``STATUS`` until bit 12 reads 0 and sends every strip after the strip count again with all its packets,
 the first weight packet to half 0. A stream reset ends the running and queued strips and clears the valid flags, so
-nothing that was sent before it is used after it. In releases up to 1.4 a stream reset left the strips running, and a
-strip that needed a flushed packet waited until a core reset.
+nothing that was sent before it is used after it.
 
 A later metal-only change starts from the routed top (build/tse_top/results/6_final.odb), with its RTL change as a
 patch on the tree, and can follow the method of eco/rev1/. All 882 spares of the top are free.

@@ -305,8 +305,9 @@ source 0 and from history slot ``s`` of bank P or N for the others. The requanti
 
 Loop order is output-channel group, then pixel pair, then tap, then input group, and the two pixels of a pair take
 alternate cycles with one weight word. Pairs are two horizontally adjacent pixels ``(y, x)`` and ``(y, x + 1)`` with
-``x`` even, in raster order. A pair takes ``2 * k * k * G`` core cycles, or 16 if that is fewer. A stretched pair issues in its first
-``2 * k * k * G`` cycles and then idles.
+``x`` even, in raster order. A pair takes ``2 * k * k * G`` core cycles, or 16 if that is fewer. A pair issues its
+last weight word 16 or more cycles after the pair before it issued its own, also across strips, and its other weight
+words as soon as they can issue.
 
 A strip starts when its activation buffer is valid, and for each history bank that the layer uses, its slot is valid.
 Output-channel group ``o`` uses the weight half that the sequencer's half pointer names, which is 0 after reset and

@@ -12,18 +12,12 @@ The routed top of run 59 (revision 1 with the mends, 1.1 GHz), 241.49 x 246.78 u
 low weight macro at its west end, the high weight macro and the output queue at its east end, and the test ports'
 channel at the south; the spare cell islands are outlined in white.
 
-The tree holds revision 1 of the top (the `notify` bit of `RUN` and the status beat's `revision` field) with three
-faults of the top's RTL mended (design review U1 to U3, runs/57_top_mends.rst): an error that rose in a status beat's
-sampling cycle was never reported; a stream reset that flushed a packet which the running strip needed left the
-block without output until a core reset, and a stream reset now ends the running and queued strips and clears the
-valid flags, so the host sends them again; and a capture of `MBIST_STATUS` could show done before the run's fail
-flags. The bench passes at both grades with a test for each fault, which fails on the RTL before its mend. At 1.1 GHz the
-top is laid out again in full from this RTL on release 1.4's tile, floorplan and flow (run 59), and run 61 gave
-SIGNOFF PASS at `tse_tile` (28 checks) and `tse_top` (29), with the project checks passing. The 1.2 GHz grade's top
-is laid out again from the same RTL (runs 60 and 62), with the grade's project checks passing (run 63), and run 64
-gave SIGNOFF PASS at `tse_top_1200` (29) and again at `tse_top` on a bench whose power-up test was corrected after
-the grade's gate-level simulation failed on it (run 63, design review U5); `tse_tile_1200` passed in run 61. The
-tile is unchanged: run 58 rebuilt both grades' tiles byte for byte. signoff/pending is empty.
+The tree holds revision 1 of the top (the `notify` bit of `RUN` and the status beat's `revision` field). At 1.1
+GHz the top is laid out in full from the tree's RTL on release 1.4's tile, floorplan and flow (run 59), and run 61
+gave SIGNOFF PASS at `tse_tile` (28 checks) and `tse_top` (29), with the project checks passing. The 1.2 GHz grade's
+top is laid out from the same RTL (runs 60 and 62), with the grade's project checks passing (run 63), and run 64 gave
+SIGNOFF PASS at `tse_top_1200` (29) and again at `tse_top`; `tse_tile_1200` passed in run 61. The tile is unchanged:
+run 58 rebuilt both grades' tiles byte for byte. signoff/pending is empty.
 
 ## Targets
 
