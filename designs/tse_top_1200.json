@@ -74,7 +74,7 @@
       "+test=shift",
       "+test=notify_stall,backpressure",
       "+test=core_reset,notify_core_reset",
-      "+test=stream_reset,notify_stream_reset",
+      "+test=stream_reset,notify_stream_reset,stream_reset_word",
       "+test=both_resets,notify_reset_access",
       "+test=bist,notify_bist",
       "+test=illegal,notify_order",

@@ -979,3 +979,24 @@ plan and the trial's record, before any RTL of the grade was written (T1 to T10)
      - The test presents its first header from the first edge of ``axis_clk`` after ``axis_rst_n`` rises, still 40
        cycles before the core's release, as the plan's bench table describes it.
      - ``+test=reset_idle_packet``: 200 RTL seeds and 48 seeds on each routed top with random initial values.
+   * - U6
+     - ``axis_rst_n`` asserted so that the synchronized reset reached the core in the cycle in which a strip's first
+       result word was written into the empty output queue: the word was read before the purge of the ended strip
+       reached it and sat in the read pipeline's last stage in the cycle in which the drop began, so the output
+       register loaded it. After the release it went out as a result beat in a packet that never closed, and the
+       status beat that answered the next ``STATUS`` write came inside it. A completed strip's last word held in the
+       output register under back-pressure at the reset opened the same window for the ended strip's next word.
+     - moderate
+     - The output register takes no word from the read pipeline in the cycle in which the drop of an ended strip's
+       words begins, so no word of an ended strip is sent (*Killyleagh-TSE interface*, sections "Resets" and
+       "Output packets").
+     - ``+test=stream_reset_word``, which fails on the RTL before the mend at both grades.
+   * - U7
+     - The interface's section "Computation" said that a stretched pair issues in its first ``2 * k * k * G`` cycles
+       and then idles. The design holds only a pair's last weight word until 16 cycles after the pair before it
+       issued its own, also across strips, so the first pair of a strip that starts right behind another issues its
+       other weight words while the last pair of the strip before still waits, and the strip's span is longer than
+       the sentence gave.
+     - minor
+     - The sentence states the rule that the design follows and that the plan gives for the weight hand-off.
+     - No RTL changed; the existing bench entries.

@@ -2269,7 +2269,7 @@ Runs share bench entries (for example ``+test=reset_idle_packet,packet_order`` a
 from its own power-up, and a failing test stops its entry.
 
 The bench expects revision 1's ``revision`` field in every status beat, and has these runs of revision 1 and of the
-mends of design review rows U1 to U3:
+mends of design review rows U1 to U3 and U6:
 
 .. list-table::
    :header-rows: 1
@@ -2304,10 +2304,19 @@ mends of design review rows U1 to U3:
      - ``MBIST_STATUS`` captured every 27 TCK cycles through 27 runs with a planted fault, each started one TCK cycle
        later: every capture that shows done carries the fault's flags, and no capture between busy and done shows
        neither; then a core reset after done and one during a run
+   * - ``stream_reset_word``
+     - a stream reset asserted 23 to 30 core cycles after the last weight beat of a strip of 16 by 4 pixels is taken, in
+       14 rounds that take each lead from 23 to 29 cycles once in an even and once in an odd core cycle, since the first
+       result word is written in cycles of one parity. The reset reaches the core from four cycles (three at 1.2 GHz)
+       before to three after that word's write into the empty output queue. Then one that finds a completed strip's last
+       word held in the output register under back-pressure, with the ended strip's first word behind it. No word of an
+       ended strip is sent, each status beat after the release is a packet of its own that counts the strip as not
+       completed, and the strip sent again gives an exact result
 
-The bench drives and checks the top's ports alone, and every bench entry also fails when ``jtag_tms`` is 0 while
-``jtag_trst_n`` rises or at a ``jtag_tck`` rise less than 10 ns after it. ``make trst-rule-fault`` shows that check
-failing ``trst_release`` with ``+trst_bad_round``, which drops ``jtag_tms`` 4.5 ns after one release.
+The bench drives and checks the top's ports alone, and every bench entry also fails when a status beat arrives while
+a result packet is open, and when ``jtag_tms`` is 0 while ``jtag_trst_n`` rises or at a ``jtag_tck`` rise less than
+10 ns after it. ``make trst-rule-fault`` shows that check failing ``trst_release`` with ``+trst_bad_round``, which
+drops ``jtag_tms`` 4.5 ns after one release.
 
 The tile macro access and tile reset rules do not show at the top's ports, because an extra macro read changes only
 power and the top reads the tiles' done only during a run. A monitor checks them instead. ``tb/tse_tile_bind.sv``

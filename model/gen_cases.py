@@ -75,6 +75,7 @@ PAUSE_TEST_RESET = 23
 PAUSE_CUT_STREAM_LONG = 24
 PAUSE_CUT_STREAM_LATE = 25
 PAUSE_POLL_STATUS = 26
+PAUSE_CUT_STREAM_AT = 27
 
 READY_ON = 0
 READY_OFF = 1
@@ -93,6 +94,7 @@ ADDRESS_UNLISTED = 0x5A
 POLL_CYCLES = 1000
 NOTIFY_LEADS_RUN = range(23, 34)
 NOTIFY_LEADS_WEIGHTS = range(14, 25)
+WORD_LEADS = range(23, 30)
 
 
 def config_beat(address, value):
@@ -1418,6 +1420,60 @@ def stream_recovery():
     case.write()
 
 
+def word_layer():
+    """SHAPE 0x00020400 and STRIP 0x0410: 1x1, four input and two output groups, 16 by 4 pixels."""
+    return LayerSpec(0, 1, 4, 2, 16, 4, scale=1400, shift=20, zero_point=2)
+
+
+def stream_reset_word():
+    """Stream resets that reach the core around the write of a strip's first result word into the empty output
+    queue, and one that finds a completed strip's last word held in the output register with the ended strip's first
+    word behind it. No word of an ended strip may leave."""
+    case = Case("stream_reset_word", 22)
+    spec = word_layer()
+    case.layer(spec)
+    windows = random_strip(case, spec)
+    packets = [buffer_packet(tile, BANK_ACT0, 0, activation_words(spec, windows[tile][0]), mark=tile == TILES - 1)
+               for tile in range(TILES)]
+
+    # The first result word is written in core cycles of one parity, so each lead is taken once in an even and once in
+    # an odd core cycle. Memory contents outlast a stream reset, so after the first round one beat of tile 3 marks the
+    # buffer again.
+    for lead in WORD_LEADS:
+        for parity in (0, 1):
+            case.run(spec.index, 0, 0)
+            for packet in packets:
+                case.send(packet)
+            packets = [closed(packets[-1][:2])]
+            weights = random_weights(case, spec)
+            for out_group in range(spec.out_groups):
+                send_weights(case, weights, spec, out_group, out_group)
+            case.pause(PAUSE_CUT_STREAM_AT, first=2 * lead + parity, second=case.marker())
+            case.model.stream_reset(completed=False)
+            case.poll_status()
+
+    # held output: ten result beats fill the port register, the output FIFO and the output register, and the next
+    # strip ends after its first group, waiting for weights that never come
+    held = LayerSpec(1, 1, 1, 1, 10, 1, scale=2700, shift=20, zero_point=-1)
+    ended = LayerSpec(2, 1, 1, 2, 2, 1, scale=2700, shift=20, zero_point=3)
+    case.layer(ended)
+    case.stall()
+    half = simple_layer(case, held)
+    send_weights(case, random_weights(case, ended), ended, 0, half)
+    send_activations(case, ended, random_strip(case, ended), 1)
+    case.run(ended.index, 1, 0)
+    case.hold(200)
+    case.collect()
+    case.pause(PAUSE_CUT_STREAM, first=case.stall_index, second=case.marker())
+    case.model.stream_reset()
+    case.model.release_output()
+    case.poll_status()
+
+    send_recovery_strip(case, spec, 0)
+    case.status()
+    case.write()
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--revision", type=int, choices=(0, 1), default=REVISION)
@@ -1431,7 +1487,7 @@ def main():
              reset_idle_packet, packet_order, trst_parked, bist_abort]
     if args.revision >= 1:
         makes += [notify_order, notify_stall, notify_core_reset, notify_stream_reset, notify_bist, notify_reset_access,
-                  error_report, stream_recovery]
+                  error_report, stream_recovery, stream_reset_word]
     for make in makes:
         make()
 

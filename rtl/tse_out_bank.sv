@@ -265,7 +265,8 @@ module tse_out_bank (
   assign purge_reached = purge & (end_count == 3'd0) & (end_tail == start_count);
   assign purge_close = purge_reached & drain_done & (write_ptr == read_ptr) & ~fetch1 & ~fetch2;
 
-  // an ended strip's word read before the reset reached the core is still under way, and goes too
+  // an ended strip's word read before the purge reached it goes too: stale clears it from the output register, and
+  // the output register does not load it from the read pipeline in the cycle in which drop_start rises
   assign stale = purge_reached & read_open & (out_user == 2'd0);
   assign drop_start = (cut & ~(out_valid & out_last) & ~(fetch2 & fetch2_last)) | (purge_reached & read_open);
 
@@ -305,7 +306,7 @@ module tse_out_bank (
       out_valid <= 1'b1;
       out_user <= 2'd1;
       out_last <= 1'b1;
-    end else if (fetch2 & ~dropping & ~cut) begin
+    end else if (fetch2 & ~dropping & ~drop_start & ~cut) begin
       out_valid <= 1'b1;
       out_user <= 2'd0;
       out_last <= fetch2_last;
