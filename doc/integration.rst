@@ -369,7 +369,7 @@ The 1.2 GHz grade
 The 1.2 GHz grade is the same block with ``core_clk`` at 0.833 ns (*Killyleagh-TSE design plan*, section "The
 1.2 GHz grade"). It is built again on every layer from the same tree, on release 1.4's outline, pins, supply pins,
 bump pattern, grid, tile placements and macro places, so it drops into the same place in a chip: the top's LEF of
-run 62 is byte for byte that of the 1.1 GHz part (run 59), and run 52's, from the same floorplan files, was byte for
+run 66 is byte for byte that of the 1.1 GHz part (run 65), and run 52's, from the same floorplan files, was byte for
 byte release 1.4's. Everything else in these notes holds for both grades except what the table
 gives. ``make grade-views`` writes the grade's views into build/tse_tile_1200/views and build/tse_top_1200/views,
 with the same files as ``make views``.
@@ -378,8 +378,8 @@ with the same files as ``make views``.
    :header-rows: 1
 
    * - item
-     - 1.1 GHz (runs 59 and 61)
-     - 1.2 GHz grade (runs 62 and 64)
+     - 1.1 GHz (runs 65 and 67)
+     - 1.2 GHz grade (runs 66 and 67)
    * - ``core_clk`` in ``func``
      - 0.909 ns
      - 0.833 ns; ``axis_clk``, ``jtag_tck`` and every clock in ``shift`` as at 1.1 GHz
@@ -398,15 +398,15 @@ with the same files as ``make views``.
      - as *Killyleagh-TSE interface* gives
      - the same: no latency that the interface states moves, and every figure in core cycles holds
    * - ``core_clk`` latency to the registers at SS
-     - 381.9 to 442.2 ps over 4,733 registers
-     - 378.2 to 416.5 ps over 4,734 registers
+     - 362.7 to 398.8 ps over 4,733 registers
+     - 377.1 to 416.0 ps over 4,734 registers
    * - tile timing model
      - ``tse_tile_*.lib`` at 0.909 ns, insertion delay 186.2 ps at SS
      - written from the grade's tile at 0.833 ns with 416 ps port budgets, insertion delay 181.8 ps at SS; the two
        models are not interchangeable
    * - workload power, the top with its tiles
-     - 207.1 mW
-     - 226.2 mW (tile 43.9 mW), 1.092 times the 1.1 GHz part's, as the clock
+     - 207.0 mW
+     - 226.1 mW (tile 43.9 mW), 1.092 times the 1.1 GHz part's, as the clock
    * - static IR drop, worst rail
      - tile 0.43%, top 1.19%
      - tile 0.46%, top 1.30% (limits 0.6% and 1.8%)

@@ -2201,11 +2201,11 @@ synchronizer, which ``make grade-rtl-check`` compares with the tree's file. The 
 so its chains are stitched by the flow and read from the netlist, and the spare check has no list of used spares. Its
 clock gates are the tree's 20.
 
-The grade's top on the grade tile's own views (run 62) closes with the same flow. Its SRAM taps lead their registers
-by 59.1 to 66.0 ps at SS and 26.2 to 33.0 ps at FF, the tile clock pins lie -1.9 to +1.1 ps from their targets at SS
-and -1.7 to +1.9 ps at FF, and the sign-off reads setup +4.0 ps at SS (the requantizer) and hold +8.9 ps at FF, with
-21.5% of the top's cells SLVT (run 64). The flow's merged mode gives the scan inputs 40% of the functional period,
-333.2 ps at 0.833 ns, which leaves the path from ``scan_in[0]`` into tile 0 at -31.4 ps after the tree; neither sign-off
+The grade's top on the grade tile's own views (run 66) closes with the same flow. Its SRAM taps lead their registers
+by 58.8 to 65.3 ps at SS and 28.5 to 32.2 ps at FF, the tile clock pins lie -0.8 to +3.1 ps from their targets at SS
+and -3.0 to -0.3 ps at FF, and the sign-off reads setup +17.3 ps at SS and hold +9.0 ps at FF, with 21.6% of the
+top's cells SLVT (run 67). The flow's merged mode gives the scan inputs 40% of the functional period, 333.2 ps at
+0.833 ns, which leaves the path from ``scan_in[0]`` into tile 0 at -27.8 ps after the tree; neither sign-off
 mode times it so (``shift`` runs at 10 ns and ``func`` bounds it by ``set_max_delay``), so the grade keeps the merged
 mode as release 1.4 has it.
 

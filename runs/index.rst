@@ -992,3 +992,40 @@ figure does not exist at that stage.
      - 59,594 die
      - 35,798 / 35,817
      - `64 <57_top_mends.rst>`_
+   * - 65
+     - tse_top
+     - the top at 1.1 GHz from the RTL with the output bank's mend through every stage to its views: 0 routing
+       violations, no net over the slew limit, no setup or hold swap, no hold ECO; tile clock pins SS -5.3 to +0.5
+       ps, FF +4.3 to +5.5 ps
+     - +56.1
+     - 0
+     - +10.7 (FF)
+     - 0
+     - 0
+     - 59,594 die; 5,246 cells
+     - 35,717
+     - `65 <65_word_leak.rst>`_
+   * - 66
+     - tse_top_1200
+     - the top at 1.2 GHz from the same RTL to its views: 0 routing violations, one net over the slew limit split by a
+       buffer, no setup or hold swap, no hold ECO; tile clock pins SS -0.8 to +3.1 ps, FF -3.0 to -0.3 ps
+     - +17.3
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0
+     - 59,594 die; 5,250 cells
+     - 35,801
+     - `66 <65_word_leak.rst>`_
+   * - 67
+     - tse_tile, tse_tile_1200, tse_top, tse_top_1200
+     - SIGNOFF PASS at all four configurations on commit 9052e6b (28, 28, 29 and 29 checks, ``--record``); ``make
+       project-checks`` and ``make grade-checks`` passing, the netlist BIST included
+     - +35.5 / +20.2 / +56.1 / +17.3
+     - 0
+     - +6.0 / +3.7 / +8.4 / +9.0 (FF)
+     - 0
+     - 0
+     - 9,217 and 59,594 die
+     - 25,404 / 26,065 / 35,717 / 35,801
+     - `67 <65_word_leak.rst>`_

@@ -29,36 +29,36 @@ tse_tile_1200,timed_endpoints,9140
 tse_tile_1200,wire_length_um,114522
 tse_top,bench_mac_rows,8
 tse_top,bench_pixel_cycles,288
-tse_top,cell_area_um2,5250.51
+tse_top,cell_area_um2,5246.5
 tse_top,core_area_um2,59594.4
 tse_top,die_area_um2,59594.4
 tse_top,excepted_endpoints,1752
 tse_top,exceptions,14
-tse_top,hold_slack_ns,0.009933
+tse_top,hold_slack_ns,0.008409
 tse_top,max_delays_ns,0.9
 tse_top,period_ns,0.909
 tse_top,pixel_cycles_at_8_rows,288
-tse_top,power_mw,207.104
-tse_top,setup_slack_ns,0.04312
-tse_top,synth_cells,33894
+tse_top,power_mw,206.99
+tse_top,setup_slack_ns,0.056073
+tse_top,synth_cells,33931
 tse_top,timed_endpoints,28676
-tse_top,wire_length_um,335866
+tse_top,wire_length_um,335311
 tse_top_1200,bench_mac_rows,8
 tse_top_1200,bench_pixel_cycles,288
-tse_top_1200,cell_area_um2,5252.68
+tse_top_1200,cell_area_um2,5249.78
 tse_top_1200,core_area_um2,59594.4
 tse_top_1200,die_area_um2,59594.4
 tse_top_1200,excepted_endpoints,1752
 tse_top_1200,exceptions,14
-tse_top_1200,hold_slack_ns,0.008914
+tse_top_1200,hold_slack_ns,0.009011
 tse_top_1200,max_delays_ns,0.8
 tse_top_1200,period_ns,0.833
 tse_top_1200,pixel_cycles_at_8_rows,288
-tse_top_1200,power_mw,226.187
-tse_top_1200,setup_slack_ns,0.004048
-tse_top_1200,synth_cells,33896
+tse_top_1200,power_mw,226.078
+tse_top_1200,setup_slack_ns,0.017292
+tse_top_1200,synth_cells,33933
 tse_top_1200,timed_endpoints,28680
-tse_top_1200,wire_length_um,335598
+tse_top_1200,wire_length_um,336804
 tse_top_rev1,bench_mac_rows,8
 tse_top_rev1,bench_pixel_cycles,288
 tse_top_rev1,cell_area_um2,5233.18

@@ -8,46 +8,44 @@ banks, the requantizer, two 256x64 output banks, memory BIST and an IEEE 1149.1 
 
 ![routed top](runs/tse_top_route.png)
 
-The routed top of run 59 (revision 1 with the mends, 1.1 GHz), 241.49 x 246.78 um: the four tiles, the spine with the
+The routed top of run 65 (revision 1, 1.1 GHz), 241.49 x 246.78 um: the four tiles, the spine with the
 low weight macro at its west end, the high weight macro and the output queue at its east end, and the test ports'
 channel at the south; the spare cell islands are outlined in white.
 
-The tree holds revision 1 of the top (the `notify` bit of `RUN` and the status beat's `revision` field). At 1.1
-GHz the top is laid out in full from the tree's RTL on release 1.4's tile, floorplan and flow (run 59), and run 61
-gave SIGNOFF PASS at `tse_tile` (28 checks) and `tse_top` (29), with the project checks passing. The 1.2 GHz grade's
-top is laid out from the same RTL (runs 60 and 62), with the grade's project checks passing (run 63), and run 64 gave
-SIGNOFF PASS at `tse_top_1200` (29) and again at `tse_top`; `tse_tile_1200` passed in run 61. The tile is unchanged:
-run 58 rebuilt both grades' tiles byte for byte. signoff/pending is empty.
+The tree holds revision 1 of the top (the `notify` bit of `RUN` and the status beat's `revision` field). At both
+grades the top is laid out in full from the tree's RTL on release 1.4's tile, floorplan and flow (runs 65 and 66),
+and run 67 gave SIGNOFF PASS at all four configurations, `tse_tile` and `tse_tile_1200` (28 checks each), `tse_top`
+and `tse_top_1200` (29 each), with the project checks of both grades passing. The tile is unchanged: run 58 rebuilt
+both grades' tiles byte for byte. signoff/pending is empty.
 
 ## Targets
 
-Each target for both grades. The 1.1 GHz figures come from runs 59 and 61 (the mended top and the sign-off of both
-levels) on the tile of runs 41 and 58; the 1.2 GHz grade's from runs 62 to 64 (the mended grade top, its project
-checks and its sign-off) and run 61 (the grade tile's sign-off) on the grade tile of runs 45 and 58. Timing
+Each target for both grades. The 1.1 GHz figures come from runs 65 and 67 (the top and the sign-off of both levels)
+on the tile of runs 41 and 58, the 1.2 GHz grade's from runs 66 and 67 on the grade tile of runs 45 and 58. Timing
 rests on the SRAMs' typical-only Liberty, and at the top also on the tile's timing model, so every timing and power
 figure is an estimate.
 
-| target | specification | 1.1 GHz, mended top | 1.2 GHz grade, mended top |
+| target | specification | 1.1 GHz | 1.2 GHz grade |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 27 ps setup uncertainty | WNS >= 0 at 0.909 ns (1.1 GHz) and at 0.833 ns (1.2 GHz) | tile +35.5 ps; top +43.1 ps (sign-off), +35.5 ps flat, where the tiles' paths bind | tile +20.2 ps; top +4.0 ps (sign-off and flat) |
-| hold at FF, 8 ps uncertainty, both modes | WNS >= 0 | tile +6.0 ps; top +9.9 ps (sign-off and flat), tile inputs +42.4 ps (flat) | tile +3.7 ps; top +8.9 ps (sign-off and flat), tile inputs +32.3 ps (flat) |
-| tile clock pins at the top | within 10 ps of their target at SS and FF | -4.6 to -1.7 ps (SS), +1.6 to +4.7 ps (FF) | -1.9 to +1.1 ps (SS), -1.7 to +1.9 ps (FF) |
+| core clock at SS, 5% OCV, 27 ps setup uncertainty | WNS >= 0 at 0.909 ns (1.1 GHz) and at 0.833 ns (1.2 GHz) | tile +35.5 ps; top +56.1 ps (sign-off), +35.5 ps flat, where the tiles' paths bind | tile +20.2 ps; top +17.3 ps (sign-off and flat) |
+| hold at FF, 8 ps uncertainty, both modes | WNS >= 0 | tile +6.0 ps; top +8.4 ps (sign-off, `shift`), +9.4 ps flat, tile inputs +41.8 ps (flat) | tile +3.7 ps; top +9.0 ps (sign-off and flat), tile inputs +35.6 ps (flat) |
+| tile clock pins at the top | within 10 ps of their target at SS and FF | -5.3 to +0.5 ps (SS), +4.3 to +5.5 ps (FF) | -0.8 to +3.1 ps (SS), -3.0 to -0.3 ps (FF) |
 | stream ports at 800 MHz | input 550 ps, output 500 ps | constrained; the top's slack check passes them | the same |
 | test ports | 40% of their period | constrained; slack passes at both levels, shift mode included | the same |
 | crossings, resets, asynchronous inputs | `set_max_delay` below the shortest period | 0.9 ns, every one met | 0.8 ns, every one met |
 | tile utilization (cells over core less macros) | 56% routed | 55.8%, spares included | 56.8%, spares included |
 | outline | tile 9,220 um2, top 59,600 um2 | 9,217 and 59,594 um2 | the same outlines |
 | channel between tiles | at most 10 um | 6.024 um | 6.024 um |
-| static IR drop at workload power | tile 0.6%, top 1.8% (3% at 1.25 x peak) | tile 0.39% VDD, 0.43% VSS; top 1.00% VDD, 1.19% VSS | tile 0.45% VDD, 0.46% VSS; top 1.09% VDD, 1.30% VSS |
+| static IR drop at workload power | tile 0.6%, top 1.8% (3% at 1.25 x peak) | tile 0.39% VDD, 0.43% VSS; top 1.00% VDD, 1.19% VSS | tile 0.45% VDD, 0.46% VSS; top 1.13% VDD, 1.30% VSS |
 | slew | at most 0.32 ns | met at both levels at every corner | met at both levels at every corner |
-| SLVT share | at most 25% a level | tile 20.1%, top 21.4% | tile 21.7%, top 21.5% |
+| SLVT share | at most 25% a level | tile 20.1%, top 21.6% | tile 21.7%, top 21.6% |
 | signal layers | M1 to M6 tile, M1 to M7 top | set in the flow; both routed levels checked | the same |
 | throughput, 3x3 layer of 64 by 64 channels | at most 302 cycles a pixel at 8 rows | 288 cycles a pixel, 3.82 Mpixel/s | 288 cycles a pixel, 4.17 Mpixel/s |
-| cells | tile about 27,000; all levels about 122,000 | logic cells (sign-off): tile 22,678, top 30,814, all levels 121,526; placed: tile 25,404, top's own 35,817, spares included | logic cells (sign-off): tile 22,678, top 30,816, all levels 121,528; placed: tile 26,065, top's own 35,798, spares included |
+| cells | tile about 27,000; all levels about 122,000 | logic cells (sign-off): tile 22,678, top 30,824, all levels 121,536; placed: tile 25,404, top's own 35,717, spares included | logic cells (sign-off): tile 22,678, top 30,826, all levels 121,538; placed: tile 26,065, top's own 35,801, spares included |
 | bench coverage | 90% of lines and branches | top 99.5% / 99.5%, tile 100% / 100% | top 99.5% / 99.5%, tile 100% / 100% |
-| mutants | 85% of all, 70% of control | tile 96.7% / 95.0%, top 93.3% / 100% (run 57's draw) | tile 96.7% / 95.0%, top 93.3% / 100% (run 57's draw) |
-| workload power | none | tile 40.2 mW; the top with its tiles 207.1 mW | tile 43.9 mW; the top with its tiles 226.2 mW |
-| sign-off | SIGNOFF PASS | `tse_tile` (run 61), `tse_top` (runs 61 and 64) | `tse_tile_1200` (run 61), `tse_top_1200` (run 64) |
+| mutants | 85% of all, 70% of control | tile 96.7% / 95.0%, top 93.3% / 100% | tile 96.7% / 95.0%, top 93.3% / 100% |
+| workload power | none | tile 40.2 mW; the top with its tiles 207.0 mW | tile 43.9 mW; the top with its tiles 226.1 mW |
+| sign-off | SIGNOFF PASS | `tse_tile`, `tse_top` (run 67) | `tse_tile_1200`, `tse_top_1200` (run 67) |
 
 Release 1.2 set its own targets after release 1.1, measured on run 25:
 
@@ -98,8 +96,8 @@ Release 1.4 set its own targets, measured on run 41 against release 1.3:
 RTL freeze: commit 648bfd6. After it, one change came from a design review: the shared March C- engine and the one
 assertion-arming block, proved equal to the frozen RTL for the tile and the top's own logic. Releases 1.1 and 1.2
 change no function and no RTL. Release 1.3 changes the top's function by revision 1, whose RTL was
-eco/rev1/rev1.patch on the frozen RTL. After release 1.4 the tree took revision 1's RTL, and three faults of the top's
-RTL were mended (design review U1 to U3). The tile's RTL is the frozen one.
+eco/rev1/rev1.patch on the frozen RTL. After release 1.4 the tree took revision 1's RTL, and four faults of the
+top's RTL were mended (design review U1 to U3 and U6). The tile's RTL is the frozen one.
 
 ## The 1.2 GHz grade
 
@@ -112,17 +110,17 @@ grade changes no RTL for timing. Its one RTL file of its own, rtl/grade1200/tse_
 synchronizer eight stages in place of seven (`make grade-rtl-check`), because at 0.833 ns seven stages would let the
 core's reset act no sooner than 5.00 ns while `s_axis_tready` may fall up to 5 ns after the reset.
 
-The grade's top from the mended RTL was laid out in runs 60 and 62 on the grade tile of runs 45 and 58, and signed
-off in run 64: SIGNOFF PASS at `tse_top_1200` (29 checks), with `tse_tile_1200` (28) from run 61 and the project
-checks passing on the grade in run 63 (`make grade-checks`: utilization, channel, SLVT, flat timing with the tile
-copies' inputs, spares, tile clock pins, scan shift through every chain, BIST through the TAP on the final netlists,
-four-state). Its top's IR maps and routed picture are in runs/grade1200/ and its BIST table in doc/bist_results.rst
-(runs/57_top_mends.rst); the grade tile's picture and IR maps are of runs 52 and 53 (runs/52_grade_closure.rst),
-whose tile run 58 rebuilt byte for byte. The grade is not released.
+The grade's top was laid out in run 66 on the grade tile of runs 45 and 58, and signed off in run 67: SIGNOFF PASS
+at `tse_top_1200` (29 checks) and `tse_tile_1200` (28), with the project checks passing on the grade (`make
+grade-checks`: utilization, channel, SLVT, flat timing with the tile copies' inputs, spares, tile clock pins, scan shift
+through every chain, BIST through the TAP on the final netlists, four-state). Its top's IR maps and routed picture
+are in runs/grade1200/ and its BIST table in doc/bist_results.rst (runs/65_word_leak.rst); the grade tile's picture
+and IR maps are of runs 52 and 53 (runs/52_grade_closure.rst), whose tile run 58 rebuilt byte for byte. The grade is
+not released.
 
 ![routed 1.2 GHz grade top](runs/grade1200/tse_top_route.png)
 
-The routed grade top of run 62 on the grade tile's abstracts, with the spare islands outlined in white.
+The routed grade top of run 66 on the grade tile's abstracts, with the spare islands outlined in white.
 
 Each make target of the 1.1 GHz part and its counterpart for the grade:
 
@@ -141,7 +139,7 @@ Each make target of the 1.1 GHz part and its counterpart for the grade:
 
 ## What is open
 
-- Nothing since release 1.4 is released: release 1.5 (the mended top at 1.1 GHz and the 1.2 GHz grade) needs its
+- Nothing since release 1.4 is released: release 1.5 (the tree's top at 1.1 GHz and the 1.2 GHz grade) needs its
   release run, `make signoff` beside `make grade-signoff` with `SIGNOFF_ARGS=--record` from one clean checkout, and
   `signoff run --release` on the four configurations.
 - The hold ECO now places only its buffers, each on a site that no other net's M1, V1 or M2 crosses, and routes only
@@ -158,12 +156,18 @@ Each make target of the 1.1 GHz part and its counterpart for the grade:
   `make signoff`, at its 5 ps margin, has nothing to do on run 31's inputs.
 - Surviving mutants of the sign-off: at the top 11 (the reset value of ``m_axis_tuser``) and 30 (one tile's March
   address bit inverted, which reads and writes alike), with no behaviour that the interface defines telling them
-  apart (design review M1 and M2; the mended RTL's draw no longer holds M3's mutant, run 57); in the tile 7
+  apart (design review M1 and M2; the current draw holds no M3 mutant, run 57); in the tile 7
   (extra activation buffer reads) and 103 (the tile's ``bist_done`` losing its reset). The plan now states the tile
   macro access and tile reset rules that 7 and 103 break, and a monitor bound into every tile fails both mutants
   (``make tile-monitor-cases``), but the sign-off's bench may not reach inside the design and its mutant runs drop
   assertions, so the sign-off's mutants check still counts both as surviving (M4, M5, H4).
-- The rtl check is not a full proof at the top: 8 of 22,007 compare points (the output FIFO's bit 129) rest on
+- The bench entry `stream_reset_word` sweeps the stream reset from four core cycles (three at 1.2 GHz) before to
+  three after the strip's first result word is written, as measured on the RTL. It has not been run on a routed
+  netlist from before the mend, and a netlist in which that write moved by more than three cycles would leave the
+  window outside the sweep.
+- The 1.2 GHz grade's design file does not list the bench's `error_report`, `stream_recovery` and `bist_capture`
+  tests, which the 1.1 GHz part's does, so the grade's sign-off runs neither them nor their gate-level simulations.
+- The rtl check is not a full proof at the top: 8 of 22,052 compare points (the output FIFO's bit 129) rest on
   20,000 random cycles; in the tile, 51 of 7,003 (column sums of the array) do.
 - Timing and power rest on the SRAMs' typical-only Liberty and, at the top, on the tile's timing model (flat timing
   passes as a cross-check), so every timing and power figure is an estimate.
