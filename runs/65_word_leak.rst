@@ -166,3 +166,6 @@ Not run again: the checks' failing cases (``make check-cases``, ``make grade-che
 inputs did not change, and the CI steps outside the sign-off, of which ``make four-state``, ``make trst-rule-fault``,
 ``make tile-monitor``, ``make tile-monitor-cases`` and ``make grade-four-state`` were run on the mended tree and
 passed.
+
+A CI rehearsal of commit 9052e6b (``.ci/run`` on a clean clone with an empty home folder, pinned to nine cores beside
+the sign-off) passed 29 of 29 steps.
