@@ -1000,3 +1000,15 @@ plan and the trial's record, before any RTL of the grade was written (T1 to T10)
      - minor
      - The sentence states the rule that the design follows and that the plan gives for the weight hand-off.
      - No RTL changed; the existing bench entries.
+   * - U8
+     - With the sequencer's ``err_desc`` kept through the core reset (its reset assignment removed), every bench entry
+       passed at both grades: no entry asserted a core reset while ``err_desc`` was set and not yet reported, so the
+       first status beat after a reset never showed the flag that the reset must clear (*Killyleagh-TSE interface*,
+       section "Resets": errors return to reset values). The same fault in ``err_type`` or ``err_addr`` fails
+       ``both_resets``; in ``err_order`` it passes every entry.
+     - minor
+     - No RTL changed. ``reset_idle_packet`` ends with a core reset 60 cycles of ``axis_clk`` after a ``RUN`` of a
+       layer that holds its reset values, a type-3 packet and a write to an unlisted address, with no status beat
+       between, and the status beat of the first packet after it must report no error.
+     - ``+test=reset_idle_packet``, which fails with the fault at both grades and passes without it;
+       ``make bench-fault-cases`` repeats the fault in CI. ``err_order`` has no such test (README, "What is open").

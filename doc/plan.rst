@@ -2246,7 +2246,8 @@ Python. It tests the tile where it stands, all four copies. Its runs are named b
      - a core reset with no packet open, and the core released 40 cycles of ``axis_clk`` after the stream side at
        power-up with the first header presented from the stream side's release on (a source holds valid low during
        the reset, as AXI4-Stream asks), each followed by a packet that must be executed; a core reset in mid-packet
-       drops only that packet's remainder
+       drops only that packet's remainder; a last core reset with ``err_desc``, ``err_type`` and ``err_addr`` set and
+       not yet reported, after which the first status beat reports none of them
    * - ``packet_order``
      - a third weight group sent ahead of the strip that frees a half, dropped after the 64-cycle wait with
        ``err_order`` set, and a long output stall that must drop nothing
@@ -2330,6 +2331,11 @@ the monitor on Verilator as the sign-off builds it, and passes when every bench 
 of the RTL and passes only when the monitor fails each of them on its own rule. Both targets run in CI. The sign-off
 cannot take the monitor, because its bench may not reach inside the design and its mutants run on the flattened
 netlist without internal names or assertions (design review rows M4 and M5).
+
+``make bench-fault-cases`` patches ``tests/cases/top_fault_err_desc.patch`` (the sequencer's ``err_desc`` without its
+reset) into a copy of its file, builds the bench on it as the sign-off builds it, and passes only when
+``reset_idle_packet`` fails on the status beat after its last core reset. CI runs it on the 1.1 GHz design and on the
+grade's.
 
 Sign-off is the installed ``signoff`` command, configured for each level over the locked limits. The project's own
 scripts cover a scan shift through every chain of both levels on the final netlists, a four-state simulation in which no

@@ -851,6 +851,19 @@ def reset_idle_packet():
         case.model.forget_packet(cut)
         case.model.core_reset()
         idle_round(case, small_layer(3 - order), order)
+
+    # core reset with three error flags set that no status beat has reported: a RUN of layer 1, which holds its
+    # reset values since the last reset, a packet of type 3 and a write to an unlisted address. The status beat of
+    # the first packet after the reset reports none of them.
+    case.run(1)
+    case.send([Beat(PACKET_RESERVED, 1, 0)])
+    case.config([(ADDRESS_UNLISTED, 0)])
+    model = case.model
+    if not (model.err_desc and model.err_type and model.err_addr and not model.err_order):
+        raise AssertionError("the round before the last reset should set err_desc, err_type and err_addr")
+    case.control(KIND_PAUSE, PAUSE_IDLE_RESET, first=len(case.expected), second=60)
+    case.model.core_reset()
+    idle_round(case, small_layer(1), 60)
     case.write()
 
 

@@ -82,6 +82,10 @@ record tile_monitor $?
 make --no-print-directory tile-monitor-cases TILE_MONITOR_WORK=$ci/tile_monitor >"$ci/tile_monitor_cases.log" 2>&1
 record tile_monitor_cases $?
 
+# reset_idle_packet fails on the sequencer's err_desc without its reset
+make --no-print-directory bench-fault-cases SIM_WORK=$ci/sim >"$ci/bench_fault_cases.log" 2>&1
+record bench_fault_cases $?
+
 signoff_step tile_early signoff/tse_tile.toml --early $tile_work/results/3_place.odb --out "$ci/signoff_early_tile"
 record tile_early $?
 
@@ -122,6 +126,10 @@ record grade_limits $?
 
 make --no-print-directory grade-tree >"$ci/grade_tree.log" 2>&1
 record grade_tree $?
+
+make --no-print-directory bench-fault-cases BENCH_FAULT_DESIGNS=build/grade1200/tse_top_1200.json \
+    SIM_WORK=$ci/sim_grade >"$ci/grade_bench_fault_cases.log" 2>&1
+record grade_bench_fault_cases $?
 
 make --no-print-directory grade-rtl-check grade-rtl-check-cases >"$ci/grade_rtl.log" 2>&1
 record grade_rtl $?

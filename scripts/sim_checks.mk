@@ -8,7 +8,7 @@ SCAN_TOP_SDC ?= constraints/tse_top.sdc
 SCAN_FAULT_FLOP ?= 100
 
 .PHONY: sim-checks scan-shift-tile scan-shift-top scan-shift-faults four-state four-state-fault trst-rule-fault \
-	tile-monitor tile-monitor-cases
+	tile-monitor tile-monitor-cases bench-fault-cases
 
 sim-checks: scan-shift-tile scan-shift-top four-state
 
@@ -95,3 +95,17 @@ tile-monitor-cases:
 		$(tile_monitor_run) --work $$work/sim --rtl $$work/rtl --expect "$$rule" || exit 1; \
 	done
 	@echo "tile monitor: mutants 7 and 103 each fail on their rule"
+
+# the sequencer's err_desc without its reset, patched into a copy of its file, must fail reset_idle_packet on the
+# status beat after the entry's last core reset, which a RUN of an unset layer, a type-3 packet and a write to an
+# unlisted address precede with no status beat between. Each design file given is built as the sign-off builds its
+# bench and run at its first clock's period; the grade's file is made by make grade-tree.
+BENCH_FAULT_DESIGNS ?= designs/tse_top.json
+BENCH_FAULT_WORK ?= $(SIM_WORK)/bench_fault
+
+bench-fault-cases:
+	for design in $(BENCH_FAULT_DESIGNS); do \
+		$(PYTHON) scripts/bench_fault.py --design $$design --patch tests/cases/top_fault_err_desc.patch \
+			--entry "+test=reset_idle_packet" --expect "reset_idle_packet: status entry 110 differs" \
+			--work $(BENCH_FAULT_WORK)/$$(basename $$design .json) || exit 1; \
+	done

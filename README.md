@@ -165,6 +165,9 @@ Each make target of the 1.1 GHz part and its counterpart for the grade:
   three after the strip's first result word is written, as measured on the RTL. It has not been run on a routed
   netlist from before the mend, and a netlist in which that write moved by more than three cycles would leave the
   window outside the sweep.
+- The error flag ``err_order`` without its reset (its reset assignment in rtl/tse_pkt_decode.sv removed) passes
+  every bench entry at 1.1 GHz: no entry asserts a core reset while ``err_order`` is set and not yet reported. It
+  has no test yet (found by a probe simulation outside the repository, run 68).
 - The 1.2 GHz grade's design file does not list the bench's `error_report`, `stream_recovery` and `bist_capture`
   tests, which the 1.1 GHz part's does, so the grade's sign-off runs neither them nor their gate-level simulations.
 - The rtl check is not a full proof at the top: 8 of 22,052 compare points (the output FIFO's bit 129) rest on
@@ -281,7 +284,7 @@ Python 3.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI checks: lock, design, bench, coverage and mutants at both levels; the tile through placement with its floorplan, scan shift and early sign-off checks; the four-state reset simulation; the test reset rule's failing round, and the tile monitor on every bench entry and on the two mutants that it must fail; the top through placement with its floorplan check and early sign-off; for the 1.2 GHz grade its limits, its tree and `tse_top` file, four-state, bench, coverage and mutants on its RTL, and both levels through placement with early sign-off. The grade tile's bench, coverage and mutants are left to the grade's sign-off, because its tile RTL is the frozen tile that the 1.1 GHz steps check |
+| `make test` | the CI checks: lock, design, bench, coverage and mutants at both levels; the tile through placement with its floorplan, scan shift and early sign-off checks; the four-state reset simulation; the test reset rule's failing round, and the tile monitor on every bench entry and on the two mutants that it must fail; the bench fault case (below); the top through placement with its floorplan check and early sign-off; for the 1.2 GHz grade its limits, its tree and `tse_top` file, the bench fault case, four-state, bench, coverage and mutants on its RTL, and both levels through placement with early sign-off. The grade tile's bench, coverage and mutants are left to the grade's sign-off, because its tile RTL is the frozen tile that the 1.1 GHz steps check |
 | `make grade-tree` | the grade's tree in `build/grade1200/tree` and its design files as the sign-off reads them |
 | `make grade-tile-place`, `make grade-top-place` | the grade's levels to placement in `build/tse_tile_1200` and `build/tse_top_1200`, inside the grade's tree |
 | `make grade-tile-stages`, `make grade-top-stages` | the worst setup path at SS into each stage of a placed or routed database of the grade |
@@ -302,6 +305,7 @@ Python 3.
 | `make top-place`, `make top-final` | the top to placement, or on to GDS, in `build/tse_top`, on the tile's views |
 | `make cases` | regenerates the bench's inputs and expected outputs from the reference model |
 | `make bench`, `make mutants` | the function checks of the sign-off command alone |
+| `make bench-fault-cases` | the sequencer's `err_desc` without its reset (`tests/cases/top_fault_err_desc.patch`) on a copy of its file: the bench entry `reset_idle_packet` must fail on the status beat after its last core reset; `BENCH_FAULT_DESIGNS=build/grade1200/tse_top_1200.json` runs it on the grade |
 
 The project's own checks cover what the sign-off command does not measure. Each was seen to fail on a bad input,
 which `make check-cases`, `make spare-check-cases`, `make tile-pins-check-cases`, `make scan-shift-faults`,
