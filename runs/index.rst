@@ -1029,3 +1029,52 @@ figure does not exist at that stage.
      - 9,217 and 59,594 die
      - 25,404 / 26,065 / 35,717 / 35,801
      - `67 <65_word_leak.rst>`_
+   * - 68
+     - tse_top, tse_top_1200
+     - bench, coverage and mutants with ``reset_idle_packet``'s last core reset over unreported error flags: 17 of
+       17 entries at both grades, coverage and mutant scores as in run 67; the sequencer's ``err_desc`` without its
+       reset fails the entry at both grades (it passed every entry before)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `68 <68_err_desc_reset.rst>`_
+   * - 69
+     - tse_tile, tse_top
+     - both levels at 1.1 GHz laid out again from an empty build folder: tile byte for byte run 41's, every line of
+       the top's final report run 65's, 0 routing violations
+     - +56.1
+     - 0
+     - +10.7 (FF)
+     - 0
+     - 0
+     - 59,594 die; 5,246 cells
+     - 35,717
+     - `69 <68_err_desc_reset.rst>`_
+   * - 70
+     - tse_tile_1200, tse_top_1200
+     - both grade levels laid out again from an empty build folder: tile and top 6_final.odb byte for byte runs 52's
+       and 66's, 0 routing violations
+     - +17.3
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0
+     - 59,594 die; 5,250 cells
+     - 35,801
+     - `70 <68_err_desc_reset.rst>`_
+   * - 71
+     - tse_tile, tse_tile_1200, tse_top, tse_top_1200
+     - SIGNOFF PASS at all four configurations on commit 1a4155a (28, 28, 29 and 29 checks, ``--record``, every
+       recorded figure run 67's); ``make project-checks`` and ``make grade-checks`` passing, the netlist BIST included
+     - +35.5 / +20.2 / +56.1 / +17.3
+     - 0
+     - +6.0 / +3.7 / +8.4 / +9.0 (FF)
+     - 0
+     - 0
+     - 9,217 and 59,594 die
+     - 25,404 / 26,065 / 35,717 / 35,801
+     - `71 <68_err_desc_reset.rst>`_

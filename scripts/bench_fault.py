@@ -12,8 +12,9 @@ import subprocess
 import sys
 from pathlib import Path
 
+from bench_build import MACRO_MODELS, build_bench
+
 ROOT = Path(__file__).resolve().parent.parent
-MACRO_MODELS = ["rtl/macro/fakeram_256x64.sv", "rtl/macro/fakeram_256x128.sv"]
 
 
 def fail(reason):
@@ -65,21 +66,9 @@ def main():
 
     sources = [copy if name == matches[0] else ROOT / name
                for name in MACRO_MODELS + ["tb/scan_cells.v"] + design["files"] + design["bench"]["files"]]
-    missing = [str(path) for path in sources if not path.is_file()]
-    if missing:
-        return fail(f"missing {missing}")
-
-    objects = work / "obj"
-    build_log = work / "build.log"
-    top = design["bench"]["top"]
-    command = ["verilator", "--binary", "--timing", "-j", str(args.jobs), "--timescale", "1ns/1ps", "-Wno-fatal",
-               "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-DFUNCTIONAL", "--top-module", top,
-               "--Mdir", str(objects)] + [str(path) for path in sources]
-    result = subprocess.run(command, capture_output=True, text=True)
-    build_log.write_text(result.stdout + result.stderr)
-    binary = objects / f"V{top}"
-    if result.returncode != 0 or not binary.is_file():
-        return fail(f"the bench does not build on the patched copy, log {build_log}")
+    binary, problem = build_bench(sources, design["bench"]["top"], work, args.jobs)
+    if problem:
+        return fail(f"{problem} (the patched copy)")
 
     log = work / "entry.log"
     command = [str(binary)] + shlex.split(args.entry) + [f"+period_ns={period_ns}"]

@@ -7,10 +7,11 @@ import sys
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
+from bench_build import MACRO_MODELS, build_bench
+
 ROOT = Path(__file__).resolve().parent.parent
 MONITOR_FILES = ["tb/tse_tile_monitor.sv", "tb/tse_tile_bind.sv"]
 TILES = 4
-MACRO_MODELS = ["rtl/macro/fakeram_256x64.sv", "rtl/macro/fakeram_256x128.sv"]
 
 
 def bench_entries(designs, extra):
@@ -72,21 +73,11 @@ def main():
 
     sources = [source(name) for name in MACRO_MODELS + ["tb/scan_cells.v"] + design["files"]
                + design["bench"]["files"] + MONITOR_FILES]
-    missing = [str(path) for path in sources if not path.is_file()]
-    if missing:
-        return fail(f"missing {missing}")
 
     # built as the sign-off builds the bench
-    objects = work / "obj"
-    build_log = work / "build.log"
-    command = ["verilator", "--binary", "--timing", "-j", str(args.jobs), "--timescale", "1ns/1ps", "-Wno-fatal",
-               "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-DFUNCTIONAL", "--top-module", design["bench"]["top"],
-               "--Mdir", str(objects)] + [str(path) for path in sources]
-    result = subprocess.run(command, capture_output=True, text=True)
-    build_log.write_text(result.stdout + result.stderr)
-    binary = objects / f"V{design['bench']['top']}"
-    if result.returncode != 0 or not binary.is_file():
-        return fail(f"the bench does not build with the monitor, log {build_log}")
+    binary, problem = build_bench(sources, design["bench"]["top"], work, args.jobs)
+    if problem:
+        return fail(f"{problem} (with the monitor)")
 
     entries = bench_entries(args.designs, args.extra)
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:

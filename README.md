@@ -13,8 +13,9 @@ low weight macro at its west end, the high weight macro and the output queue at 
 channel at the south; the spare cell islands are outlined in white.
 
 The tree holds revision 1 of the top (the `notify` bit of `RUN` and the status beat's `revision` field). At both
-grades the top is laid out in full from the tree's RTL on release 1.4's tile, floorplan and flow (runs 65 and 66),
-and run 67 gave SIGNOFF PASS at all four configurations, `tse_tile` and `tse_tile_1200` (28 checks each), `tse_top`
+grades the top is laid out in full from the tree's RTL on release 1.4's tile, floorplan and flow (runs 65 and 66,
+laid out again from an empty build folder in runs 69 and 70), and run 71 gave SIGNOFF PASS at all four configurations
+on the tree as it stands, `tse_tile` and `tse_tile_1200` (28 checks each), `tse_top`
 and `tse_top_1200` (29 each), with the project checks of both grades passing. The tile is unchanged: run 58 rebuilt
 both grades' tiles byte for byte. signoff/pending is empty.
 
@@ -23,7 +24,8 @@ both grades' tiles byte for byte. signoff/pending is empty.
 Each target for both grades. The 1.1 GHz figures come from runs 65 and 67 (the top and the sign-off of both levels)
 on the tile of runs 41 and 58, the 1.2 GHz grade's from runs 66 and 67 on the grade tile of runs 45 and 58. Timing
 rests on the SRAMs' typical-only Liberty, and at the top also on the tile's timing model, so every timing and power
-figure is an estimate.
+figure is an estimate. Run 71 signed off the tree with the current bench and gave every recorded figure of run 67
+again.
 
 | target | specification | 1.1 GHz | 1.2 GHz grade |
 |---|---|---|---|
@@ -45,7 +47,7 @@ figure is an estimate.
 | bench coverage | 90% of lines and branches | top 99.5% / 99.5%, tile 100% / 100% | top 99.5% / 99.5%, tile 100% / 100% |
 | mutants | 85% of all, 70% of control | tile 96.7% / 95.0%, top 93.3% / 100% | tile 96.7% / 95.0%, top 93.3% / 100% |
 | workload power | none | tile 40.2 mW; the top with its tiles 207.0 mW | tile 43.9 mW; the top with its tiles 226.1 mW |
-| sign-off | SIGNOFF PASS | `tse_tile`, `tse_top` (run 67) | `tse_tile_1200`, `tse_top_1200` (run 67) |
+| sign-off | SIGNOFF PASS | `tse_tile`, `tse_top` (runs 67 and 71) | `tse_tile_1200`, `tse_top_1200` (runs 67 and 71) |
 
 Release 1.2 set its own targets after release 1.1, measured on run 25:
 
@@ -110,7 +112,7 @@ grade changes no RTL for timing. Its one RTL file of its own, rtl/grade1200/tse_
 synchronizer eight stages in place of seven (`make grade-rtl-check`), because at 0.833 ns seven stages would let the
 core's reset act no sooner than 5.00 ns while `s_axis_tready` may fall up to 5 ns after the reset.
 
-The grade's top was laid out in run 66 on the grade tile of runs 45 and 58, and signed off in run 67: SIGNOFF PASS
+The grade's top was laid out in run 66 on the grade tile of runs 45 and 58, and signed off in runs 67 and 71: SIGNOFF PASS
 at `tse_top_1200` (29 checks) and `tse_tile_1200` (28), with the project checks passing on the grade (`make
 grade-checks`: utilization, channel, SLVT, flat timing with the tile copies' inputs, spares, tile clock pins, scan shift
 through every chain, BIST through the TAP on the final netlists, four-state). Its top's IR maps and routed picture
