@@ -111,3 +111,6 @@ tile inputs +35.6 ps at worst at FF, spares, tile clock pins, scan shift, BIST t
 Not run again: the checks' failing cases (``make check-cases``, ``make grade-checks-cases``), whose scripts and
 inputs did not change. The bench's Verilator build moved into scripts/bench_build.py, which ``make tile-monitor``,
 ``make tile-monitor-cases`` and ``make bench-fault-cases`` use; the three were run on the commit that moved it.
+
+A CI rehearsal of commit 1a4155a (``.ci/run`` on a clean clone with an empty home folder, pinned to eight cores beside
+the sign-off, 02:41 to 04:00) passed 31 of 31 steps, the two bench fault steps among them.
